@@ -1,0 +1,193 @@
+Design review
+=============
+
+The architecture plan was reviewed before any design work by three reviews
+that had only the requirements and the plan, each hunting one kind of failure:
+ordinary operation, limits and errors, and budgets. Every finding came with a
+failing case, and the plan was fixed. The budgets that held on recomputation
+were the slice output (250 to 297 ps against 299), the bin update (700 to
+830 ps against 911), the ``core_clk`` insertion (about 400 against 595 ps),
+the pin counts per edge, the channels and the 23 scan chains.
+
+Runs are testbench runs selected with ``+test=NAME``. Checks marked planned
+come with the stage named.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 28 9 32 27
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - SRAMs turned 90 degrees leave all their M4 pins without access
+     - serious
+     - every SRAM unturned (R0 or MY), pin edge facing its logic
+     - CI floorplan check (orientation). Pin access and routing in
+       ``signoff`` on the first routed top, planned
+   * - 2
+     - a 280 x 150 um die reaches only 48% top utilization and overfills the
+       SRAM band
+     - serious
+     - one row of SRAMs, each lane's tables under it around a table-port
+       column, capture buffers under lanes 0 and 1, 2 um channels, die
+       258 x 157 um
+     - utilization script on the first placed top, planned
+   * - 3
+     - an additive AM-PM entry cannot move the phase by the same angle at
+       0, 45 and 90 degrees
+     - serious
+     - AM-PM entry is an angle applied by ``phase_trim``, AM-AM is added to
+       the amplitude, linearization entries are weight deltas
+     - amppm_sweep
+   * - 4
+     - a level dithering at a phase boundary steps the deskew back and forth
+       and drops or doubles the marker
+     - serious
+     - level filtered as the largest of 16 readings, a new value held for
+       TRACK_HOLD readings, no step inside the marker window
+     - boundary_park, marker_window
+   * - 5
+     - ``core_rst_n`` alone leaves the lane side replaying stored words, then
+       tearing them
+     - serious
+     - each side's reset reaches the other, both buffers clear and restart
+       together
+     - reset_core, reset_lane
+   * - 6
+     - an asynchronous reset assertion tears the port bank and takes
+       non-Gray pointer steps
+     - serious
+     - assertion and release both through ``reset_sync``, every flop resets
+       on one timed edge
+     - reset_core, reset_lane. The reset path is an ordinary ``lane_clk``
+       path in timing
+   * - 7
+     - a deskew step pairs a measured phase with the wrong sample, and 32
+       loop entries are too few
+     - serious
+     - replaced by the tagged loop of 64 entries (second review, 3 and 6)
+     - drift_ramp, capture
+   * - 8
+     - a one-entry table write overwrites its three neighbours because the
+       macros have no write mask
+     - moderate
+     - whole-word staging and commit, partial strobe answered with
+       ``apb_pslverr``
+     - table_collision, apb_errors
+   * - 9
+     - a buffer started at a count of four overflows unseen on a drift of
+       three periods
+     - moderate
+     - 16 entries, start at a synchronized count of six, sticky overflow and
+       underflow flags
+     - drift_ramp
+   * - 10
+     - SRAM input hold needs about 3,000 buffers at zero skew
+     - moderate
+     - SRAM clock pins one tree level early (about 60 ps), 2 um hold strips
+       along pin edges, hold cells counted in the top's size
+     - FF hold on the top after clock tree synthesis, planned
+   * - 11
+     - a 1% lane and 2% top share of the IR limit leaves the top too little
+       over the SRAM band
+     - moderate
+     - 0.5% lane and 2.5% top, each bump modelled as points over its pad,
+       bumps of a rail at most 50 um apart over the band
+     - ``signoff`` IR at both levels, planned after routing
+   * - 12
+     - 64 bins do not fit the planned middle region of the lane
+     - moderate
+     - regions sized by module area from the first synthesis, ``BINS`` set
+       at about 110 instances a bin
+     - area by module in the first synthesis record, region density on the
+       placed lane, planned
+   * - 13
+     - a six-stage lookup delay line pairs a sample's correction with the
+       previous code
+     - minor
+     - the delay line has exactly the five stages between code register and
+       adders
+     - every run (words compared with the model)
+   * - 14
+     - an APB access in flight at ``presetn`` is still carried out, so
+       "dropped" was wrong
+     - minor
+     - the access may complete in the core domain and its response is lost
+     - reset_apb
+   * - 15
+     - a 24-bit hit count wraps on a frame longer than 2^24 samples in one bin
+     - minor
+     - FRAME_LENGTH limited to 2^24 - 1
+     - capture, which checks the width and reset value of FRAME_LENGTH
+
+Second review
+-------------
+
+The plan as fixed above and the decisions taken since were reviewed again in
+the same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 28 9 32 27
+
+   * - No.
+     - Failing case
+     - Status
+     - Fix
+     - Covered by
+   * - 1
+     - deskew by whole buffer levels can set two nearly in-phase lanes a
+       cycle apart
+     - open
+     - none yet. The controller equalizes integer levels only, and a phase
+       measurement finer than a cycle is needed
+     - drift_marker reports the spread and accepts up to 941 ps
+   * - 2
+     - AM-PM applied before the unfold has the wrong sign in quadrants 2
+       and 4
+     - fixed
+     - the angle is negated when exactly one fold sign is set, and the sector
+       decoder combines the stored signs with the signs of the trimmed
+       weights
+     - amppm_sweep, against floating point
+   * - 3
+     - a buffer restart changes the loop latency while the loop delay keeps
+       its offset
+     - fixed
+     - a tagged loop. A 6-bit tag rides with each word through buffer,
+       deskew and port bank, is delayed by the slice latency and returns with
+       the observation, and ``loop_delay`` is indexed by it
+     - reset_lane, capture
+   * - 4
+     - a short reset restarts a buffer from a stale pointer
+     - fixed
+     - a restart handshake, in which each side holds its pointers clear for
+       at least four cycles and until it has seen the other side cleared
+     - reset_lane, with resets of one and two cycles
+   * - 5
+     - the marker window can end before the marker reaches the code buffer
+     - fixed
+     - window of 96 core cycles, counted from issue through fan-out, 25 lane
+       stages, a full buffer, synchronizers, the largest deskew and the port
+       bank
+     - marker_window
+   * - 6
+     - the loop delay changes its offset while older observations are still
+       in flight
+     - fixed
+     - tagged loop, which pairs each observation with its own word whatever
+       the deskew
+     - drift_ramp with bins enabled
+   * - 7
+     - the plan's reset takes effect on the second edge after the pin falls,
+       but the first synchronizer stage may still be metastable then
+     - changed
+     - registers take their reset value at the third edge after the pin
+       falls, and the idle code appears at the slice from the third lane edge
+     - reset_core, reset_lane

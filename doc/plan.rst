@@ -1,0 +1,674 @@
+PMOD plan
+=========
+
+PMOD is the four-lane digital quadrature phase modulator of the transmit
+chain. It takes four 12-bit I/Q samples per core cycle from the DFE upsampler
+and turns each into a 24-bit code word for one time-interleaved
+phase-interpolator slice, so the four lanes deliver 4.25 GS/s of codes at a
+1.0625 GHz core clock. Each lane converts its sample to amplitude and cosine
+and sine weights with a paired vectoring and rotation CORDIC, decodes them
+into quadrant select and weights, applies table corrections and hands the word
+across an elastic buffer and a programmable deskew to its slice. Each lane
+also measures the phase of the observation I/Q that its slice returns and
+accumulates the AM-PM error in correlation bins. The top holds the ten SRAMs,
+the calibration sequencer, the deskew controller and the APB4 slave.
+
+The kit is ASAP7: SS 0.63 V 100 C for setup, FF for hold, TT for power, with
+5% OCV. The CORDIC structure follows "Energy-efficient DSP for
+rectangular-to-polar conversion in an 802.11ad polar transmitter", section 3
+(candidate 1, folding to the first quadrant, one rotation per iteration),
+built in flip-flops. What is seen at the ports and registers is specified in
+`the interface note <interface.rst>`_, and the number formats and stage
+arithmetic in `the datapath note <datapath.rst>`_.
+
+Levels
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 22 24 18
+
+   * - Level
+     - Module
+     - Instances
+     - Planned size
+     - Routing
+   * - lane partition, hardened
+     - ``pmod_lane``
+     - ``u_lane0`` to ``u_lane3``
+     - 22,000 placed instances
+     - M2 to M6
+   * - top
+     - ``pmod``
+     - one
+     - 13,000 placed instances and ten SRAMs
+     - M2 to M7, M8 and M9 for power
+
+Placed instances count every placed standard cell except fill, decap and tap
+cells, about 101,000 in all. The lane is tested where it stands, through the
+top's testbench.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 18 12 12 34
+
+   * - Clock
+     - Pin
+     - func
+     - shift
+     - Drives
+   * - ``core_clk``
+     - south, top and lane
+     - 941 ps
+     - 10 ns
+     - every lane's core side, top core logic, all SRAMs
+   * - ``lane_clk0`` to ``lane_clk3``
+     - north, over lane K (lane pin ``lane_clk``)
+     - 941 ps
+     - 10 ns
+     - slice side of lane K, about 500 flops
+   * - ``pclk``
+     - west, top only
+     - 5 ns
+     - 10 ns
+     - APB slave
+
+The lane clocks come back from the slices' dividers. They are mesochronous
+with ``core_clk`` but drift with temperature, so every clock is treated as
+asynchronous to every other. We use no clock groups. Every crossing gets a
+``set_max_delay -ignore_clock_latency`` of at most 941 ps and a
+``set_false_path -hold``, and each one is listed with its reason in the
+constraints. Uncertainty is 30 ps for setup and 10 ps for hold.
+
+In ``func`` both ``scan_en`` and ``test_mode`` are held at 0 by case analysis,
+in ``shift`` both at 1, with all six clocks at 10 ns.
+
+Resets
+------
+
+The reset pins are ``core_rst_n`` (south), ``lane_rst_n0`` to ``lane_rst_n3``
+(north) and ``presetn`` (west). Each pin passes a two-flop ``reset_sync`` in
+its own domain, one per domain and level, and every functional flop takes the
+result as an ordinary synchronous reset. The scan flops of ASAP7 have no reset
+pin, and an asynchronous assertion would reach the port bank and the Gray
+pointers at an arbitrary point of the cycle and tear them. Assertion therefore
+waits for the synchronizer as release does. Because the first synchronizer
+stage can go metastable, the registers take their reset value at the third
+edge after the pin falls, not the second. In ``test_mode`` the synchronizer
+output is forced inactive.
+
+The top drives each lane's ``core_rst_n`` with its own raw pin, and the lane
+synchronizes it again. Both levels release on the same edge up to one edge of
+synchronizer resolution, which every top to lane interface tolerates because
+it is free-running or qualified by a lane status bit.
+
+A reset of one domain alone does the following. The exact cycles are in the
+interface note.
+
+- ``lane_rst_nK`` resets the slice side of lane K, whose slice shows IDLE.
+  Both buffers of the lane restart, and the deskew controller loads the
+  lane's setting again. The other lanes and lane K's core side run on.
+- ``core_rst_n`` resets the top core logic, every lane's core side, the table
+  ports and the register file. SRAM contents are kept. Every lane restarts,
+  and APB accesses that reach the core domain in reset end with an error.
+- ``presetn`` resets the APB slave and the pclk side of the bridge. Core
+  registers keep their values. An access in flight may still complete in the
+  core domain, and its response is lost.
+
+Buffer restart
+~~~~~~~~~~~~~~
+
+A reset of one side must never leave the other side replaying stored words or
+reading from a stale pointer. Each lane has one restart handshake, shared by
+its code and observation buffers. Each side has a flag ``up`` that crosses to
+the other side through a ``sync_bit``, and three states:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 8 80
+
+   * - State
+     - up
+     - Behaviour and exit
+   * - CLEAR
+     - 0
+     - Pointers held at 0, writes dropped, the read side presents nothing.
+       Goes to WAIT when the own reset is released, the peer's synchronized
+       ``up`` has been seen low since this side entered CLEAR, and at least
+       four own cycles have passed in CLEAR
+   * - WAIT
+     - 1
+     - Goes to RUN when the peer's synchronized ``up`` is 1. Falls back to
+       CLEAR after 16 cycles without it
+   * - RUN
+     - 1
+     - The core side writes the code buffer and reads the observation buffer,
+       the lane side reads the code buffer (from a synchronized level of six)
+       and writes the observation buffer. Goes to CLEAR on the own reset or
+       when the peer's synchronized ``up`` is 0
+
+A side enters CLEAR on the first edge of its own reset, and it must observe
+the peer's flag during that reset too. A side held in reset for longer than
+the peer's clear would otherwise never see the peer low and would wait
+forever. The synchronizer of the peer's flag is therefore not held by the own
+reset, and a sighting is recorded from the first edge in CLEAR and kept
+until the side leaves CLEAR.
+Nor may a reset value of that synchronizer count as a sighting, because a
+lane reset of one cycle would then let the lane side run again before the
+core side has cleared its write pointer.
+
+The fall back from WAIT covers a peer that was reset again before this
+side's flag reached it. That peer waits in CLEAR to see this side's flag low
+and would otherwise wait forever.
+
+The slice shows IDLE as soon as the lane side leaves RUN, whatever the deskew
+line still holds. Every restart clears the lane side's deskew setting, and the
+deskew controller loads the setting in use again once the lane runs. The read
+side starts only after six writes and the pointer synchronizer, which leaves
+the reload a few cycles to cross before the first word enters the deskew
+line. The reload must therefore not wait for the marker window.
+
+Lane microarchitecture
+----------------------
+
+Core side
+~~~~~~~~~
+
+The core side takes one sample per core cycle and never stalls. Stage n is
+the register that the sample reaches n cycles after the lane's input port
+register.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 24 66
+
+   * - Stage
+     - Unit
+     - Work
+   * - 0
+     - ``pmod_lane``
+     - port register of ``smp_data``, ``smp_valid`` and ``smp_marker``
+   * - 1
+     - ``cordic_pair``
+     - fold to the first quadrant, keep the two sign bits
+   * - 2 to 8
+     - ``cordic_pair``
+     - 14 iterations, two per stage, on columns of about 15 bits: vectoring
+       x, y and phase z, and rotation x, y driven by the vectoring directions
+   * - 9
+     - ``amplitude_correct``
+     - amplitude register
+   * - 10
+     - ``pmod_lane``
+     - ``lut_am_addr`` port register
+   * - 11 to 13
+     - top ``table_port``
+     - AM address register, SRAM read, data register
+   * - 14
+     - ``pmod_lane``
+     - ``lut_am_data`` port register
+   * - 15
+     - ``amplitude_correct``, ``phase_trim``
+     - AM-AM adder with saturation. First trim stage, with the angle negated
+       when exactly one fold sign is set
+   * - 16, 17
+     - ``phase_trim``
+     - micro-rotations 3 to 11 of the weights by the AM-PM angle, three per
+       stage, shift and add only
+   * - 18
+     - ``sector_decoder``
+     - code register: unfold with the stored fold signs combined with the
+       signs of the trimmed weights, quadrant, weight codes, amplitude[5:0]
+   * - 19
+     - ``pmod_lane``
+     - ``lut_lin_addr`` port register
+   * - 20 to 22
+     - top ``table_port``
+     - address register, SRAM read, data register with the 16-bit entry
+       select
+   * - 23
+     - ``pmod_lane``
+     - ``lut_lin_data`` port register
+   * - 24
+     - ``table_correct``
+     - correction adders with saturation
+   * - 25
+     - ``elastic_buffer``
+     - code buffer write of {code, valid, tag}
+
+Each lookup takes six cycles from the register that forms its index to the
+adder that uses it, and crosses the lane boundary twice. The values that wait
+for a lookup pass a delay line of exactly the stages in between, five
+registers from stage 18 to stage 24 for the linearization lookup.
+
+An additive correction on cosine and sine weights cannot apply a phase offset,
+because the same angle needs a different pair at every phase. The AM-PM entry
+is therefore an angle applied by ``phase_trim``, the AM-AM entry is added to
+the amplitude, and the linearization entry is a pair of signed weight deltas.
+The linearization table is indexed by quadrant, octant and the seven upper
+bits of the smaller weight, the AM table by the eight upper bits of the
+amplitude.
+
+Slice side
+~~~~~~~~~~
+
+- ``elastic_buffer`` of 16 entries with Gray pointers of five bits, each
+  crossing through a ``sync_bit``. The read side starts when the synchronized
+  write pointer is six entries ahead, which leaves about eight entries held.
+  It then reads every cycle and absorbs three lane periods of drift either
+  way. Overflow and underflow set sticky flags.
+- ``deskew``, a line of seven registers of {code, valid, tag} and a tap mux
+  whose tap 0 bypasses the line, for a delay of 0 to 7 lane cycles. The setting crosses from the
+  core domain by a toggle through a ``sync_bit`` with the data held stable,
+  and ``sts_deskew_busy`` stays high until the acknowledge has come back.
+- ``port_bank``, the 24 flops of ``slice_code`` on one clock leaf at the
+  north edge, loaded with IDLE when the word is not valid.
+
+Observation path and tagged loop
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``slice_obs`` is registered on ``lane_clk`` at the north edge and crosses back
+through a second ``elastic_buffer`` started like the first.
+``cordic_vector`` (fold and 12 iterations, two per stage, 7 stages) gives the
+measured phase.
+
+The pairing of measured and intended phase uses a 6-bit tag, counted on every
+write into the code buffer and stored with the word. The tag passes the
+buffer, the deskew and the port bank with its word, so a repeated word repeats
+its tag and a dropped word drops it. On the lane side ``tag_delay`` delays it
+by the slice latency S and writes it into the observation buffer with the
+observation registered in that cycle. ``loop_delay`` is a 64-entry store of
+{intended phase, amplitude bin}, written at stage 25 at the index of the tag
+and read at the returned tag. The pairing is thus exact across deskew steps
+and restarts, and S is the only configuration.
+
+The loop must close before a tag comes round again, within 64 core cycles.
+Counting each buffer at its start level plus three of drift (11), the deskew
+(7), the port bank and observation registers (2), ``cordic_vector`` (7) and
+the bin read (1), the loop is 39 cycles plus S. The limit on S in the
+interface note keeps it under 64 with margin for synchronizer resolution.
+
+Correlation bins
+~~~~~~~~~~~~~~~~
+
+``correlation_bins`` holds ``BINS`` bins of a 40-bit signed phase error sum
+and a 24-bit hit count, with one read, add and write per cycle and forwarding
+for back-to-back hits on one bin. Each bin has its own ``clock_gate``. The
+frame length is limited to 2^24 - 1 samples, so a count never wraps.
+
+``BINS`` is the sizing parameter, 64 planned and 32 to 96 accepted. One bin is
+about 110 instances (64 scan flops, a clock gate and its share of the read
+mux) and 29 um2. It is set after the first synthesis to bring the lane nearest
+22,000 placed instances. Throughput does not depend on it.
+
+Top microarchitecture
+---------------------
+
+- ``u_dfe_input``: the 97-bit input register at the south edge and one
+  fan-out register per lane. The marker from the deskew controller is ORed
+  into the marker bit of every fan-out register in the same cycle.
+- ``u_table_port0`` to ``u_table_port3``: address registers, the lane's two
+  SRAMs (``u_lin``, ``u_am``) and the data registers. The linearization data
+  register selects the 16-bit entry. A table commit takes the SRAM port for
+  one cycle, and the lookup that meets it reuses the previous data.
+- ``u_calibration_sequencer``: frame, copy and clear, with the double-buffered
+  capture in ``u_capture0`` and ``u_capture1``.
+- ``u_deskew_control``: level filter, hold, tracking steps, marker issue and
+  marker window. The window covers the longest marker latency: fan-out (2),
+  lane stages (25), a full buffer (16), synchronizers (3), the largest deskew
+  (7) and the port bank (1), 54 core cycles in all.
+- ``u_apb_slave`` (pclk), ``u_apb_bridge`` and ``u_register_file`` (core).
+  The bridge is a four-phase request and acknowledge with address, data and
+  strobes held stable while the request crosses.
+- ``u_core_reset`` and ``u_pclk_reset``, the top's ``reset_sync`` instances.
+- Wrappers: ``sram_256x64``, ``sram_256x32``, ``clock_gate`` (ICGx1),
+  ``sync_bit`` and ``reset_sync``. No SRAM, clock gate or synchronizer is
+  instantiated outside them.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 16 34
+
+   * - Instance
+     - Macro
+     - Size (um)
+     - Use
+   * - ``u_table_portK.u_lin``
+     - ``fakeram_256x64``
+     - 16.72 x 42
+     - linearization table of lane K, 1,024 codes of 16 bits, four to a word
+   * - ``u_table_portK.u_am``
+     - ``fakeram7_256x32``
+     - 8.36 x 42
+     - AM-AM and AM-PM table of lane K, 256 bins of 2 x 16 bits
+   * - ``u_capture0``, ``u_capture1``
+     - ``fakeram_256x64``
+     - 16.72 x 42
+     - capture buffers, one bin a word
+
+All ten are single-port and have no write mask. Read data is registered
+inside the macro. The stock model drives X when ``ce_in`` is low, so the
+wrappers keep it high while the core is out of reset.
+
+Both macros have typical-only Liberty. Timing on their paths carries a 10%
+derate, and every figure below that rests on them is marked as an estimate:
+read access 218 ps (estimate) and 50 ps of input hold (estimate). Every signal
+pin is on M4 along the left 42 um edge, and the macros block M1 to M4. M4 is
+horizontal, so a turned macro would leave its pins without access. Every SRAM
+is therefore placed unturned (R0 or MY) with its pin edge facing its logic.
+
+Floorplan
+---------
+
+Data enters at the south and leaves at the north, so each lane is a tall
+block with its core side to the south and its slice side to the north, and
+the SRAM band lies between the lanes and the DFE pins.
+
+Lane
+~~~~
+
+The first estimate of the lane's cell area is 3,800 um2. At 58% utilization
+that needs 6,550 um2, and we take 62 x 106 um (6,572 um2). Regions are sized
+from the synthesized area by module: the CORDIC pair, trim and table ports in
+the south 25 um, the bins and the observation CORDIC in the middle 70 um, and
+the buffers, deskew and port bank in the north 11 um. The 64 bins alone take
+about 1,840 um2, so the middle region is set from the synthesis and not from
+this first cut.
+
+Pins are on M5 on the north and south edges:
+
+- north: ``lane_clk``, ``lane_rst_n``, ``slice_code`` and ``slice_obs`` (46
+  pins), with the code word pins in the middle of the edge over the port bank,
+- south: every other port (about 200 pins), grouped by interface, with the
+  ``lut_*`` pins facing the lane's table-port column.
+
+Top
+~~~
+
+The lanes sit in a row along the north edge, lane 0 to the west, with plain
+channels of 2 um. Four lanes and three channels take 254 um, so the die is
+258 um wide with 2 um at each end. The lanes' north edges are 2.7 um below the
+die edge to leave a row strip for the top's port buffers.
+
+The SRAM band lies south of the lanes and is 42 um tall. Under each lane its
+linearization table (MY, pins east) and AM table (R0, pins west) face a
+table-port column of 10 um between them, 16.72 + 10 + 8.36 = 35.1 um in all.
+A row strip of 2 um along every SRAM pin edge is kept free for hold cells. The
+capture buffers take 16.72 um of the remaining 26.9 um under lanes 0 and 1,
+near the APB logic at the west edge. The DFE register row runs along the south
+edge. Top signals cross the SRAMs on M5 to M7.
+
+The height follows from 2.7 um of port strip, 106 um of lane, a 2 um channel,
+42 um of SRAM and about 4 um of DFE row, which gives 157 um.
+
+Top utilization counts the top's cells and SRAMs over the die less the lane
+footprints:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Item
+     - Area (um2)
+   * - die, 258 x 157
+     - 40,506
+   * - four lanes, 62 x 106 each
+     - 26,288
+   * - available to the top
+     - 14,218
+   * - six 256x64 and four 256x32 SRAMs
+     - 5,618
+   * - top cells, first estimate
+     - 1,900
+   * - utilization
+     - 52.9%
+
+The top cells must come to at least 1,775 um2 for the 52% target. The outline
+is fixed after the first synthesis.
+
+Top pins:
+
+- north, over lane K: ``lane_clkK``, ``lane_rst_nK``, ``sliceK_code``,
+  ``sliceK_obs``,
+- south: ``core_clk``, ``core_rst_n``, ``dfe_data``, ``dfe_valid``, the scan
+  ports, ``scan_en`` and ``test_mode``,
+- west: ``pclk``, ``presetn`` and the APB ports.
+
+Clock trees and budgets
+-----------------------
+
+Lane clocks
+~~~~~~~~~~~
+
+The slice interface leaves about a third of the lane period for the launch,
+so each lane clock tree stays shallow. It has two levels from the north pin,
+and the 24 port bank flops share one leaf so that their launch skew stays
+within 25 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Slice output, against the ``lane_clkK`` pin
+     - ps
+   * - period
+     - 941
+   * - output delay
+     - -612
+   * - setup uncertainty
+     - -30
+   * - available
+     - 299
+   * - top clock buffer
+     - 25
+   * - lane clock tree
+     - 110
+   * - clock-to-Q
+     - 65
+   * - lane and top port buffers and wire
+     - 70
+   * - left for 5% OCV on 270 ps (14 ps) and margin
+     - 29
+
+For the observation input, data arrives 612 ps after the pin edge plus two
+port buffers and is captured one period later plus the lane tree insertion,
+which leaves more than 300 ps. At FF the minimum input delay of 0 ps meets a
+capture clock that is late by the insertion, so each observation bit needs
+about 50 ps of delay for hold.
+
+core_clk
+~~~~~~~~
+
+The top tree runs from the south pin to each lane's south pin, the SRAMs and
+the top flops, and the lane's own tree adds about 180 ps. Insertion must stay
+within 595 ps and skew within 100 ps over the registers of top and lanes, and
+the first estimate of insertion is about 400 ps.
+
+The SRAM clock pins are taken off the register tree one level early, about
+60 ps ahead of the table-port flops. Most of the 50 ps SRAM input hold
+(estimate) is then met by skew and not by buffer chains. At FF a scan flop
+gives 46 to 48 ps into the pin, so at zero skew each of the 612 SRAM inputs
+would need about five hold buffers. This skew is intended and is stated as
+such wherever skew is reported.
+
+Logic per stage
+~~~~~~~~~~~~~~~
+
+At SS a core stage has 941 ps less 30 ps of uncertainty, about 65 ps of
+clock-to-Q, about 20 ps of setup and 5% OCV, which leaves about 790 ps of
+logic. Two CORDIC iterations take about 550 ps. The bin read, add and write
+takes 700 to 830 ps and is the longest single-cycle path, so it is the first
+to be split over two stages with forwarding.
+
+SLVT cells are kept to at most 25% of instances and go first to the CORDIC
+carry chains and the bin accumulators. LVT is the main flavour.
+
+Gray pointers
+~~~~~~~~~~~~~
+
+Every Gray pointer bus (two in each of the eight buffers) is launched from a
+flop and captured by a ``sync_bit``. Its datapath delay must stay within
+941 ps and its bit-to-bit spread within 150 ps at both corners, so each
+pointer register is placed next to the first stage of its synchronizer.
+
+Power
+-----
+
+- Lanes: M1 and M2 rails, M5 and M6 straps, supply pins on M6.
+- Top: an M8 and M9 mesh fed at the bump sites, M7 straps, and via stacks down
+  to the lanes' M6 pins and the SRAMs' M4 pins.
+
+The static drop limit of 3% per rail is shared between the levels, because
+their drops add: 0.5% inside a lane from its pins and 2.5% at the top from the
+bumps. The SRAMs draw 3.0 mW per 256x64 and 2.0 mW per 256x32 (estimates),
+26 mW over a band of about 258 x 42 um, or about 2.4 W/mm2. Each bump is
+therefore modelled as several source points over its pad, and the bumps of
+each rail are at most 50 um apart over the band.
+
+Scan
+----
+
+Scan uses SDFHx1 flops, which make inverting chains, and clock gates whose
+test enable is ``scan_en``. Each chain stays in one clock domain, so no lockup
+latches are needed, and no chain ends on the first stage of a synchronizer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Level
+     - ``core_clk``
+     - ``lane_clk``
+     - ``pclk``
+   * - each lane
+     - 4
+     - 1
+     - 0
+   * - top
+     - 2
+     - 0
+     - 1
+
+The lane chains go straight to top ports, so the top has 23 chains. The scan
+ports are declared in the RTL with outputs tied low until they are stitched.
+
+Targets
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 26 28
+
+   * - Target (SS 0.63 V 100 C, 5% OCV, hold also at FF)
+     - Limit
+     - Checked by
+   * - setup and hold, ``func`` and ``shift``
+     - clean
+     - ``signoff``
+   * - ``core_clk`` skew over top and lanes
+     - 100 ps
+     - own script
+   * - ``core_clk`` insertion
+     - 595 ps
+     - own script
+   * - skew of each lane clock
+     - 80 ps
+     - own script
+   * - code word launch skew over 24 flops
+     - 25 ps
+     - own script
+   * - Gray pointer delay, both corners
+     - 941 ps
+     - own script (report)
+   * - Gray pointer bit-to-bit spread, both corners
+     - 150 ps
+     - own script (report)
+   * - SLVT share of instances
+     - 25%
+     - own script
+   * - utilization, lane and top
+     - 58% and 52%
+     - CI floorplan check
+   * - plain channels between lanes
+     - 12 um
+     - CI floorplan check
+   * - top routing layer, lane and top
+     - M6 and M7 (M8, M9 power)
+     - CI floorplan check
+   * - static IR drop per rail, lane and top
+     - 0.5% and 2.5%
+     - ``signoff``
+   * - codes per core cycle at the four slices
+     - 3.998 at least
+     - testbench, workload run
+   * - markers at the four slices, drifting phases
+     - on one lane cycle
+     - testbench, drift_marker run
+
+Verification
+------------
+
+The bit-accurate reference model in ``model/`` comes before the RTL, and the
+self-checking testbench ``tb/pmod_tb.sv`` is written from the interface note
+by an engineer other than the RTL's author. Every run compares each lane's
+stream of code words at its slice with the model. The runs are selected with
+``+test=NAME``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Run
+     - Case
+   * - workload
+     - sustained traffic over at least 4,096 core cycles, prints
+       ``FIGURE codes_per_cycle`` and gives the activity for power
+   * - drift_marker
+     - lane clocks at random drifting phases, all four markers on lane edges
+       less than 941 ps apart, spread reported
+   * - reset_core
+     - ``core_rst_n`` alone in mid-traffic, then an access in the first
+       accepted cycle
+   * - reset_lane
+     - each ``lane_rst_nK`` alone in mid-traffic, including resets of one and
+       two cycles
+   * - reset_apb
+     - ``presetn`` alone with an access in flight, then an access in the
+       first accepted cycle
+   * - table_collision
+     - a linearization commit in mid-traffic, its neighbours, the lookups of
+       codes 4 to 7 and one collision per commit
+   * - capture
+     - double buffering, with a release before and after a copy ends
+   * - apb_errors
+     - every error case of the interface note
+   * - boundary_park
+     - lane edges parked within a few ps of core edges with jitter for 20,000
+       cycles, at most one counted step
+   * - drift_ramp
+     - one lane drifting three periods late and another three early, bins
+       enabled, every word once apart from counted steps, flags clear
+   * - amppm_sweep
+     - every AM-PM entry at +1 degree, constant-amplitude phase sweep over
+       all quadrants, against floating point
+   * - marker_window
+     - a step request forced inside the marker window
+
+Our own scripts cover what ``signoff`` does not measure. All are planned:
+
+- scan shift simulation through every chain, after scan stitching,
+- four-state reset simulation in Icarus, no control output unknown after
+  reset, at RTL freeze,
+- flat timing over both levels, on the first routed top,
+- Gray pointer delay and spread from the routed databases of both levels,
+- clock skew, insertion and code word launch skew, after clock tree
+  synthesis,
+- SLVT share, after placement of each level,
+- utilization, channels, keep-outs, pin sides, macro orientation, routing
+  layers and chains, in CI on every placed database.
