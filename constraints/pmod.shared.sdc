@@ -1,0 +1,40 @@
+# DERATES
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+# The SRAM macros ship a typical Liberty view only, so their cell delays carry twice the usual derate at every corner.
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram*]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram*]
+
+# PORT DRIVE AND LOAD
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# APB BRIDGE CROSSINGS
+# The pclk side holds address, write data and strobe stable behind a four-phase request, and the core side answers
+# with held read data behind its acknowledge. Bound both directions to one core period so that each held bus settles
+# before its synchronized request or acknowledge is seen, and leave hold to the synchronizers.
+set_max_delay 941 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks pclk] -to [get_clocks core_clk]
+# Core side of the same handshake, toward the APB slave.
+set_max_delay 941 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks pclk]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks pclk]
+
+# RESET PINS
+# Every raw reset pin is asynchronous and feeds only the first flop of a reset synchronizer, at the top or inside a
+# lane. Bound the wire to one core period and leave hold to the synchronizers.
+set reset_pins [get_ports {core_rst_n presetn lane_rst_n0 lane_rst_n1 lane_rst_n2 lane_rst_n3}]
+set_max_delay 941 -ignore_clock_latency -from $reset_pins
+set_false_path -hold -from $reset_pins
+
+# SCAN PORT BUDGETS
+# Both modes give every scan port a budget against its chain clock, so that a chain end is never left unconstrained
+# once the chains are stitched.
+proc constrain_scan_ports {clock chains budget} {
+    set reference [at_mean_arrival $clock]
+    foreach chain $chains {
+        set_input_delay {*}$reference -max $budget [get_ports "scan_in\[$chain\]"]
+        set_input_delay {*}$reference -min 0 [get_ports "scan_in\[$chain\]"]
+        set_output_delay {*}$reference -max $budget [get_ports "scan_out\[$chain\]"]
+        set_output_delay {*}$reference -min 0 [get_ports "scan_out\[$chain\]"]
+    }
+}

@@ -1,0 +1,76 @@
+include = "signoff/pmod.limits.toml"
+design = "designs/pmod.json"
+
+[files]
+synth = "build/pmod/1_synth.v"
+odb = "build/pmod/6_final.odb"
+gds = "build/pmod/6_final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/pmod.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/pmod.shift.sdc"]
+
+# MACROS
+[[macro]]
+name = "fakeram_256x64"
+
+[[macro]]
+name = "fakeram7_256x32"
+
+[[macro]]
+name = "pmod_lane"
+lef = "build/pmod_lane/views/pmod_lane.lef"
+gds = "build/pmod_lane/views/pmod_lane.gds"
+lib = { slow = "build/pmod_lane/views/pmod_lane_slow.lib", typical = "build/pmod_lane/views/pmod_lane_typical.lib", fast = "build/pmod_lane/views/pmod_lane_fast.lib" }
+
+# SCAN PORTS
+# Functional mode holds scan ports to the shift rule, a quarter of their chain clock period.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_pct = [0.0, 25.0]
+output_pct = [0.0, 25.0]
+
+# SCAN INSERTION
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are added by the back end, and the scan ports stay tied off in the RTL"
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["apb_pprot", "apb_paddr[0]", "apb_paddr[1]", "apb_penable"]
+reason = "protection attributes are ignored, registers are word aligned, and the slave starts every transfer in its setup phase and holds pready low until the core answers, so the access-phase strobe carries nothing it needs"
+
+[[allow]]
+what = "unread_input"
+names = ["scan_in[20]", "scan_in[21]", "scan_in[22]"]
+reason = "the top chains are stitched by the back end, and until then the RTL leaves their inputs open"
+
+[[allow]]
+what = "constant_output"
+names = ["scan_out[20]", "scan_out[21]", "scan_out[22]"]
+reason = "the top chains are stitched by the back end, and until then the RTL ties their outputs low"
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchronizer"
+from = ["u_apb_bridge.request*", "u_apb_bridge.acknowledge*"]
+reason = "four-phase request and acknowledge of the APB bridge, each a level held until the other side answers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_bridge.held_*", "u_apb_bridge.response_*"]
+reason = "address, write data and strobe are held from the request until the acknowledge, and the read data and error from the acknowledge until the request falls"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "presetn"]
+reason = "raw reset pins, each into its own two-flop reset_sync"
