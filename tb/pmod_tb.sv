@@ -1,0 +1,1389 @@
+`timescale 1ns/1ps
+
+module pmod_tb;
+
+  localparam int LANES = 4;
+  localparam int LENGTH = 4096;          // samples in every stream file
+  localparam int SLICE_LATENCY = 5;
+  localparam int RESYNC_SPAN = 70;       // below the 80 samples in which a stream repeats no code
+  localparam int MAX_MARKERS = 8;
+  localparam logic [23:0] IDLE = 24'h000000;
+  localparam logic [23:0] MARKER = 24'hFC0000;
+
+  // REGISTER MAP
+  localparam logic [15:0] ID = 16'h000;
+  localparam logic [15:0] CONTROL = 16'h004;
+  localparam logic [15:0] COMMAND = 16'h008;
+  localparam logic [15:0] STATUS = 16'h00C;
+  localparam logic [15:0] FRAME_LENGTH = 16'h010;
+  localparam logic [15:0] TRACK_HOLD = 16'h014;
+  localparam logic [15:0] COLLISIONS = 16'h018;
+  localparam logic [15:0] LANE_CONFIG = 16'h020;
+  localparam logic [15:0] LANE_STATUS = 16'h030;
+  localparam logic [15:0] TABLE_SELECT = 16'h040;
+  localparam logic [15:0] TABLE_DATA_LO = 16'h044;
+  localparam logic [15:0] TABLE_DATA_HI = 16'h048;
+  localparam logic [15:0] TABLE_COMMIT = 16'h04C;
+  localparam logic [15:0] CAPTURE = 16'h800;
+  localparam logic [31:0] ID_VALUE = 32'h504D_0100;
+
+  localparam logic [31:0] CMD_MARKER = 32'h1;
+  localparam logic [31:0] CMD_FRAME_START = 32'h2;
+  localparam logic [31:0] CMD_CAPTURE_RELEASE = 32'h4;
+  localparam logic [31:0] CMD_STATUS_CLEAR = 32'h8;
+
+  localparam int FRAME_BUSY = 12;
+  localparam int FRONT_VALID = 13;
+  localparam int FRONT_INDEX = 14;
+  localparam int BACK_PENDING = 15;
+  localparam int MARKER_WINDOW = 16;
+
+  // DUT PORTS
+  logic        core_clk = 0;
+  logic        core_rst_n = 0;
+  logic [95:0] dfe_data = '0;
+  logic        dfe_valid = 0;
+  logic [3:0]  lane_clk = '0;
+  logic [3:0]  lane_rst_n = '0;
+  logic [23:0] slice_code [LANES];
+  logic [19:0] slice_obs [LANES];
+  logic        pclk = 0;
+  logic        presetn = 0;
+  logic        apb_psel = 0;
+  logic        apb_penable = 0;
+  logic        apb_pwrite = 0;
+  logic [15:0] apb_paddr = '0;
+  logic [31:0] apb_pwdata = '0;
+  logic [3:0]  apb_pstrb = '0;
+  logic [2:0]  apb_pprot = '0;
+  logic [31:0] apb_prdata;
+  logic        apb_pready;
+  logic        apb_pslverr;
+  logic [22:0] scan_out;
+
+  pmod dut (
+    .core_clk    (core_clk),
+    .core_rst_n  (core_rst_n),
+    .dfe_data    (dfe_data),
+    .dfe_valid   (dfe_valid),
+    .lane_clk0   (lane_clk[0]),
+    .lane_clk1   (lane_clk[1]),
+    .lane_clk2   (lane_clk[2]),
+    .lane_clk3   (lane_clk[3]),
+    .lane_rst_n0 (lane_rst_n[0]),
+    .lane_rst_n1 (lane_rst_n[1]),
+    .lane_rst_n2 (lane_rst_n[2]),
+    .lane_rst_n3 (lane_rst_n[3]),
+    .slice0_code (slice_code[0]),
+    .slice1_code (slice_code[1]),
+    .slice2_code (slice_code[2]),
+    .slice3_code (slice_code[3]),
+    .slice0_obs  (slice_obs[0]),
+    .slice1_obs  (slice_obs[1]),
+    .slice2_obs  (slice_obs[2]),
+    .slice3_obs  (slice_obs[3]),
+    .pclk        (pclk),
+    .presetn     (presetn),
+    .apb_psel    (apb_psel),
+    .apb_penable (apb_penable),
+    .apb_pwrite  (apb_pwrite),
+    .apb_paddr   (apb_paddr),
+    .apb_pwdata  (apb_pwdata),
+    .apb_pstrb   (apb_pstrb),
+    .apb_pprot   (apb_pprot),
+    .apb_prdata  (apb_prdata),
+    .apb_pready  (apb_pready),
+    .apb_pslverr (apb_pslverr),
+    .scan_en     (1'b0),
+    .test_mode   (1'b0),
+    .scan_in     (23'd0),
+    .scan_out    (scan_out)
+  );
+
+  for (genvar k = 0; k < LANES; k++) begin : g_slice
+    slice_model #(.LATENCY(SLICE_LATENCY)) u_slice (
+      .lane_clk (lane_clk[k]),
+      .code     (slice_code[k]),
+      .obs      (slice_obs[k])
+    );
+  end
+
+  // RUN CONTROL
+  string   test_name;
+  real     period_ns = 0.941;
+  realtime core_start = 5.0;             // first rising core edge
+  int      errors = 0;
+  longint  watchdog_ns = 120_000;
+
+  function automatic void fail(input string message);
+    errors++;
+    $display("BENCH FAIL t=%0.3f ns %s", $realtime, message);
+    if (errors >= 10) begin
+      $display("BENCH FAIL stopping after %0d errors", errors);
+      $finish;
+    end
+  endfunction
+
+  initial begin
+    #(watchdog_ns);
+    fail($sformatf("watchdog: %s still running after %0d ns", test_name, watchdog_ns));
+    $finish;
+  end
+
+  // CLOCKS
+  // Edges are scheduled at absolute times so that rounding to 1 ps never
+  // accumulates into a frequency offset between core and lane clocks.
+  real lane_offset_ps [LANES] = '{0.0, 0.0, 0.0, 0.0};
+  real lane_drift_ps [LANES] = '{0.0, 0.0, 0.0, 0.0};   // per cycle
+  real lane_jitter_ps [LANES] = '{0.0, 0.0, 0.0, 0.0};  // peak
+  bit  clocks_on = 0;
+
+  initial begin
+    longint cycle;
+    wait (clocks_on);
+    cycle = 0;
+    forever begin
+      #(core_start + cycle * period_ns - $realtime);
+      core_clk = 1;
+      #(period_ns / 2.0);
+      core_clk = 0;
+      cycle++;
+    end
+  end
+
+  initial begin
+    wait (clocks_on);
+    #3.217;
+    forever begin
+      pclk = 1;
+      #2.5;
+      pclk = 0;
+      #2.5;
+    end
+  end
+
+  for (genvar k = 0; k < LANES; k++) begin : g_lane_clock
+    initial begin
+      longint  cycle;
+      realtime rise;
+      real     jitter;
+      wait (clocks_on);
+      cycle = 0;
+      forever begin
+        jitter = lane_jitter_ps[k] * ($urandom_range(0, 2000) / 1000.0 - 1.0);
+        rise = core_start + cycle * period_ns + (lane_offset_ps[k] + jitter) / 1000.0;
+        if (rise > $realtime)
+          #(rise - $realtime);
+        lane_clk[k] = 1;
+        #(period_ns / 2.0);
+        lane_clk[k] = 0;
+        lane_offset_ps[k] += lane_drift_ps[k];
+        cycle++;
+      end
+    end
+  end
+
+  task automatic wait_core(input int cycles);
+    repeat (cycles) @(posedge core_clk);
+  endtask
+
+  // STREAM FILES
+  logic [95:0] samples [LENGTH];
+  logic [95:0] codes [LENGTH];
+  logic [95:0] codes_new [LENGTH];
+  logic [95:0] codes_stale [LENGTH];
+  logic [79:0] table_loads [2048];
+  logic [63:0] expected_bins [256];
+  bit          collision_mode = 0;
+  int          collision_lane = 2;
+
+  task automatic read_set(input string name);
+    $readmemh({"tests/cases/", name, "_samples.hex"}, samples);
+    $readmemh({"tests/cases/", name, "_codes.hex"}, codes);
+    $readmemh({"tests/cases/", name, "_tables.hex"}, table_loads);
+    for (int n = 0; n < LENGTH; n++) begin
+      codes_new[n] = codes[n];
+      codes_stale[n] = codes[n];
+    end
+  endtask
+
+  // DFE DRIVER
+  longint next_sample = 0;       // index of the next valid sample to drive
+  longint pin_sample = -1;       // index on the pins, -1 while dfe_valid is low
+  bit     traffic = 0;
+  int     gap_percent = 0;
+
+  always @(posedge core_clk) begin
+    if (traffic && ($urandom_range(0, 99) >= gap_percent)) begin
+      dfe_valid <= 1'b1;
+      dfe_data <= samples[next_sample % LENGTH];
+      pin_sample <= next_sample;
+      next_sample <= next_sample + 1;
+    end else begin
+      dfe_valid <= 1'b0;
+      dfe_data <= {$urandom, $urandom, $urandom};
+      pin_sample <= -1;
+    end
+  end
+
+  function automatic logic [23:0] code_of(input int lane, input longint index, input int version);
+    logic [95:0] row;
+    case (version)
+      1: row = codes_new[index % LENGTH];
+      2: row = codes_stale[index % LENGTH];
+      default: row = codes[index % LENGTH];
+    endcase
+    return row[24 * lane +: 24];
+  endfunction
+
+  // SLICE CHECKER
+  longint  edge_count [LANES] = '{0, 0, 0, 0};
+  realtime rise_time [LANES];
+  bit      checking = 0;
+  longint  next_index [LANES] = '{0, 0, 0, 0};
+  logic [23:0] last_word [LANES];
+  bit      last_data [LANES] = '{0, 0, 0, 0};
+  int      data_words [LANES] = '{0, 0, 0, 0};
+  int      repeats [LANES] = '{0, 0, 0, 0};
+  int      drops [LANES] = '{0, 0, 0, 0};
+  int      resyncs [LANES] = '{0, 0, 0, 0};
+  realtime watch_from = 1.0e12;
+  realtime watched_anomaly [LANES] = '{0.0, 0.0, 0.0, 0.0};  // first repeat or drop after watch_from
+  bit      no_idle [LANES] = '{0, 0, 0, 0};
+  bit      resync_armed [LANES] = '{0, 0, 0, 0};
+  longint  resync_min [LANES] = '{0, 0, 0, 0};
+  longint  resync_edge [LANES] = '{0, 0, 0, 0};
+  longint  idle_from [LANES] = '{-1, -1, -1, -1};
+  longint  idle_until [LANES] = '{-1, -1, -1, -1};
+  longint  data_from [LANES] = '{-1, -1, -1, -1};
+  longint  data_until [LANES] = '{-1, -1, -1, -1};
+  int      markers_issued = 0;
+  int      markers_seen [LANES] = '{0, 0, 0, 0};
+  longint  marker_index [LANES][MAX_MARKERS];
+  realtime marker_time [LANES][MAX_MARKERS];
+  realtime count_from = 0.0;
+  realtime count_until = 0.0;
+  longint  window_words = 0;
+  bit      collision_new = 0;
+  int      collision_stale = 0;
+  bit      sweep_check = 0;
+  real     sweep_tolerance = 0.23;        // degrees, worst code word phase error of the datapath
+  real     sweep_worst = 0.0;
+
+  // On the collision lane a word may come from the old table, from the new one
+  // or, once, from the lookup that met the commit. The first word that only
+  // the new table explains ends the old table for good.
+  function automatic bit word_matches(input int lane, input longint index, input logic [23:0] word);
+    logic [23:0] old_word;
+    logic [23:0] new_word;
+    logic [23:0] stale_word;
+    old_word = code_of(lane, index, 0);
+    if (!(collision_mode && lane == collision_lane))
+      return word == old_word;
+    new_word = code_of(lane, index, 1);
+    stale_word = code_of(lane, index, 2);
+    if (collision_new)
+      return word == new_word;
+    if (word == old_word)
+      return 1;
+    if (word == new_word) begin
+      collision_new = 1;
+      return 1;
+    end
+    if (word == stale_word) begin
+      collision_new = 1;
+      collision_stale++;
+      return 1;
+    end
+    return 0;
+  endfunction
+
+  function automatic real word_degrees(input logic [23:0] word);
+    real i;
+    real q;
+    i = real'(word[15:8]);
+    q = real'(word[7:0]);
+    if (word[17:16] == 2'd1 || word[17:16] == 2'd2)
+      i = -i;
+    if (word[17:16] == 2'd2 || word[17:16] == 2'd3)
+      q = -q;
+    return $atan2(q, i) * 180.0 / 3.14159265358979;
+  endfunction
+
+  function automatic void check_sweep(input int lane, input longint index, input logic [23:0] word);
+    logic [23:0] sample;
+    real error;
+    sample = samples[index % LENGTH][24 * lane +: 24];
+    error = word_degrees(word) - 1.0
+          - $atan2(real'($signed(sample[23:12])), real'($signed(sample[11:0]))) * 180.0 / 3.14159265358979;
+    while (error > 180.0)
+      error -= 360.0;
+    while (error < -180.0)
+      error += 360.0;
+    if (error < 0.0)
+      error = -error;
+    if (error > sweep_worst)
+      sweep_worst = error;
+    if (error > sweep_tolerance)
+      fail($sformatf("lane %0d sample %0d: phase off by %0.3f degrees after +1 degree AM-PM", lane, index, error));
+  endfunction
+
+  function automatic void note_anomaly(input int lane, input realtime launched);
+    if (launched >= watch_from && watched_anomaly[lane] == 0.0)
+      watched_anomaly[lane] = launched;
+  endfunction
+
+  function automatic void check_word(input int lane, input logic [23:0] word, input longint launch, input realtime launched);
+    bit found;
+    longint first;
+    if (!checking)
+      return;
+
+    if (launched >= count_from && launched < count_until && word != IDLE)
+      window_words++;
+
+    // edges with a stated outcome
+    if (launch >= idle_from[lane] && launch < idle_until[lane] && word != IDLE)
+      fail($sformatf("lane %0d edge %0d: %h where IDLE is due", lane, launch, word));
+    if (launch >= data_from[lane] && launch < data_until[lane] && (word == IDLE || word == MARKER))
+      fail($sformatf("lane %0d edge %0d: %h where a data word is due", lane, launch, word));
+
+    if (word == IDLE) begin
+      if (no_idle[lane])
+        fail($sformatf("lane %0d edge %0d: IDLE in sustained traffic", lane, launch));
+      last_data[lane] = 0;
+      return;
+    end
+
+    if (word == MARKER) begin
+      if (markers_seen[lane] >= markers_issued)
+        fail($sformatf("lane %0d: marker %0d but only %0d issued", lane, markers_seen[lane] + 1, markers_issued));
+      else begin
+        marker_index[lane][markers_seen[lane]] = next_index[lane];
+        marker_time[lane][markers_seen[lane]] = launched;
+      end
+      markers_seen[lane]++;
+      next_index[lane]++;
+      last_word[lane] = word;
+      last_data[lane] = 0;
+      return;
+    end
+
+    // data word in order, a deskew repeat or drop, or the first after a restart
+    if (word_matches(lane, next_index[lane], word)) begin
+      next_index[lane]++;
+    end else if (last_data[lane] && word == last_word[lane]) begin
+      repeats[lane]++;
+      note_anomaly(lane, launched);
+    end else if (!resync_armed[lane] && word_matches(lane, next_index[lane] + 1, word)) begin
+      drops[lane]++;
+      note_anomaly(lane, launched);
+      next_index[lane] += 2;
+    end else if (resync_armed[lane]) begin
+      found = 0;
+      first = next_index[lane] > resync_min[lane] ? next_index[lane] : resync_min[lane];
+      for (longint index = first; index < first + RESYNC_SPAN && !found; index++) begin
+        if (word_matches(lane, index, word)) begin
+          found = 1;
+          next_index[lane] = index + 1;
+        end
+      end
+      if (found) begin
+        resyncs[lane]++;
+        resync_armed[lane] = 0;
+        resync_edge[lane] = launch;
+      end else
+        fail($sformatf("lane %0d edge %0d: %h matches no sample from %0d after the restart", lane, launch, word, resync_min[lane]));
+    end else begin
+      fail($sformatf("lane %0d edge %0d: %h, expected %h (sample %0d)", lane, launch, word,
+                     code_of(lane, next_index[lane], collision_new ? 1 : 0), next_index[lane]));
+      next_index[lane]++;
+    end
+
+    if (sweep_check)
+      check_sweep(lane, next_index[lane] - 1, word);
+    data_words[lane]++;
+    last_word[lane] = word;
+    last_data[lane] = 1;
+  endfunction
+
+  for (genvar k = 0; k < LANES; k++) begin : g_monitor
+    always @(posedge lane_clk[k]) begin
+      edge_count[k] <= edge_count[k] + 1;
+      rise_time[k] <= $realtime;
+    end
+
+    // Sampled half a cycle after launch, where the port bank is settled.
+    always @(negedge lane_clk[k])
+      check_word(k, slice_code[k], edge_count[k], rise_time[k]);
+  end
+
+  // APB MASTER
+  realtime apb_end = -1.0;
+  int      apb_limit = 16;               // pclk cycles from setup to completion
+  bit      apb_abort = 0;
+
+  task automatic apb_access(input bit write, input logic [15:0] address, input logic [31:0] wdata,
+                            input logic [3:0] strobe, output logic [31:0] rdata, output bit error);
+    int cycles;
+    if ($realtime != apb_end)
+      @(posedge pclk);
+    apb_psel <= 1'b1;
+    apb_penable <= 1'b0;
+    apb_pwrite <= write;
+    apb_paddr <= address;
+    apb_pwdata <= wdata;
+    apb_pstrb <= write ? strobe : 4'h0;
+    apb_pprot <= 3'($urandom);
+    @(posedge pclk);
+    apb_penable <= 1'b1;
+    cycles = 1;
+    @(negedge pclk);
+    while (!apb_pready && !apb_abort) begin
+      @(negedge pclk);
+      cycles++;
+      if (cycles == apb_limit + 1)
+        fail($sformatf("APB %s of 0x%03h: no pready within %0d pclk cycles of its setup phase",
+                       write ? "write" : "read", address, apb_limit));
+    end
+    rdata = apb_prdata;
+    error = apb_pslverr;
+    if (apb_abort) begin
+      apb_psel <= 1'b0;
+      apb_penable <= 1'b0;
+      apb_end = -1.0;
+      return;
+    end
+    if ((error || write) && rdata != 32'h0)
+      fail($sformatf("APB %s of 0x%03h: prdata %h on a %s response", write ? "write" : "read", address, rdata,
+                     error ? "error" : "write"));
+    @(posedge pclk);
+    apb_psel <= 1'b0;
+    apb_penable <= 1'b0;
+    apb_end = $realtime;
+  endtask
+
+  task automatic write_reg(input logic [15:0] address, input logic [31:0] data);
+    logic [31:0] rdata;
+    bit error;
+    apb_access(1, address, data, 4'hF, rdata, error);
+    if (error)
+      fail($sformatf("write of %h to 0x%03h: pslverr", data, address));
+  endtask
+
+  task automatic read_reg(input logic [15:0] address, output logic [31:0] data);
+    bit error;
+    apb_access(0, address, 32'h0, 4'h0, data, error);
+    if (error)
+      fail($sformatf("read of 0x%03h: pslverr", address));
+  endtask
+
+  task automatic expect_reg(input logic [15:0] address, input logic [31:0] mask, input logic [31:0] value);
+    logic [31:0] data;
+    read_reg(address, data);
+    if ((data & mask) != (value & mask))
+      fail($sformatf("0x%03h reads %h, expected %h under mask %h", address, data, value, mask));
+  endtask
+
+  task automatic expect_error(input bit write, input logic [15:0] address, input logic [31:0] data, input logic [3:0] strobe);
+    logic [31:0] rdata;
+    bit error;
+    apb_access(write, address, data, strobe, rdata, error);
+    if (!error)
+      fail($sformatf("%s of 0x%03h with strobe %h: no pslverr", write ? "write" : "read", address, strobe));
+  endtask
+
+  // TABLES
+  logic [31:0] staged_lo = 32'h0;
+  logic [31:0] staged_hi = 32'h0;
+
+  task automatic commit_word(input logic [79:0] load);
+    write_reg(TABLE_SELECT, {19'd0, load[76], 2'd0, load[73:72], load[71:64]});
+    if (load[31:0] != staged_lo) begin
+      write_reg(TABLE_DATA_LO, load[31:0]);
+      staged_lo = load[31:0];
+    end
+    if (load[79:76] == 4'd0 && load[63:32] != staged_hi) begin
+      write_reg(TABLE_DATA_HI, load[63:32]);
+      staged_hi = load[63:32];
+    end
+    write_reg(TABLE_COMMIT, $urandom);
+  endtask
+
+  int table_count = 0;
+
+  task automatic load_tables();
+    table_count = 0;
+    while (table_count < 2048 && table_loads[table_count][79:76] != 4'hF) begin
+      commit_word(table_loads[table_count]);
+      table_count++;
+    end
+    $display("%s: %0d table words written", test_name, table_count);
+  endtask
+
+  // RESETS AND BRING-UP
+  task automatic start_checking();
+    for (int k = 0; k < LANES; k++) begin
+      next_index[k] = next_sample;
+      last_data[k] = 0;
+    end
+    checking = 1;
+  endtask
+
+  // Resets are applied away from every edge so that the count of edges that
+  // sample a new level is exact.
+  task automatic release_resets(input string set);
+    read_set(set);
+    clocks_on = 1;
+    wait_core(12);
+    @(negedge core_clk);
+    core_rst_n = 1;
+    for (int k = 0; k < LANES; k++) begin
+      @(negedge lane_clk[k]);
+      lane_rst_n[k] = 1;
+    end
+    @(negedge pclk);
+    presetn = 1;
+    wait_core(60);
+    start_checking();
+    expect_reg(ID, 32'hFFFF_FFFF, ID_VALUE);
+    expect_reg(STATUS, 32'hFFFF_FFFF, 32'h0000_000F);
+  endtask
+
+  task automatic configure(input bit track, input int hold);
+    write_reg(TRACK_HOLD, hold);
+    for (int k = 0; k < LANES; k++)
+      write_reg(LANE_CONFIG + 4 * k, SLICE_LATENCY);
+    write_reg(CONTROL, {31'd0, track});
+  endtask
+
+  task automatic bring_up(input string set, input bit track, input int hold);
+    release_resets(set);
+    load_tables();
+    configure(track, hold);
+    traffic = 1;
+  endtask
+
+  task automatic random_phases(input real drift);
+    for (int k = 0; k < LANES; k++) begin
+      lane_offset_ps[k] = real'($urandom_range(0, 940));
+      lane_drift_ps[k] = drift * ($urandom_range(0, 2000) / 1000.0 - 1.0);
+    end
+  endtask
+
+  task automatic sustain(input bit on);
+    for (int k = 0; k < LANES; k++)
+      no_idle[k] = on;
+  endtask
+
+  task automatic wait_data();
+    int guard;
+    guard = 0;
+    while (guard < 400 && (data_words[0] == 0 || data_words[1] == 0 || data_words[2] == 0 || data_words[3] == 0)) begin
+      wait_core(1);
+      guard++;
+    end
+    if (guard == 400)
+      fail("no data word at some slice 400 cycles after traffic started");
+    wait_core(4);
+  endtask
+
+  task automatic issue_marker();
+    markers_issued++;
+    write_reg(COMMAND, CMD_MARKER);
+  endtask
+
+  task automatic wait_markers(input int cycles);
+    int guard;
+    guard = 0;
+    while (guard < cycles && (markers_seen[0] < markers_issued || markers_seen[1] < markers_issued
+                              || markers_seen[2] < markers_issued || markers_seen[3] < markers_issued)) begin
+      wait_core(1);
+      guard++;
+    end
+  endtask
+
+  function automatic real marker_spread(input int number);
+    realtime first;
+    realtime last;
+    first = marker_time[0][number];
+    last = first;
+    for (int k = 1; k < LANES; k++) begin
+      if (marker_time[k][number] < first)
+        first = marker_time[k][number];
+      if (marker_time[k][number] > last)
+        last = marker_time[k][number];
+    end
+    return (last - first) * 1000.0;
+  endfunction
+
+  // FINAL CHECKS
+  task automatic check_steps(input bit exact_limit, input int limit);
+    logic [31:0] data;
+    for (int k = 0; k < LANES; k++) begin
+      read_reg(LANE_STATUS + 4 * k, data);
+      if (repeats[k] + drops[k] > data[31:16])
+        fail($sformatf("lane %0d: %0d repeats and %0d drops but %0d counted steps", k, repeats[k], drops[k], data[31:16]));
+      if (exact_limit && data[31:16] > limit)
+        fail($sformatf("lane %0d: %0d counted steps, at most %0d allowed", k, data[31:16], limit));
+      $display("%s: lane %0d %0d words, %0d repeats, %0d drops, %0d restarts, %0d steps, deskew %0d",
+               test_name, k, data_words[k], repeats[k], drops[k], resyncs[k], data[31:16], data[10:8]);
+    end
+  endtask
+
+  task automatic check_flags();
+    logic [31:0] data;
+    read_reg(STATUS, data);
+    if (data[11:4] != 8'h00)
+      fail($sformatf("STATUS %h: overflow or underflow set", data));
+  endtask
+
+  task automatic finish_run();
+    for (int k = 0; k < LANES; k++) begin
+      if (markers_seen[k] != markers_issued)
+        fail($sformatf("lane %0d: %0d markers seen, %0d issued", k, markers_seen[k], markers_issued));
+      for (int m = 0; m < markers_issued && m < MAX_MARKERS && m < markers_seen[k]; m++)
+        if (marker_index[k][m] != marker_index[0][m])
+          fail($sformatf("marker %0d replaced sample %0d on lane %0d but %0d on lane 0", m, marker_index[k][m], k, marker_index[0][m]));
+      if (data_words[k] == 0)
+        fail($sformatf("lane %0d: no data word checked", k));
+    end
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %0d errors", errors);
+    $finish;
+  endtask
+
+  // WORKLOAD
+  task automatic run_workload();
+    int window;
+    real per_cycle;
+    random_phases(0.02);
+    bring_up("base", 1, 64);
+    wait_data();
+    sustain(1);
+
+    // a frame runs through the window so that the bins toggle too
+    write_reg(COMMAND, CMD_FRAME_START);
+    wait_core(16);
+    window = 6000;
+    count_from = $realtime;
+    count_until = count_from + window * period_ns;
+    wait_core(window + 4);
+    per_cycle = real'(window_words) / window;
+    $display("FIGURE codes_per_cycle %0.4f", per_cycle);
+    $display("FIGURE cycles %0d", window);
+    if (per_cycle < 3.998)
+      fail($sformatf("%0d code words in %0d core cycles", window_words, window));
+
+    check_flags();
+    check_steps(0, 0);
+    finish_run();
+  endtask
+
+  // MARKER ALIGNMENT UNDER DRIFT
+  bit drifting = 0;
+
+  task automatic run_drift_marker();
+    real spread;
+    real worst;
+    random_phases(0.15);
+    bring_up("base", 1, 4);
+    wait_data();
+    sustain(1);
+
+    drifting = 1;
+    fork
+      while (drifting) begin
+        wait_core(500);
+        for (int k = 0; k < LANES; k++)
+          lane_drift_ps[k] = 0.2 * ($urandom_range(0, 2000) / 1000.0 - 1.0);
+      end
+    join_none
+
+    worst = 0.0;
+    for (int m = 0; m < 3; m++) begin
+      wait_core(1500);
+      issue_marker();
+      wait_markers(400);
+      if (markers_seen[0] <= m || markers_seen[1] <= m || markers_seen[2] <= m || markers_seen[3] <= m) begin
+        fail($sformatf("marker %0d did not reach every slice", m));
+      end else begin
+        spread = marker_spread(m);
+        $display("drift_marker: marker %0d spread %0.0f ps, lane offsets %0.0f %0.0f %0.0f %0.0f ps", m, spread,
+                 lane_offset_ps[0], lane_offset_ps[1], lane_offset_ps[2], lane_offset_ps[3]);
+        if (spread > worst)
+          worst = spread;
+        if (spread >= period_ns * 1000.0)
+          fail($sformatf("markers %0.0f ps apart", spread));
+      end
+    end
+    drifting = 0;
+    $display("drift_marker: largest marker spread %0.0f ps", worst);
+
+    check_flags();
+    check_steps(0, 0);
+    finish_run();
+  endtask
+
+  // CORE RESET
+  // Fraction of a core period from the last core edge to time t.
+  function automatic real core_phase(input realtime t);
+    real cycles;
+    cycles = (t - core_start) / period_ns;
+    return cycles - $floor(cycles);
+  endfunction
+
+  task automatic arm_restart(input int lane, input longint first_sample);
+    resync_armed[lane] = 1;
+    resync_min[lane] = first_sample;
+  endtask
+
+  bit inflight = 0;
+
+  // The sample registered at the third core edge that samples the pin high
+  // is the first one that a lane may show again.
+  task automatic release_core(output longint rise_edge [LANES]);
+    core_rst_n = 1;
+    for (int k = 0; k < LANES; k++) begin
+      rise_edge[k] = edge_count[k];
+      if (idle_until[k] >= 0)
+        idle_until[k] = edge_count[k] + 1;
+    end
+    repeat (3) @(posedge core_clk);
+    for (int k = 0; k < LANES; k++)
+      resync_min[k] = pin_sample >= 0 ? pin_sample : next_sample;
+  endtask
+
+  task automatic run_reset_core();
+    longint rise_edge [LANES];
+    logic [31:0] value;
+    logic [31:0] rdata;
+    bit error;
+    int hold;
+    random_phases(0.0);
+    bring_up("base", 0, 64);
+    wait_data();
+
+    for (int n = 0; n < 16; n++) begin
+      hold = 20 + n;                       // every hold length modulo 16
+      sustain(1);
+      wait_core(40 + $urandom_range(0, 40));
+      sustain(0);
+
+      // an access in flight when the pin falls completes either way
+      inflight = 0;
+      if (n == 5) begin
+        inflight = 1;
+        fork
+          begin
+            apb_access(1, TRACK_HOLD, 32'h22, 4'hF, rdata, error);
+            inflight = 0;
+          end
+        join_none
+        @(posedge pclk);
+      end
+
+      @(negedge core_clk);
+      core_rst_n = 0;
+      $display("reset_core: reset %0d at %0.3f ns, %0d cycles or more", n, $realtime, hold);
+      for (int k = 0; k < LANES; k++)
+        arm_restart(k, next_sample + 1_000_000);
+      wait_core(3);
+      for (int k = 0; k < LANES; k++) begin
+        idle_from[k] = edge_count[k] + 8;
+        idle_until[k] = edge_count[k] + 1_000_000;
+      end
+      wait_core(hold - 3);
+      wait (!inflight);
+
+      // The first access after the reset has its setup phase sampled
+      // exactly 2 ns after the pin rises, which the core side must carry out.
+      if (n % 4 == 1) begin
+        value = 32'h300 + n;
+        forever begin
+          @(posedge pclk);
+          if (core_phase($realtime + 3.0) > 0.06 && core_phase($realtime + 3.0) < 0.94)
+            break;
+        end
+        apb_end = $realtime;
+        fork
+          apb_access(1, FRAME_LENGTH, value, 4'hF, rdata, error);
+          begin
+            #3.0;
+            release_core(rise_edge);
+          end
+        join
+        if (error)
+          fail($sformatf("access sampled 2 ns after the core reset release: pslverr"));
+      end else begin
+        @(negedge core_clk);
+        release_core(rise_edge);
+      end
+      staged_lo = 32'h0;
+      staged_hi = 32'h0;
+      wait_core(70);
+      for (int k = 0; k < LANES; k++) begin
+        if (resync_armed[k])
+          fail($sformatf("lane %0d: no data 70 core cycles after core reset %0d", k, n));
+        else if (resync_edge[k] > rise_edge[k] + 48)
+          fail($sformatf("lane %0d: first data word on edge %0d after the core reset release", k, resync_edge[k] - rise_edge[k]));
+        idle_from[k] = -1;
+        idle_until[k] = -1;
+      end
+      if (n % 4 == 1)
+        expect_reg(FRAME_LENGTH, 32'hFFFF_FFFF, value);
+      else
+        expect_reg(FRAME_LENGTH, 32'hFFFF_FFFF, 32'h1000);
+    end
+
+    check_flags();
+    check_steps(1, 0);
+    finish_run();
+  endtask
+
+  // LANE RESETS
+  task automatic run_reset_lane();
+    int lanes [8] = '{0, 1, 2, 3, 2, 0, 3, 1};
+    int holds [8] = '{1, 2, 60, 7, 1, 2, 17, 3};
+    longint fall;
+    longint rise;
+    logic [31:0] data;
+    int k;
+    random_phases(0.0);
+    bring_up("base", 1, 4);
+    wait_data();
+    sustain(1);
+    wait_core(300);
+
+    for (int n = 0; n < 8; n++) begin
+      k = lanes[n];
+      no_idle[k] = 0;
+      @(negedge lane_clk[k]);
+      fall = edge_count[k];
+      lane_rst_n[k] = 0;
+      data_from[k] = fall + 1;
+      data_until[k] = fall + 3;
+      idle_from[k] = fall + 3;
+      idle_until[k] = fall + holds[n] + 3;
+      arm_restart(k, next_sample + 1_000_000);
+      if (holds[n] > 40) begin
+        wait_core(20);
+        read_reg(STATUS, data);
+        if (data[3:0] != (4'hF & ~(4'h1 << k)))
+          fail($sformatf("STATUS %h during the reset of lane %0d", data, k));
+      end
+      do
+        @(negedge lane_clk[k]);
+      while (edge_count[k] < fall + holds[n]);
+      lane_rst_n[k] = 1;
+      rise = edge_count[k];
+
+      // Words written before the lane side is back are lost, and the pipeline
+      // ahead of the code buffer holds at most 28 samples.
+      resync_min[k] = next_sample - 30;
+      while (edge_count[k] < rise + 60)
+        @(negedge lane_clk[k]);
+      if (resync_armed[k])
+        fail($sformatf("lane %0d: no data 60 edges after its reset of %0d cycles", k, holds[n]));
+      else if (resync_edge[k] > rise + 48)
+        fail($sformatf("lane %0d: first data word on edge %0d after its reset", k, resync_edge[k] - rise));
+      no_idle[k] = 1;
+      expect_reg(STATUS, 32'h0000_000F, 32'h0000_000F);
+      wait_core(250);
+    end
+
+    check_flags();
+    check_steps(0, 0);
+    finish_run();
+  endtask
+
+  // APB RESET
+  task automatic run_reset_apb();
+    logic [31:0] rdata;
+    logic [31:0] data;
+    bit error;
+    random_phases(0.0);
+    bring_up("base", 1, 16);
+    wait_data();
+    sustain(1);
+    wait_core(100);
+
+    for (int n = 0; n < 2; n++) begin
+      // write in flight when the pin falls; its response is lost
+      if (n == 0) begin
+        inflight = 1;
+        fork
+          begin
+            apb_access(1, FRAME_LENGTH, 32'h777, 4'hF, rdata, error);
+            inflight = 0;
+          end
+        join_none
+        @(posedge pclk);
+        @(posedge pclk);
+      end
+      @(negedge pclk);
+      presetn = 0;
+      apb_abort = 1;
+      wait (!inflight);
+      apb_abort = 0;
+
+      // outputs at rest from the third edge that samples the pin low
+      repeat (3) @(posedge pclk);
+      repeat (4) begin
+        @(negedge pclk);
+        if (apb_pready || apb_pslverr || apb_prdata != 32'h0)
+          fail($sformatf("APB outputs %b %b %h during presetn", apb_pready, apb_pslverr, apb_prdata));
+      end
+
+      // first setup phase accepted: sampled at the third edge that samples the pin high
+      @(negedge pclk);
+      presetn = 1;
+      @(posedge pclk);
+      @(posedge pclk);
+      apb_end = $realtime;
+      apb_limit = 32;
+      apb_access(0, FRAME_LENGTH, 32'h0, 4'h0, data, error);
+      apb_limit = 16;
+      if (error)
+        fail("first access after presetn: pslverr");
+      else if (n == 0 && data != 32'h1000 && data != 32'h777)
+        fail($sformatf("first read after presetn returns %h, not the old or the written FRAME_LENGTH", data));
+      else if (n == 1 && data != 32'h555)
+        fail($sformatf("first read after presetn returns %h, expected 555", data));
+      $display("reset_apb: FRAME_LENGTH after the lost write reads %h", data);
+      write_reg(FRAME_LENGTH, 32'h555);
+      expect_reg(FRAME_LENGTH, 32'hFFFF_FFFF, 32'h555);
+      wait_core(200);
+    end
+
+    check_flags();
+    check_steps(0, 0);
+    finish_run();
+  endtask
+
+  // TABLE WRITE COLLISION
+  logic [79:0] commit_load [2];
+
+  task automatic run_table_collision();
+    logic [79:0] am_load;
+    logic [31:0] data;
+    int count;
+    random_phases(0.0);
+    bring_up("collision", 0, 64);
+    $readmemh("tests/cases/collision_codes_new.hex", codes_new);
+    $readmemh("tests/cases/collision_codes_stale.hex", codes_stale);
+    $readmemh("tests/cases/collision_commit.hex", commit_load);
+    collision_mode = 1;
+    collision_lane = commit_load[0][73:72];
+    wait_data();
+    sustain(1);
+    wait_core(200);
+
+    // every commit of the load counted once
+    read_reg(COLLISIONS, data);
+    if (data != table_count)
+      fail($sformatf("COLLISIONS %0d after %0d commits", data, table_count));
+    write_reg(COMMAND, CMD_STATUS_CLEAR);
+    expect_reg(COLLISIONS, 32'hFFFF_FFFF, 32'h0);
+
+    // staging alone changes nothing
+    write_reg(TABLE_SELECT, {19'd0, 1'b0, 2'd0, commit_load[0][73:72], commit_load[0][71:64]});
+    write_reg(TABLE_DATA_LO, commit_load[0][31:0]);
+    write_reg(TABLE_DATA_HI, commit_load[0][63:32]);
+    staged_lo = commit_load[0][31:0];
+    staged_hi = commit_load[0][63:32];
+    wait_core(300);
+    if (collision_new)
+      fail("new linearization word in use before its commit");
+
+    write_reg(TABLE_COMMIT, 32'h0);
+    expect_reg(COLLISIONS, 32'hFFFF_FFFF, 32'h1);
+    wait_core(1500);
+    if (!collision_new)
+      fail($sformatf("lane %0d never showed the committed linearization word", collision_lane));
+    if (collision_stale > 1)
+      fail($sformatf("%0d words with a reused lookup for one commit", collision_stale));
+    $display("table_collision: switch seen, %0d word from the reused lookup", collision_stale);
+
+    // an AM commit of unchanged data while no sample is valid
+    count = 0;
+    while (table_loads[count][79:76] != 4'd1 || table_loads[count][73:72] != 2'd0)
+      count++;
+    am_load = table_loads[count];
+    sustain(0);
+    traffic = 0;
+    wait_core(60);
+    commit_word(am_load);
+    expect_reg(COLLISIONS, 32'hFFFF_FFFF, 32'h2);
+    traffic = 1;
+    wait_core(600);
+    write_reg(COMMAND, CMD_STATUS_CLEAR);
+    expect_reg(COLLISIONS, 32'hFFFF_FFFF, 32'h0);
+
+    check_flags();
+    check_steps(1, 0);
+    finish_run();
+  endtask
+
+  // CAPTURE
+  task automatic wait_frame();
+    logic [31:0] data;
+    int guard;
+    guard = 0;
+    read_reg(STATUS, data);
+    while (data[FRAME_BUSY] && guard < 200) begin
+      wait_core(250);
+      read_reg(STATUS, data);
+      guard++;
+    end
+    if (data[FRAME_BUSY])
+      fail("frame still busy");
+  endtask
+
+  task automatic expect_state(input bit busy, input bit front_valid, input bit front_index, input bit pending);
+    logic [31:0] data;
+    read_reg(STATUS, data);
+    if (data[FRAME_BUSY] != busy || data[FRONT_VALID] != front_valid || data[FRONT_INDEX] != front_index
+        || data[BACK_PENDING] != pending)
+      fail($sformatf("STATUS %h: expected busy %0d front valid %0d front index %0d pending %0d",
+                     data, busy, front_valid, front_index, pending));
+  endtask
+
+  task automatic check_capture(input int first, input int last, input int frames);
+    logic [31:0] low;
+    logic [31:0] high;
+    logic [63:0] expected;
+    logic [39:0] accumulator;
+    // Empty bins are only sampled, because each word costs two APB reads.
+    for (int word = first; word <= last; word++) begin
+      if (expected_bins[word][23:0] == 0 && word % 16 != 0)
+        continue;
+      read_reg(CAPTURE + 16'(8 * word), low);
+      read_reg(CAPTURE + 16'(8 * word + 4), high);
+      accumulator = expected_bins[word][63:24] * frames;
+      expected = {accumulator, 24'(expected_bins[word][23:0] * frames)};
+      if ({high, low} != expected)
+        fail($sformatf("capture word %0d: %h, expected %h", word, {high, low}, expected));
+    end
+  endtask
+
+  task automatic run_capture();
+    random_phases(0.0);
+    bring_up("base", 0, 64);
+    $readmemh("tests/cases/base_bins.hex", expected_bins);
+    wait_data();
+    sustain(1);
+    wait_core(200);
+    expect_state(0, 0, 0, 0);
+
+    // first frame becomes the front at once
+    write_reg(COMMAND, CMD_FRAME_START);
+    expect_state(1, 0, 0, 0);
+    wait_frame();
+    expect_state(0, 1, 1, 0);
+    check_capture(0, 255, 1);
+
+    // second frame waits behind an unreleased front, released after its copy
+    write_reg(FRAME_LENGTH, 2 * LENGTH);
+    write_reg(COMMAND, CMD_FRAME_START);
+    write_reg(COMMAND, CMD_FRAME_START);
+    wait_frame();
+    expect_state(0, 1, 1, 1);
+    check_capture(5, 5, 1);
+    write_reg(COMMAND, CMD_FRAME_START);
+    expect_state(0, 1, 1, 1);
+    write_reg(COMMAND, CMD_CAPTURE_RELEASE);
+    expect_state(0, 1, 0, 0);
+    check_capture(64, 127, 2);
+
+    // third frame released before its copy ends
+    write_reg(FRAME_LENGTH, LENGTH);
+    write_reg(COMMAND, CMD_FRAME_START);
+    wait_core(200);
+    write_reg(COMMAND, CMD_CAPTURE_RELEASE);
+    expect_state(1, 0, 0, 0);
+    wait_frame();
+    expect_state(0, 1, 1, 0);
+    check_capture(192, 255, 1);
+
+    // release with nothing pending
+    write_reg(COMMAND, CMD_CAPTURE_RELEASE);
+    expect_state(0, 0, 1, 0);
+    write_reg(COMMAND, CMD_CAPTURE_RELEASE);
+    expect_state(0, 0, 1, 0);
+
+    check_flags();
+    check_steps(1, 0);
+    finish_run();
+  endtask
+
+  // APB ERRORS
+  task automatic run_apb_errors();
+    longint rise_edge [LANES];
+    logic [15:0] unmapped [8] = '{16'h01C, 16'h050, 16'h07C, 16'h100, 16'h7FC, 16'h1000, 16'h1800, 16'hFFFC};
+    logic [15:0] read_only [8] = '{ID, STATUS, COLLISIONS, LANE_STATUS, LANE_STATUS + 16'd12, CAPTURE, 16'hFFC, 16'h804};
+    logic [79:0] lane1_word;
+    int count;
+    random_phases(0.0);
+    release_resets("base");
+
+    // reset values
+    expect_reg(CONTROL, 32'hFFFF_FFFF, 32'h0);
+    expect_reg(FRAME_LENGTH, 32'hFFFF_FFFF, 32'h1000);
+    expect_reg(TRACK_HOLD, 32'hFFFF_FFFF, 32'h40);
+    expect_reg(COLLISIONS, 32'hFFFF_FFFF, 32'h0);
+    expect_reg(TABLE_SELECT, 32'hFFFF_FFFF, 32'h0);
+    expect_reg(TABLE_DATA_LO, 32'hFFFF_FFFF, 32'h0);
+    expect_reg(TABLE_DATA_HI, 32'hFFFF_FFFF, 32'h0);
+    for (int k = 0; k < LANES; k++) begin
+      expect_reg(LANE_CONFIG + 4 * k, 32'hFFFF_FFFF, 32'h0);
+      expect_reg(LANE_STATUS + 4 * k, 32'hFFFF_FFE0, 32'h0);
+    end
+
+    load_tables();
+    configure(0, 64);
+    traffic = 1;
+    gap_percent = 10;
+
+    // faults
+    for (int n = 0; n < 8; n++) begin
+      expect_error(0, unmapped[n], 32'h0, 4'h0);
+      expect_error(1, unmapped[n], 32'hFFFF_FFFF, 4'hF);
+      expect_error(1, read_only[n], 32'hFFFF_FFFF, 4'hF);
+    end
+    expect_reg(ID, 32'hFFFF_FFFF, ID_VALUE);
+    expect_error(0, COMMAND, 32'h0, 4'h0);
+    expect_error(0, TABLE_COMMIT, 32'h0, 4'h0);
+    expect_error(1, TABLE_DATA_LO, 32'h1234_5678, 4'h7);
+    expect_error(1, TABLE_DATA_HI, 32'h1234_5678, 4'hE);
+    expect_error(1, TABLE_DATA_LO, 32'h1234_5678, 4'h0);
+    expect_reg(TABLE_DATA_LO, 32'hFFFF_FFFF, staged_lo);
+    expect_reg(TABLE_DATA_HI, 32'hFFFF_FFFF, staged_hi);
+
+    // byte strobes, reserved bits and the ignored address bits
+    begin
+      logic [31:0] rdata;
+      bit error;
+      apb_access(1, FRAME_LENGTH, 32'h00AB_CD00, 4'b0010, rdata, error);
+      if (error)
+        fail("byte write of FRAME_LENGTH: pslverr");
+    end
+    expect_reg(FRAME_LENGTH, 32'hFFFF_FFFF, 32'h0000_CD00);
+    write_reg(FRAME_LENGTH, 32'hFFFF_FFFF);
+    expect_reg(FRAME_LENGTH, 32'hFFFF_FFFF, 32'h00FF_FFFF);
+    write_reg(FRAME_LENGTH, 32'h1000);
+    write_reg(CONTROL, 32'hFFFF_FFFE);
+    expect_reg(CONTROL, 32'hFFFF_FFFF, 32'h30);
+    write_reg(CONTROL, 32'h0);
+    write_reg(TRACK_HOLD, 32'hFFFF_FFFF);
+    expect_reg(TRACK_HOLD, 32'hFFFF_FFFF, 32'hFF);
+    write_reg(TRACK_HOLD, 32'h40);
+    write_reg(LANE_CONFIG, 32'hFFFF_F8C5);
+    expect_reg(LANE_CONFIG, 32'hFFFF_FFFF, 32'h5);
+    write_reg(TABLE_SELECT, 32'hFFFF_FFFF);
+    expect_reg(TABLE_SELECT, 32'hFFFF_FFFF, 32'h13FF);
+    expect_reg(16'h003, 32'hFFFF_FFFF, ID_VALUE);
+    expect_reg(16'h00E, 32'h0000_000F, 32'h0000_000F);
+    write_reg(COMMAND, 32'hFFFF_FFF0);
+    write_reg(COMMAND, 32'h0);
+    wait_core(200);
+
+    // access while the core domain is in reset: lane 1 must keep its table word
+    count = 0;
+    while (table_loads[count][79:76] != 4'd0 || table_loads[count][73:72] != 2'd1)
+      count++;
+    lane1_word = table_loads[count];
+    write_reg(TABLE_SELECT, {19'd0, 1'b0, 2'd0, 2'd1, lane1_word[71:64]});
+    write_reg(TABLE_DATA_LO, ~lane1_word[31:0]);
+    write_reg(TABLE_DATA_HI, ~lane1_word[63:32]);
+    staged_lo = ~lane1_word[31:0];
+    staged_hi = ~lane1_word[63:32];
+    gap_percent = 0;
+    sustain(0);
+    @(negedge core_clk);
+    core_rst_n = 0;
+    for (int k = 0; k < LANES; k++)
+      arm_restart(k, next_sample + 1_000_000);
+    wait_core(10);
+    expect_error(1, TABLE_COMMIT, 32'h0, 4'hF);
+    expect_error(1, FRAME_LENGTH, 32'h999, 4'hF);
+    expect_error(0, ID, 32'h0, 4'h0);
+    expect_error(1, COMMAND, CMD_MARKER, 4'hF);
+    @(negedge core_clk);
+    release_core(rise_edge);
+    staged_lo = 32'h0;
+    staged_hi = 32'h0;
+    wait_core(80);
+    expect_reg(FRAME_LENGTH, 32'hFFFF_FFFF, 32'h1000);
+    for (int k = 0; k < LANES; k++)
+      if (resync_armed[k])
+        fail($sformatf("lane %0d: no data after the core reset", k));
+    wait_core(600);
+
+    check_flags();
+    check_steps(1, 0);
+    finish_run();
+  endtask
+
+  // PARKED LANE EDGES
+  task automatic run_boundary_park();
+    lane_offset_ps = '{0.0, -2.0, 2.0, 1.0};
+    lane_jitter_ps = '{3.0, 3.0, 3.0, 3.0};
+    bring_up("base", 1, 64);
+    wait_data();
+    sustain(1);
+    wait_core(20_000);
+    check_flags();
+    check_steps(1, 1);
+    finish_run();
+  endtask
+
+  // DRIFT RAMP
+  task automatic run_drift_ramp();
+    logic [31:0] low;
+    logic [31:0] high;
+    longint sum;
+    real mean;
+    real expected_mean;
+    int ramp;
+    random_phases(0.0);
+    bring_up("base", 1, 8);
+    $readmemh("tests/cases/base_bins.hex", expected_bins);
+    wait_data();
+    sustain(1);
+    wait_core(300);
+
+    // lane 1 three periods late, lane 2 three periods early
+    ramp = 9000;
+    lane_drift_ps[1] = 3.0 * period_ns * 1000.0 / ramp;
+    lane_drift_ps[2] = -3.0 * period_ns * 1000.0 / ramp;
+    wait_core(3000);
+    write_reg(COMMAND, CMD_FRAME_START);
+    wait_core(ramp - 3000);
+    lane_drift_ps[1] = 0.0;
+    lane_drift_ps[2] = 0.0;
+    $display("drift_ramp: lane offsets %0.0f %0.0f %0.0f %0.0f ps", lane_offset_ps[0], lane_offset_ps[1],
+             lane_offset_ps[2], lane_offset_ps[3]);
+    wait_frame();
+
+    // every observation paired with its own word: counts add up and each
+    // bin's mean error stays at the slice's AM-PM
+    for (int k = 1; k <= 2; k++) begin
+      sum = 0;
+      for (int bin = 0; bin < 64; bin++) begin
+        if (expected_bins[64 * k + bin][23:0] == 0 && bin % 16 != 0)
+          continue;
+        read_reg(CAPTURE + 16'(8 * (64 * k + bin)), low);
+        read_reg(CAPTURE + 16'(8 * (64 * k + bin) + 4), high);
+        sum += low[23:0];
+        if (low[23:0] != 0) begin
+          mean = real'($signed({high, low[31:24]})) / low[23:0];
+          expected_mean = real'($signed(expected_bins[64 * k + bin][63:24])) / expected_bins[64 * k + bin][23:0];
+          if (expected_bins[64 * k + bin][23:0] == 0 || mean - expected_mean > 60.0 || expected_mean - mean > 60.0)
+            fail($sformatf("lane %0d bin %0d: mean error %0.1f, expected %0.1f", k, bin, mean, expected_mean));
+        end
+      end
+      if (sum != LENGTH)
+        fail($sformatf("lane %0d: bin counts sum to %0d, frame length %0d", k, sum, LENGTH));
+    end
+
+    check_flags();
+    check_steps(0, 0);
+    finish_run();
+  endtask
+
+  // AM-PM SWEEP
+  task automatic run_amppm_sweep();
+    random_phases(0.0);
+    bring_up("sweep", 0, 64);
+    sweep_check = 1;
+    wait_data();
+    sustain(1);
+    wait_core(1100);
+    $display("amppm_sweep: largest phase error %0.3f degrees", sweep_worst);
+    check_flags();
+    check_steps(1, 0);
+    finish_run();
+  endtask
+
+  // MARKER WINDOW
+  task automatic run_marker_window();
+    realtime window_end;
+    logic [31:0] data;
+    int steps_before;
+    int steps_after;
+    random_phases(0.0);
+    bring_up("base", 1, 1);
+    wait_data();
+    sustain(1);
+    wait_core(800);
+    steps_before = 0;
+    for (int k = 0; k < LANES; k++) begin
+      read_reg(LANE_STATUS + 4 * k, data);
+      steps_before += data[31:16];
+    end
+
+    // Lane 0 loses one edge right after the marker, so its level rises and
+    // a step falls due inside the window.
+    watch_from = $realtime;
+    issue_marker();
+    lane_offset_ps[0] += period_ns * 1000.0;
+    expect_reg(STATUS, 32'h0001_0000, 32'h0001_0000);
+
+    // a second marker inside the window starts it again
+    wait_core(30);
+    window_end = $realtime + 96 * period_ns;
+    issue_marker();
+    wait_markers(400);
+    wait_core(600);
+    expect_reg(STATUS, 32'h0001_0000, 32'h0);
+
+    steps_after = 0;
+    for (int k = 0; k < LANES; k++) begin
+      read_reg(LANE_STATUS + 4 * k, data);
+      steps_after += data[31:16];
+      if (watched_anomaly[k] != 0.0 && watched_anomaly[k] < window_end)
+        fail($sformatf("lane %0d: deskew step at %0.3f ns, inside the marker window ending after %0.3f ns",
+                       k, watched_anomaly[k], window_end));
+    end
+    if (steps_after == steps_before)
+      fail("the step that fell due inside the marker window was never made");
+    $display("marker_window: %0d steps after the window", steps_after - steps_before);
+
+    check_flags();
+    check_steps(0, 0);
+    finish_run();
+  endtask
+
+  task automatic run_test();
+    case (test_name)
+      "workload": run_workload();
+      "drift_marker": run_drift_marker();
+      "reset_core": run_reset_core();
+      "reset_lane": run_reset_lane();
+      "reset_apb": run_reset_apb();
+      "table_collision": run_table_collision();
+      "capture": run_capture();
+      "apb_errors": run_apb_errors();
+      "boundary_park": run_boundary_park();
+      "drift_ramp": run_drift_ramp();
+      "amppm_sweep": run_amppm_sweep();
+      "marker_window": run_marker_window();
+      default: begin
+        fail($sformatf("unknown test %s", test_name));
+        finish_run();
+      end
+    endcase
+  endtask
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 0.941;
+    run_test();
+  end
+
+endmodule
