@@ -276,7 +276,7 @@ and the paired word is a data word. Observations of IDLE and MARKER are never
 accumulated. The bin index of an observation is
 ``(amplitude_bin * BINS) >> 8``, where ``amplitude_bin`` is the 8-bit AM table
 index of the paired sample, and the accumulated value is the phase error in
-the datapath note's angle unit. ``BINS`` is 64.
+the datapath note's angle unit. ``BINS`` is 32.
 
 Register map
 ------------
@@ -574,8 +574,8 @@ With every lane running and valid samples throughout, the counts of each lane
 sum to FRAME_LENGTH. Accumulation of a lane pauses while it is not running.
 
 A capture word is {accumulator[39:0], count[23:0]} of one bin. Word
-``lane * BINS + bin`` holds that bin, so with 64 bins lane K fills words 64K to
-64K+63. With more than 64 bins a frame holds the ``floor(256 / BINS)`` lanes
+``lane * BINS + bin`` holds that bin, so with 32 bins lane K fills words 32K to
+32K+31 and words 128 to 255 are not written. With more than 64 bins a frame holds the ``floor(256 / BINS)`` lanes
 from FRAME_LANE on, wrapping from lane 3 to lane 0.
 
 When the last step ends, the back buffer becomes the front (FRONT_INDEX
@@ -733,7 +733,7 @@ tables keep their contents through the reset.
 Lane partition ports
 --------------------
 
-``pmod_lane`` has the parameter ``BINS`` (default 64, accepted 32 to 96). Its
+``pmod_lane`` has the parameter ``BINS`` (32, from the package ``pmod_sizes``, accepted 32 to 96). Its
 north ports carry the same budgets as the top's slice ports. The south ports
 are registered inside the lane and are timed as ``core_clk`` paths between the
 two levels.

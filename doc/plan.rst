@@ -299,10 +299,13 @@ and a 24-bit hit count, with one read, add and write per cycle and forwarding
 for back-to-back hits on one bin. Each bin has its own ``clock_gate``. The
 frame length is limited to 2^24 - 1 samples, so a count never wraps.
 
-``BINS`` is the sizing parameter, 64 planned and 32 to 96 accepted. One bin is
-about 110 instances (64 scan flops, a clock gate and its share of the read
-mux) and 29 um2. It is set after the first synthesis to bring the lane nearest
-22,000 placed instances. Throughput does not depend on it.
+``BINS`` is the sizing parameter, 64 planned and 32 to 96 accepted. The first
+synthesis with 64 bins gave 36,911 lane cells (5,473 um2), and one bin came
+to about 170 cells rather than the planned 110, because the 64:1 read
+multiplexer of 64 bits maps to about 1.5 cells a bit. ``BINS`` is therefore
+32, the setting nearest 22,000 placed instances, and it is held in the
+package ``pmod_sizes`` so that lane, top and testbench agree. Throughput does
+not depend on it.
 
 Top microarchitecture
 ---------------------

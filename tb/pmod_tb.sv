@@ -7,6 +7,8 @@ module pmod_tb;
   localparam int SLICE_LATENCY = 5;
   localparam int RESYNC_SPAN = 70;       // below the 80 samples in which a stream repeats no code
   localparam int MAX_MARKERS = 8;
+  localparam int BINS = pmod_sizes::BINS;
+  localparam int FRAME_WORDS = LANES * BINS;  // one frame holds every lane while BINS is 64 or less
   localparam logic [23:0] IDLE = 24'h000000;
   localparam logic [23:0] MARKER = 24'hFC0000;
 
@@ -1083,7 +1085,7 @@ module pmod_tb;
     expect_state(1, 0, 0, 0);
     wait_frame();
     expect_state(0, 1, 1, 0);
-    check_capture(0, 255, 1);
+    check_capture(0, FRAME_WORDS - 1, 1);
 
     // second frame waits behind an unreleased front, released after its copy
     write_reg(FRAME_LENGTH, 2 * LENGTH);
@@ -1096,7 +1098,7 @@ module pmod_tb;
     expect_state(0, 1, 1, 1);
     write_reg(COMMAND, CMD_CAPTURE_RELEASE);
     expect_state(0, 1, 0, 0);
-    check_capture(64, 127, 2);
+    check_capture(BINS, 2 * BINS - 1, 2);
 
     // third frame released before its copy ends
     write_reg(FRAME_LENGTH, LENGTH);
@@ -1106,7 +1108,7 @@ module pmod_tb;
     expect_state(1, 0, 0, 0);
     wait_frame();
     expect_state(0, 1, 1, 0);
-    check_capture(192, 255, 1);
+    check_capture(3 * BINS, 4 * BINS - 1, 1);
 
     // release with nothing pending
     write_reg(COMMAND, CMD_CAPTURE_RELEASE);
@@ -1272,16 +1274,16 @@ module pmod_tb;
     // bin's mean error stays at the slice's AM-PM
     for (int k = 1; k <= 2; k++) begin
       sum = 0;
-      for (int bin = 0; bin < 64; bin++) begin
-        if (expected_bins[64 * k + bin][23:0] == 0 && bin % 16 != 0)
+      for (int bin = 0; bin < BINS; bin++) begin
+        if (expected_bins[BINS * k + bin][23:0] == 0 && bin % 16 != 0)
           continue;
-        read_reg(CAPTURE + 16'(8 * (64 * k + bin)), low);
-        read_reg(CAPTURE + 16'(8 * (64 * k + bin) + 4), high);
+        read_reg(CAPTURE + 16'(8 * (BINS * k + bin)), low);
+        read_reg(CAPTURE + 16'(8 * (BINS * k + bin) + 4), high);
         sum += low[23:0];
         if (low[23:0] != 0) begin
           mean = real'($signed({high, low[31:24]})) / low[23:0];
-          expected_mean = real'($signed(expected_bins[64 * k + bin][63:24])) / expected_bins[64 * k + bin][23:0];
-          if (expected_bins[64 * k + bin][23:0] == 0 || mean - expected_mean > 60.0 || expected_mean - mean > 60.0)
+          expected_mean = real'($signed(expected_bins[BINS * k + bin][63:24])) / expected_bins[BINS * k + bin][23:0];
+          if (expected_bins[BINS * k + bin][23:0] == 0 || mean - expected_mean > 60.0 || expected_mean - mean > 60.0)
             fail($sformatf("lane %0d bin %0d: mean error %0.1f, expected %0.1f", k, bin, mean, expected_mean));
         end
       end

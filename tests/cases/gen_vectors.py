@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 
 import math
+import re
 import pathlib
 import random
 import sys
@@ -15,7 +16,7 @@ OUT = ROOT / "tests" / "cases"
 LANES = 4
 LENGTH = 4096            # samples per lane in a stream, also the capture frame length
 DISTINCT = 80            # no code word repeats within this many samples of a lane
-BINS = 64
+BINS = int(re.search(r"BINS = (\d+);", (ROOT / "rtl" / "pmod_sizes.sv").read_text()).group(1))
 SLICE_SCALE = 320        # slice gain 1.25 in units of 1/256
 SWEEP_TOLERANCE = 0.23   # degrees, worst phase error of a code word in the datapath note
 
