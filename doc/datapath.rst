@@ -59,18 +59,19 @@ stage     unit                                        work
 9         ``amplitude_correct``                       amplitude scaling and clip
 10        ``amplitude_correct``                       ``lut_am_addr`` register
 11 to 14  top and ``pmod_lane``                       AM address register, SRAM, data register, ``lut_am_data`` port
-15        ``amplitude_correct``, ``phase_trim``       AM-AM adder, intended phase, micro-rotations 3 to 5
-16, 17    ``phase_trim``                              micro-rotations 6 to 8 and 9 to 11
-18        ``sector_decoder``                          code register: rounding, unfold, quadrant
-19        ``table_correct``                           ``lut_lin_addr`` register
-20 to 23  top and ``pmod_lane``                       lin address register, SRAM, entry select, ``lut_lin_data`` port
-24        ``table_correct``                           correction adders, idle and marker substitution
+15        ``amplitude_correct``, ``phase_trim``       AM-AM adder, intended phase, directions of micro-rotations 3 to 5
+16 to 18  ``phase_trim``                              micro-rotations 3 to 5, 6 to 8 and 9 to 11
+19        ``sector_decoder``                          code register: rounding, unfold, quadrant
+20        ``table_correct``                           ``lut_lin_addr`` register
+21 to 24  top and ``pmod_lane``                       lin address register, SRAM, entry select, ``lut_lin_data`` port
+25        ``table_correct``                           correction adders, idle and marker substitution
 ========  ==========================================  ==============================================
 
 The values that wait for a lookup are held in delay lines of exactly the
-missing stages. The amplitude, weights, z column and sign bits wait from
-stage 9 to 14, and the code register waits from stage 19 to 23. The valid and
-marker flags, the intended phase and the amplitude bin ride along to stage 24.
+missing stages. The amplitude, z column and sign bits wait from stage 9 to
+14 and the weights from stage 9 to 15, and the code register waits from
+stage 20 to 24. The valid and marker flags, the intended phase and the
+amplitude bin ride along to stage 25.
 
 Paired CORDIC
 -------------
@@ -144,12 +145,30 @@ every term shifted from the stage inputs u and v:
 * v' = v + s_a(u>>a) + s_b(u>>b) + s_c(u>>c) − s_a·s_b(v>>(a+b)) −
   s_a·s_c(v>>(a+c)) − s_b·s_c(v>>(b+c)) − s_a·s_b·s_c(u>>(a+b+c))
 * A cross term whose shift is 14 or more is left out, because it can only be
-  0 or −1. Stage 15 keeps all seven shifted terms, stage 16 keeps the a+b term
-  as its only cross term, and stage 17 has none.
+  0 or −1. Stage 16 keeps all seven shifted terms, stage 17 keeps the a+b term
+  as its only cross term, and stage 18 has none.
 
-The directions of a stage are found by comparing its input angle with the
-partial angle sums in parallel, so the angle column adds only one carry chain
-per stage.
+The angle column runs one stage ahead of the weights. Stage 15 finds the
+directions of micro-rotations 3 to 5 from the AM-PM angle, and stage 16 turns
+the weights with them while it finds the directions of 6 to 8, and so on.
+Each direction is a compare of the stage input angle z against a constant.
+
+* s_a is set by the sign of z.
+* s_b compares z with +atan(a) or −atan(a), selected by s_a.
+* s_c compares z with the four sums ±atan(a) ± atan(b), selected by s_a and
+  s_b.
+
+The eight possible residual angles (z less each constant sum) are formed in
+parallel with the compares, and the directions select one. The residual stays
+within 16 bits, because a residual larger than the sum of the angles still to
+come keeps its sign. The angle stage registers the seven term signs of the
+next rotation with the fold flip already applied, so the rotation stage starts
+from flops.
+
+A negated term is inverted, and its +1 enters bit 0 of a carry row, which
+is always free. The eight rows of a column are reduced by four levels of 3:2
+compressors to two rows, and one carry-propagate adder takes the last +1 as
+its carry input. Shorter stages pass zero rows, which synthesis removes.
 
 * Reachable trim: ±2594 (±14.25 degrees), with a residual within ±5.
 * An entry outside ±2594 turns the weights by the full ±14.25 degrees, while
@@ -185,7 +204,7 @@ more and can never equal the idle or the marker word.
 Idle and marker words
 ---------------------
 
-The flags enter with the sample at stage 0 and decide the stage-24 word.
+The flags enter with the sample at stage 0 and decide the stage-25 word.
 
 ===========  ==========  ================  ==========  ===========
 smp_marker   smp_valid   code_word         code_valid  code_marker
@@ -225,13 +244,13 @@ port                 dir  width  stage  meaning
 ``sample_marker``    in   1      0      replace this sample by the marker word
 ``lut_am_addr``      out  8      10     AM table index, registered
 ``lut_am_data``      in   32     14     AM word from the lane port register
-``lut_lin_addr``     out  10     19     linearization index, registered
-``lut_lin_data``     in   16     23     selected entry from the lane port register
-``code_word``        out  24     24     code word
-``code_valid``       out  1      24     data word or marker
-``code_marker``      out  1      24     marker word
-``intended_phase``   out  16     24     z + am_pm_angle of the same sample
-``amplitude_bin``    out  8      24     AM table index of the same sample
+``lut_lin_addr``     out  10     20     linearization index, registered
+``lut_lin_data``     in   16     24     selected entry from the lane port register
+``code_word``        out  24     25     code word
+``code_valid``       out  1      25     data word or marker
+``code_marker``      out  1      25     marker word
+``intended_phase``   out  16     25     z + am_pm_angle of the same sample
+``amplitude_bin``    out  8      25     AM table index of the same sample
 ===================  ===  =====  =====  ===============================================
 
 ``cordic_vector`` has its outputs 7 cycles after its inputs.
@@ -257,7 +276,7 @@ The reset clears the valid and marker flags, both lookup addresses and the
 code word, so the lane shows the idle word with ``code_valid`` low from the
 first edge that samples ``rst_n`` low. The data registers carry no reset.
 In a four-state simulation ``intended_phase`` and ``amplitude_bin`` are
-unknown until the first sample after power-up reaches stage 24, which is
+unknown until the first sample after power-up reaches stage 25, which is
 harmless because they are used only with a valid word.
 
 Accuracy

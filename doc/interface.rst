@@ -255,8 +255,8 @@ The only exceptions are deskew steps, each of which repeats or drops one word
 (see Deskew and marker), and restarts of a lane's buffers, which lose the
 samples that arrive while the lane is not running (see Resets).
 
-The latency from ``dfe_data`` to the slice is not fixed. It is made of 28
-pipeline registers (input register, fan-out register and lane stages 0 to 25),
+The latency from ``dfe_data`` to the slice is not fixed. It is made of 29
+pipeline registers (input register, fan-out register and lane stages 0 to 26),
 the wait in the code buffer, the deskew setting and the port bank. The wait in
 the buffer depends on the phase of the lane clock.
 

@@ -212,37 +212,37 @@ register.
      - ``lut_am_data`` port register
    * - 15
      - ``amplitude_correct``, ``phase_trim``
-     - AM-AM adder with saturation. First trim stage, with the angle negated
-       when exactly one fold sign is set
-   * - 16, 17
+     - AM-AM adder with saturation. Directions of the first trim stage, with
+       the angle negated when exactly one fold sign is set
+   * - 16 to 18
      - ``phase_trim``
      - micro-rotations 3 to 11 of the weights by the AM-PM angle, three per
        stage, shift and add only
-   * - 18
+   * - 19
      - ``sector_decoder``
      - code register: unfold with the stored fold signs combined with the
        signs of the trimmed weights, quadrant, weight codes, amplitude[5:0]
-   * - 19
+   * - 20
      - ``pmod_lane``
      - ``lut_lin_addr`` port register
-   * - 20 to 22
+   * - 21 to 23
      - top ``table_port``
      - address register, SRAM read, data register with the 16-bit entry
        select
-   * - 23
+   * - 24
      - ``pmod_lane``
      - ``lut_lin_data`` port register
-   * - 24
+   * - 25
      - ``table_correct``
      - correction adders with saturation
-   * - 25
+   * - 26
      - ``elastic_buffer``
      - code buffer write of {code, valid, tag}
 
 Each lookup takes six cycles from the register that forms its index to the
 adder that uses it, and crosses the lane boundary twice. The values that wait
 for a lookup pass a delay line of exactly the stages in between, five
-registers from stage 18 to stage 24 for the linearization lookup.
+registers from stage 19 to stage 25 for the linearization lookup.
 
 An additive correction on cosine and sine weights cannot apply a phase offset,
 because the same angle needs a different pair at every phase. The AM-PM entry
@@ -281,7 +281,7 @@ buffer, the deskew and the port bank with its word, so a repeated word repeats
 its tag and a dropped word drops it. On the lane side ``tag_delay`` delays it
 by the slice latency S and writes it into the observation buffer with the
 observation registered in that cycle. ``loop_delay`` is a 64-entry store of
-{intended phase, amplitude bin}, written at stage 25 at the index of the tag
+{intended phase, amplitude bin}, written at stage 26 at the index of the tag
 and read at the returned tag. The pairing is thus exact across deskew steps
 and restarts, and S is the only configuration.
 
@@ -321,8 +321,8 @@ Top microarchitecture
   capture in ``u_capture0`` and ``u_capture1``.
 - ``u_deskew_control``: level filter, hold, tracking steps, marker issue and
   marker window. The window covers the longest marker latency: fan-out (2),
-  lane stages (25), a full buffer (16), synchronizers (3), the largest deskew
-  (7) and the port bank (1), 54 core cycles in all.
+  lane stages (26), a full buffer (16), synchronizers (3), the largest deskew
+  (7) and the port bank (1), 55 core cycles in all.
 - ``u_apb_slave`` (pclk), ``u_apb_bridge`` and ``u_register_file`` (core).
   The bridge is a four-phase request and acknowledge with address, data and
   strobes held stable while the request crosses.

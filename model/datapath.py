@@ -33,7 +33,7 @@ VECTOR_ITERATIONS = 12
 VECTOR_INPUT_SHIFT = 3
 
 LaneOutput = namedtuple("LaneOutput", "code valid marker phase amplitude_bin")
-LaneOutput.__doc__ = """One stage-24 result of the lane datapath.
+LaneOutput.__doc__ = """One stage-25 result of the lane datapath.
 
 code: 24-bit code word (data, IDLE_WORD or MARKER_WORD)
 valid: 1 for a data word or the marker, 0 for the idle word
@@ -195,7 +195,7 @@ def weight_negative(column):
 
 
 def sector_decode(cosine, sine, sign_i, sign_q, amplitude_corrected):
-    """Stage-18 code register. Returns (amplitude6, quadrant, weight_i, weight_q)."""
+    """Stage-19 code register. Returns (amplitude6, quadrant, weight_i, weight_q)."""
     negative_i = sign_i ^ weight_negative(cosine)
     negative_q = sign_q ^ weight_negative(sine)
     quadrant = (negative_q << 1) | (negative_i ^ negative_q)
@@ -211,7 +211,7 @@ def lin_index(quadrant, weight_i, weight_q):
 
 
 def table_correct(amplitude6, quadrant, weight_i, weight_q, lin_entry):
-    """Stage-24 correction adders, each weight saturated to 0..255.
+    """Stage-25 correction adders, each weight saturated to 0..255.
 
     The larger weight leaves the trim at 180 or more and a delta is at least
     -128, so a data word always keeps one weight of 52 or more.

@@ -5,7 +5,7 @@ module amplitude_correct (
   input  logic [14:0] magnitude,        // stage 8, K14 * 4 * |(I, Q)|
   input  logic [15:0] am_am_delta,      // stage 14, signed
   output logic [7:0]  lut_am_addr,      // stage 10
-  output logic [5:0]  amplitude         // stage 17
+  output logic [5:0]  amplitude         // stage 18
 );
 
   // AMPLITUDE SCALING
@@ -48,7 +48,7 @@ module amplitude_correct (
 
   // AM-AM ADDER
   logic [16:0] sum;
-  logic [5:0]  corrected [15:17];
+  logic [5:0]  corrected [15:18];
 
   assign sum = {5'b00000, amplitude_delay[14]} + {am_am_delta[15], am_am_delta};
 
@@ -62,8 +62,9 @@ module amplitude_correct (
     end
     corrected[16] <= corrected[15];
     corrected[17] <= corrected[16];
+    corrected[18] <= corrected[17];
   end
 
-  assign amplitude = corrected[17];
+  assign amplitude = corrected[18];
 
 endmodule

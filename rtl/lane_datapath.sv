@@ -1,4 +1,4 @@
-// Core-side code path of one lane, from the stage-0 sample register to the corrected code word at stage 24.
+// Core-side code path of one lane, from the stage-0 sample register to the corrected code word at stage 25.
 module lane_datapath (
   input  logic        clk,
   input  logic        rst_n,
@@ -7,9 +7,9 @@ module lane_datapath (
   input  logic        sample_marker,
   output logic [7:0]  lut_am_addr,     // stage 10
   input  logic [31:0] lut_am_data,     // stage 14, {am_pm_angle[15:0], am_am_delta[15:0]}
-  output logic [9:0]  lut_lin_addr,    // stage 19
-  input  logic [15:0] lut_lin_data,    // stage 23, {delta_i[7:0], delta_q[7:0]}
-  output logic [23:0] code_word,       // stage 24
+  output logic [9:0]  lut_lin_addr,    // stage 20
+  input  logic [15:0] lut_lin_data,    // stage 24, {delta_i[7:0], delta_q[7:0]}
+  output logic [23:0] code_word,       // stage 25
   output logic        code_valid,
   output logic        code_marker,
   output logic [15:0] intended_phase,
@@ -35,7 +35,7 @@ module lane_datapath (
     .sign_q      (sign_q)
   );
 
-  // AMPLITUDE, STAGES 9 TO 17
+  // AMPLITUDE, STAGES 9 TO 18
   logic [5:0] amplitude;
 
   amplitude_correct u_amplitude_correct (
@@ -47,7 +47,7 @@ module lane_datapath (
     .amplitude   (amplitude)
   );
 
-  // PHASE TRIM, STAGES 9 TO 17
+  // PHASE TRIM, STAGES 9 TO 18
   logic signed [14:0] trimmed_cosine;
   logic signed [14:0] trimmed_sine;
   logic               trimmed_sign_i;
@@ -69,7 +69,7 @@ module lane_datapath (
     .intended_phase (phase_15)
   );
 
-  // CODE REGISTER, STAGE 18
+  // CODE REGISTER, STAGE 19
   logic [5:0] code_amplitude;
   logic [1:0] quadrant;
   logic [7:0] weight_i;
@@ -88,27 +88,27 @@ module lane_datapath (
     .weight_q       (weight_q)
   );
 
-  // FLAGS, STAGES 1 TO 18
-  logic valid_delay [1:18];
-  logic marker_delay [1:18];
+  // FLAGS, STAGES 1 TO 19
+  logic valid_delay [1:19];
+  logic marker_delay [1:19];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      for (int stage = 1; stage <= 18; stage++) begin
+      for (int stage = 1; stage <= 19; stage++) begin
         valid_delay[stage] <= 1'b0;
         marker_delay[stage] <= 1'b0;
       end
     end else begin
       valid_delay[1] <= sample_valid;
       marker_delay[1] <= sample_marker;
-      for (int stage = 2; stage <= 18; stage++) begin
+      for (int stage = 2; stage <= 19; stage++) begin
         valid_delay[stage] <= valid_delay[stage-1];
         marker_delay[stage] <= marker_delay[stage-1];
       end
     end
   end
 
-  // LINEARIZATION AND CORRECTION, STAGES 19 TO 24
+  // LINEARIZATION AND CORRECTION, STAGES 20 TO 25
   table_correct u_table_correct (
     .clk          (clk),
     .rst_n        (rst_n),
@@ -116,8 +116,8 @@ module lane_datapath (
     .quadrant     (quadrant),
     .weight_i     (weight_i),
     .weight_q     (weight_q),
-    .valid        (valid_delay[18]),
-    .marker       (marker_delay[18]),
+    .valid        (valid_delay[19]),
+    .marker       (marker_delay[19]),
     .lut_lin_addr (lut_lin_addr),
     .lut_lin_data (lut_lin_data),
     .code_word    (code_word),
@@ -125,22 +125,22 @@ module lane_datapath (
     .code_marker  (code_marker)
   );
 
-  // OBSERVATION SIDE BAND, ALIGNED WITH STAGE 24
-  logic [15:0] phase_delay [16:24];
-  logic [7:0]  bin_delay [11:24];
+  // OBSERVATION SIDE BAND, ALIGNED WITH STAGE 25
+  logic [15:0] phase_delay [16:25];
+  logic [7:0]  bin_delay [11:25];
 
   always_ff @(posedge clk) begin
     phase_delay[16] <= phase_15;
-    for (int stage = 17; stage <= 24; stage++) begin
+    for (int stage = 17; stage <= 25; stage++) begin
       phase_delay[stage] <= phase_delay[stage-1];
     end
     bin_delay[11] <= lut_am_addr;
-    for (int stage = 12; stage <= 24; stage++) begin
+    for (int stage = 12; stage <= 25; stage++) begin
       bin_delay[stage] <= bin_delay[stage-1];
     end
   end
 
-  assign intended_phase = phase_delay[24];
-  assign amplitude_bin = bin_delay[24];
+  assign intended_phase = phase_delay[25];
+  assign amplitude_bin = bin_delay[25];
 
 endmodule

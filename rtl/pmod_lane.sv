@@ -106,7 +106,7 @@ module pmod_lane #(
 
   // LOOKUP DATA PORT REGISTERS
   logic [31:0] am_data;   // stage 14
-  logic [15:0] lin_data;  // stage 23
+  logic [15:0] lin_data;  // stage 24
 
   always_ff @(posedge core_clk) begin
     am_data  <= lut_am_data;
@@ -137,7 +137,7 @@ module pmod_lane #(
     .amplitude_bin  (amplitude_bin)
   );
 
-  // STAGE 25 TAG COUNTER
+  // STAGE 26 TAG COUNTER
   logic [5:0] write_tag;
 
   always_ff @(posedge core_clk) begin

@@ -1,12 +1,12 @@
 // Code register: unfolds the trimmed weights into quadrant select and two 8-bit weight magnitudes.
 module sector_decoder (
   input  logic               clk,
-  input  logic signed [14:0] cosine,          // stage 17, five bits below the weight LSB
+  input  logic signed [14:0] cosine,          // stage 18, five bits below the weight LSB
   input  logic signed [14:0] sine,
   input  logic               sign_i,
   input  logic               sign_q,
   input  logic        [5:0]  amplitude,
-  output logic        [5:0]  code_amplitude,  // stage 18
+  output logic        [5:0]  code_amplitude,  // stage 19
   output logic        [1:0]  quadrant,
   output logic        [7:0]  weight_i,
   output logic        [7:0]  weight_q
