@@ -25,6 +25,13 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks pclk]
 set reset_pins [get_ports {core_rst_n presetn lane_rst_n0 lane_rst_n1 lane_rst_n2 lane_rst_n3}]
 set_max_delay 941 -ignore_clock_latency -from $reset_pins
 set_false_path -hold -from $reset_pins
+# Each pin also gets an input delay of 0 on its own clock. It only gives the timer a launching clock, so that the
+# first synchronizer flop is not left unconstrained. The maximum delay above still sets the setup bound.
+set_input_delay 0 -clock core_clk [get_ports core_rst_n]
+set_input_delay 0 -clock pclk [get_ports presetn]
+foreach lane {0 1 2 3} {
+    set_input_delay 0 -clock lane_clk$lane [get_ports lane_rst_n$lane]
+}
 
 # SCAN PORT BUDGETS
 # Both modes give every scan port a budget against its chain clock, so that a chain end is never left unconstrained

@@ -23,6 +23,10 @@ set_false_path -hold -from [get_clocks lane_clk] -to [get_clocks core_clk]
 # period, as for the crossings, and leave hold to the synchronizer.
 set_max_delay 941 -ignore_clock_latency -from [get_ports {core_rst_n lane_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n lane_rst_n}]
+# Each pin also gets an input delay of 0 on its own clock. It only gives the timer a launching clock, so that the
+# first synchronizer flop is not left unconstrained. The maximum delay above still sets the setup bound.
+set_input_delay 0 -clock core_clk [get_ports core_rst_n]
+set_input_delay 0 -clock lane_clk [get_ports lane_rst_n]
 
 # SCAN PORT BUDGETS
 # Both modes give every scan port a budget against its chain clock, so that a chain end is never left unconstrained

@@ -1,0 +1,24 @@
+source flow/common.tcl
+read_db $out/2_1_floorplan.odb
+
+# SUPPLIES
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -power VDD -ground VSS
+
+# GRID
+# Rails on M1 and M2 follow the rows. M5 straps run north to south and M6
+# straps east to west out to the lane edge, where they are the supply pins
+# that the top's M7 straps land on.
+define_pdn_grid -name lane -pins M6
+add_pdn_stripe -grid lane -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid lane -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid lane -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid lane -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513 -extend_to_boundary
+add_pdn_connect -grid lane -layers {M1 M2}
+add_pdn_connect -grid lane -layers {M2 M5}
+add_pdn_connect -grid lane -layers {M5 M6}
+pdngen
+
+write_db $out/2_2_pdn.odb

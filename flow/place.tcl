@@ -1,0 +1,173 @@
+source flow/common.tcl
+read_db $out/2_2_pdn.odb
+set block [ord::get_db_block]
+set problems {}
+
+proc stop_on_problems {} {
+  global problems
+  if {[llength $problems] > 0} {
+    foreach problem $problems {
+      puts "ERROR: $problem"
+    }
+    exit 1
+  }
+}
+
+# CONSTRAINTS
+# Every constraint must match an object. OpenSTA only warns about a pattern
+# that matches nothing, so the warnings are collected and counted.
+with_output_to_variable sdc_log {read_sdc $::env(SDC_FILE)}
+puts $sdc_log
+foreach line [split $sdc_log "\n"] {
+  if {[regexp {STA-\d+.*(not found|no valid objects)} $line]} {
+    lappend problems "constraint: $line"
+  }
+}
+
+source $platform/setRC.tcl
+set_routing_layers -signal $::env(MIN_LAYER)-$::env(MAX_LAYER)
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_SL}
+
+with_output_to_variable setup_log {check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks}
+puts $setup_log
+
+# Until the chains are stitched, the lane model has no arc to its tied-off
+# scan outputs, so the top's scan_out ports are the only endpoints let pass.
+set findings {}
+foreach line [split $setup_log "\n"] {
+  set text [string trim $line]
+  if {$text eq "" || ([info exists ::env(SCAN_UNSTITCHED)] && [string match {scan_out\[*\]} $text])} {
+    continue
+  }
+  lappend findings $text
+}
+if {[llength $findings] > 1 || ([llength $findings] == 1 && ![string match {Warning: There are * unconstrained endpoints.} [lindex $findings 0]])} {
+  lappend problems "timing setup: [join $findings {; }]"
+}
+
+# SUPPLIES
+foreach net {VDD VSS} {
+  if {[catch {check_power_grid -net $net} message]} {
+    lappend problems "supply $net: $message"
+  }
+}
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      lappend problems "supply: [$inst getName]/[[$iterm getMTerm] getName] unconnected"
+    }
+  }
+}
+
+stop_on_problems
+
+# GLOBAL PLACEMENT
+# The target density sits a little above the floorplan utilization, which
+# leaves room for repair buffers without spreading the bands apart.
+set density [expr {$::env(UTILIZATION) + 0.08}]
+global_placement -timing_driven -density $density
+
+# REPAIR
+estimate_parasitics -placement
+repair_design
+
+# SETUP REPAIR
+# SLVT cells are let in here only, for the paths that need them. Their share
+# of the instances is reported against the 25% cap.
+unset_dont_use {*_ASAP7_75t_SL}
+repair_timing -setup -skip_pin_swap
+set_dont_use {*_ASAP7_75t_SL}
+
+# DETAILED PLACEMENT
+# The legaliser treats a region as a fence both ways. Repair buffers and any
+# other cell that global placement left inside a band join its group, so that
+# they stay where they are rather than being pushed out across the band.
+foreach group [$block getGroups] {
+  foreach box [[$group getRegion] getBoundaries] {
+    foreach inst [$block getInsts] {
+      if {[$inst getGroup] ne "NULL" || [$inst isFixed]} {
+        continue
+      }
+      lassign [$inst getLocation] x y
+      if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+        $group addInst $inst
+      }
+    }
+  }
+}
+detailed_placement
+optimize_mirroring
+if {[catch {check_placement -verbose} message]} {
+  lappend problems "placement: $message"
+}
+
+# MACROS
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+    lappend problems "macro: [$inst getName] not fixed"
+  }
+  if {[$inst getOrient] ni {R0 MY}} {
+    lappend problems "macro: [$inst getName] turned to [$inst getOrient]"
+  }
+}
+
+# TIMING AT SS
+estimate_parasitics -placement
+set reports $out/reports
+file mkdir $reports
+report_checks -path_delay max -group_path_count 5 -sort_by_slack -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $reports/3_place_setup.rpt
+report_checks -path_delay min -group_path_count 5 -sort_by_slack -format full_clock_expanded -digits 1 > $reports/3_place_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/3_place_drv.rpt
+
+set wns [expr {[sta::worst_slack_cmd max] * 1e12}]
+set tns [expr {[sta::total_negative_slack_cmd max] * 1e12}]
+set hold [expr {[sta::worst_slack_cmd min] * 1e12}]
+
+# Utilization counts standard cells and SRAMs over the core less the
+# hardened lanes, as the plan does. Taps are left out of it and of the count.
+set area 0.0
+set cells 0
+set core [$block getCoreArea]
+set free [expr {[$core dx] * double([$core dy])}]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set cell_area [expr {[$master getWidth] * double([$master getHeight])}]
+  if {[$master getName] eq "pmod_lane"} {
+    set free [expr {$free - $cell_area}]
+  } elseif {[$master getType] ne "CORE_WELLTAP"} {
+    set area [expr {$area + $cell_area}]
+    incr cells
+  }
+}
+set utilization [expr {$area / $free}]
+set slvt 0
+foreach inst [$block getInsts] {
+  if {[string match {*_ASAP7_75t_SL} [[$inst getMaster] getName]]} {
+    incr slvt
+  }
+}
+
+set summary [open $reports/3_place_summary.txt w]
+puts $summary [format "wns_ps %.1f" $wns]
+puts $summary [format "tns_ps %.1f" $tns]
+puts $summary [format "hold_wns_ps %.1f" $hold]
+puts $summary [format "cells %d" $cells]
+puts $summary [format "utilization %.3f" $utilization]
+puts $summary [format "slvt_share %.3f" [expr {double($slvt) / $cells}]]
+puts $summary "problems [llength $problems]"
+foreach problem $problems {
+  puts $summary "  $problem"
+}
+close $summary
+report_wns
+report_tns
+puts [format "utilization %.3f" $utilization]
+
+write_db $out/3_place.odb
+write_def $out/3_place.def
+write_sdc $out/3_place.sdc
+
+stop_on_problems

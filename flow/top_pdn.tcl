@@ -1,0 +1,39 @@
+source flow/common.tcl
+read_db $out/2_1_floorplan.odb
+
+# SUPPLIES
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -power VDD -ground VSS
+
+# CORE GRID
+# M8 and M9 form the mesh under the bumps, and the M9 straps are the supply
+# pins. M7 straps carry it down to the rails, to the lanes' M6 pins and to
+# the SRAMs' M4 pins. Their 5.4 um pitch
+# puts a VDD and a VSS strap over every AM table (8.36 um wide).
+define_pdn_grid -name top -pins M9
+add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.544 -pitch 5.4 -offset 1.0
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M7}
+add_pdn_connect -grid top -layers {M7 M8}
+# pdngen's default M8 to M9 via array breaks the cut spacing rule.
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# LANES
+# The lanes bring their own grid up to M6 pins. The default M6 to M7 via
+# array breaks the V6 spacing rule, hence the cut pitch.
+define_pdn_grid -name lanes -macro -cells pmod_lane
+add_pdn_connect -grid lanes -layers {M6 M7} -cut_pitch {0.078 0.078}
+
+# SRAMS
+define_pdn_grid -name srams -macro -cells {fakeram_256x64 fakeram7_256x32}
+add_pdn_connect -grid srams -layers {M4 M7}
+
+pdngen
+
+write_db $out/2_2_pdn.odb
