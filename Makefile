@@ -15,7 +15,8 @@ export NUM_THREADS PLATFORM_DIR
 export TMPDIR := /tmp
 
 .PHONY: all synth place lane-synth lane-floorplan lane-pdn lane-place lane-views \
-  top-synth top-floorplan top-pdn top-place lane-check-floorplan top-check-floorplan ci clean-lane clean-top FORCE
+  top-synth top-floorplan top-pdn top-place lane-check-floorplan top-check-floorplan ci ci-function ci-flow \
+  clean-lane clean-top FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -194,18 +195,25 @@ top-check-floorplan: $(TOP)/3_place.odb
 SIGNOFF_JOBS ?= 8
 CI := $(BUILD)/ci
 
+# The sign-off runs and the flow share the machine: 8 jobs and 4 threads.
 ci:
-	signoff run signoff/pmod.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(CI)/pmod-function
-	signoff run signoff/pmod_lane.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(CI)/pmod_lane-function
-	$(MAKE) lane-check-floorplan
-	signoff run signoff/pmod_lane.toml --early $(LANE)/3_place.odb -j $(SIGNOFF_JOBS) --out $(CI)/pmod_lane-early
-	$(MAKE) top-synth
-	signoff run signoff/pmod.toml --early $(TOP)/1_synth.v -j $(SIGNOFF_JOBS) --out $(CI)/pmod-early
+	@mkdir -p $(CI)
+	$(MAKE) -j 2 ci-function ci-flow
 	python3 scripts/check_floorplan.py --level pmod --def tests/cases/floorplan/top_planned.def \
 	  --utilization tests/cases/floorplan/top_utilization.txt --lef tests/cases/floorplan/macros.lef > $(CI)/floorplan-planned.log
 	! python3 scripts/check_floorplan.py --level pmod --def tests/cases/floorplan/top_turned_am.def \
 	  --utilization tests/cases/floorplan/top_utilization.txt --lef tests/cases/floorplan/macros.lef > $(CI)/floorplan-turned.log
 	@echo "ci: 7 passed, 0 failed"
+
+ci-function:
+	signoff run signoff/pmod.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(CI)/pmod-function
+	signoff run signoff/pmod_lane.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(CI)/pmod_lane-function
+
+ci-flow:
+	$(MAKE) lane-check-floorplan
+	signoff run signoff/pmod_lane.toml --early $(LANE)/3_place.odb -j 2 --out $(CI)/pmod_lane-early
+	$(MAKE) top-synth
+	signoff run signoff/pmod.toml --early $(TOP)/1_synth.v -j 2 --out $(CI)/pmod-early
 
 # LATER STAGES
 # Clock tree, routing and the final reports follow the same pattern:

@@ -69,7 +69,14 @@ global_placement -timing_driven -density $density
 
 # REPAIR
 estimate_parasitics -placement
+
+# The functional SDC holds scan_en and test_mode at 0, and repair skips a
+# constant net, which would leave thousands of SE pins on one wire. Both are
+# freed while slew, capacitance and fanout are repaired, and held again for
+# timing.
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 # SETUP REPAIR
 # SLVT cells are let in here only, for the paths that need them. Their share
