@@ -173,7 +173,7 @@ the same way.
    * - 5
      - the marker window can end before the marker reaches the code buffer
      - fixed
-     - window of 96 core cycles, counted from issue through fan-out, 25 lane
+     - window of 96 core cycles, counted from issue through fan-out, 26 lane
        stages, a full buffer, synchronizers, the largest deskew and the port
        bank
      - marker_window
@@ -191,3 +191,29 @@ the same way.
      - registers take their reset value at the third edge after the pin
        falls, and the idle code appears at the slice from the third lane edge
      - reset_core, reset_lane
+
+Changes after the trial netlist
+-------------------------------
+
+Two changes came from the first synthesis and placement. We worked each
+through the cases above again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 38 32
+
+   * - Change
+     - Effect on the cases
+     - Covered by
+   * - ``BINS`` is 32, because one bin maps to about 170 cells and 64 bins
+       put the lane at 36,911 cells
+     - a frame holds all four lanes in capture words 0 to 127. The bin of an
+       observation is ``(amplitude_bin * 32) >> 8``
+     - capture, drift_ramp
+   * - the trim takes stages 15 to 18 and the code register moves to stage
+       19, because the first trim stage was 1,195 ps long at SS
+     - the lookup delay line still spans exactly the stages between code
+       register and adders. A marker reaches the port bank at most 55 core
+       cycles after issue, inside the 96-cycle window. The tagged loop
+       needs no offset change
+     - every bench run compares each word with the model, marker_window

@@ -1,0 +1,88 @@
+Runs
+====
+
+Every run that decided something, newest last. Slack is at SS (0.63 V,
+100 C) with 5% derates, 30 ps setup uncertainty and the platform's estimated
+wire RC, with ideal clocks. Hold is at SS with ideal clocks, so it shows only
+what the flow left for the clock tree to fix. Overflow and DRC come with
+routing, which no run has reached yet. Area is standard-cell area after
+synthesis, scan flops excluded.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 12 9 11 9 9 8 8 8
+
+   * - Run
+     - Level
+     - Stage
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Cells
+     - Area (um2)
+     - Overflow
+     - DRC
+   * - L1
+     - lane, 64 bins
+     - placement
+     - -390.8
+     - -82,648
+     - -10.1
+     - 34,284
+     - 5,473
+     - not run
+     - not run
+   * - L2
+     - lane, 32 bins
+     - placement
+     - -312.2
+     - -16,960
+     - n/a
+     - 34,592
+     - 4,610
+     - not run
+     - not run
+   * - L3
+     - lane, 32 bins
+     - placement
+     - -91.0
+     - -5,647
+     - n/a
+     - 32,700
+     - not kept
+     - not run
+     - not run
+   * - T1
+     - top
+     - placement
+     - +115.9
+     - 0
+     - -9.6
+     - 7,058
+     - 998
+     - not run
+     - not run
+   * - L4
+     - lane, 32 bins
+     - placement
+     - -8.3
+     - -17.3
+     - -10.1
+     - 33,246
+     - 4,670
+     - not run
+     - not run
+   * - T2
+     - top
+     - placement
+     - +106.8
+     - 0
+     - -9.5
+     - 7,163
+     - 996
+     - not run
+     - not run
+
+Records: `L1 and L2 <l1_l2_lane_first_placement.rst>`_, `L3 <l3_trim_pipeline.rst>`_,
+`L4 and T2 <l4_t2_trial_netlist.rst>`_. T1 was the top's first placement, on
+the views of a lane build before L3.
