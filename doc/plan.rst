@@ -435,6 +435,42 @@ footprints:
 The top cells must come to at least 1,775 um2 for the 52% target. The outline
 is fixed after the first synthesis.
 
+Outline after the first synthesis
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first synthesis with 32 bins gave a lane of 5,232 um2 once the scan flops
+are swapped in, and a top of 996 um2 of cells (run L4 and T2 in runs/). The
+lane keeps its 62 um width so that the row of four still fits 258 um, and
+takes the height that 58% needs:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Item
+     - Value
+   * - lane cells with scan flops
+     - 5,232 um2
+   * - lane outline at 58%
+     - 62.00 x 153.09 um
+   * - die
+     - 258.12 x 209.25 um (54,011 um2)
+   * - four lane footprints
+     - 37,966 um2
+   * - available to the top
+     - 16,045 um2
+   * - SRAMs and top cells
+     - 5,618 + 996 um2
+   * - top utilization
+     - 41.2%
+
+The SRAM band is now 53.5 um tall, the least that an SRAM with its keep-out,
+the 3 um channel under the lanes, the DFE row and the die margin allow. The
+port strip, the lane channels and the side margins take about 2,200 um2 of
+the available area whatever the band, so 52% would need a band lower than an
+SRAM. The top misses that target because its logic is about half the plan's
+estimate, and no logic is added for size.
+
 Top pins:
 
 - north, over lane K: ``lane_clkK``, ``lane_rst_nK``, ``sliceK_code``,
