@@ -158,11 +158,15 @@ module deskew_control (
     logic       manual_pending;
     logic [2:0] manual_value;
     logic [2:0] guard_count;
+    logic       reload_allowed;
     logic       load_allowed;
 
-    assign load_allowed = lane_running[lane]
-                       && !lane_deskew_busy[lane]
-                       && guard_count == '0
+    // The reload after a restart only restores the setting in use and must land before the
+    // restarted stream is read, so the marker window does not hold it.
+    assign reload_allowed = lane_running[lane]
+                         && !lane_deskew_busy[lane]
+                         && guard_count == '0;
+    assign load_allowed = reload_allowed
                        && !marker_window
                        && !marker_command;
 
@@ -194,7 +198,7 @@ module deskew_control (
         // A restarted lane gets the setting in use again, whatever its slice side kept
         if (!lane_running[lane]) begin
           reload_pending <= 1'b1;
-        end else if (load_allowed && reload_pending) begin
+        end else if (reload_allowed && reload_pending) begin
           deskew_load[lane] <= 1'b1;
           reload_pending    <= 1'b0;
           guard_count       <= 3'(LOAD_GUARD);

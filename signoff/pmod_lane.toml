@@ -49,6 +49,14 @@ what = "constant_output"
 names = ["scan_out"]
 reason = "the lane chains are stitched by the back end, and until then the RTL ties their outputs low"
 
+# MACROS
+# The lane holds no SRAM. The top's RTL around it in the bench does, so the bench needs their models.
+[[macro]]
+name = "fakeram_256x64"
+
+[[macro]]
+name = "fakeram7_256x32"
+
 # CROSSINGS
 [[crossing]]
 scheme = "synchronizer"

@@ -79,10 +79,10 @@ def lin_entry(generator, span):
     return ((generator.randint(-span, span) & 0xFF) << 8) | (generator.randint(-span, span) & 0xFF)
 
 
-def lane_tables(lane, generator, shared):
+def lane_tables(lane, generator, shared, degrees=(-0.8, 0.5, 1.3, -1.7)):
     """Tables of one lane. With shared set, every word of a table holds the same
     data, so that loading it takes two APB writes a word."""
-    angle = dp.degrees_to_angle((-0.8, 0.5, 1.3, -1.7)[lane]) & 0xFFFF
+    angle = dp.degrees_to_angle(degrees[lane]) & 0xFFFF
     if shared:
         am = [(angle << 16) | (generator.randint(-40, 40) & 0xFFFF)] * 256
         lin = [lin_entry(generator, 100 if entry == 3 else 12) for entry in range(4)] * 256
@@ -163,11 +163,16 @@ def write_set(name, streams, codes, loads):
 
 
 # BASE SET
+# AM-PM angles far apart, one a lane, so that the trim meets many patterns of
+# directions and both fold flips without a longer table load.
+BASE_AMPM_DEGREES = (-9.3, 4.4, 11.6, -6.1)
+
+
 def base_set(rotation):
     generator = random.Random(1)
     streams, codes, loads, bins = [], [], [], []
     for lane in range(LANES):
-        lin, am = lane_tables(lane, generator, shared=True)
+        lin, am = lane_tables(lane, generator, shared=True, degrees=BASE_AMPM_DEGREES)
         offset = 1.5 if lane == 0 else generator.uniform(0.0, 15.0)
         phases = [offset + 15.0 * step for step in range(24)]
         radii = [180 + 100 * lane + 215 * level for level in range(8)]
