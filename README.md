@@ -44,7 +44,7 @@ Figures below come from commit c0176ce, runs L4 and T2.
 | Channels between lanes | at most 12 um | 2 um | T2 |
 | Marker spread at the slices | within one lane cycle (941 ps) | 570 ps (927 ps on one of 24 other seeds) | bench `test=drift_marker` |
 | Clock skew, insertion, code word launch skew, Gray bus delay and spread, IR drop | see doc/plan.rst | not run | |
-| Mutants | 26 of 30 and 14 of 20 | 24 of 30 (open) and within the control bar | signoff mutants |
+| Mutants | 26 of 30 and 14 of 20 | 25 of 30 (open), control bar met | signoff mutants |
 | Line and branch coverage | 90% | passed on the RTL before the trim change | signoff coverage |
 
 Closed:
@@ -68,16 +68,16 @@ Open:
 - Deskew by whole buffer levels can leave two nearly in-phase lanes a cycle
   apart (second review, case 1). The drift_marker run checks the spread
   against one lane period only.
-- Mutants: 24 of the 30 drawn over all modules are caught, short of the 26
+- Mutants: 25 of the 30 drawn over all modules are caught, short of the 26
   that the bar asks, so the check stands in `signoff/pending`. The survivors
-  are a trim compressor bit that the bench's constant AM-PM angle per lane
-  never reaches, the bridge's acknowledge compare, a deskew filter reset and a
-  deskew load compare whose effect the reload after a restart hides, a pointer
+  are the bridge's acknowledge compare, a deskew filter reset and a deskew
+  load compare whose effect the reload after a restart hides, a pointer
   synchronizer bit that matters only near a full buffer, and the reset of the
-  observation CORDIC's valid line. Each needs a sharper test. A trial with an
-  AM-PM angle of its own in every AM word put the bench over its 40 s and let
-  the drift in drift_marker pass the three periods that a buffer absorbs, so
-  it was not kept.
+  observation CORDIC's valid line. Each needs a sharper test. Wider AM-PM
+  angles in the base vectors caught a sixth survivor in the trim. A trial with
+  an angle of its own in every AM word put the bench over its 40 s and let the
+  drift in drift_marker pass the three periods that a buffer absorbs, so it
+  was not kept.
 - Clock trees, scan stitching, routing, GDS, hold at FF, the hand-off views,
   the full `signoff run` at both levels and the project's own checks after
   layout (scan shift, four-state reset, flat timing, Gray bus report, clock
