@@ -86,3 +86,7 @@ synthesis, scan flops excluded.
 Records: `L1 and L2 <l1_l2_lane_first_placement.rst>`_, `L3 <l3_trim_pipeline.rst>`_,
 `L4 and T2 <l4_t2_trial_netlist.rst>`_. T1 was the top's first placement, on
 the views of a lane build before L3.
+
+The pictures ``pmod_place.png`` and ``pmod_lane_place.png`` are drawn from the
+placed DEF of runs T2 and L4 by ``scripts/layout_picture.py``, with cells
+coloured by unit.
