@@ -45,7 +45,7 @@ Figures below come from commit c0176ce, runs L4 and T2.
 | Marker spread at the slices | within one lane cycle (941 ps) | 570 ps (927 ps on one of 24 other seeds) | bench `test=drift_marker` |
 | Clock skew, insertion, code word launch skew, Gray bus delay and spread, IR drop | see doc/plan.rst | not run | |
 | Mutants | 26 of 30 and 14 of 20 | 25 of 30 (open), control bar met | signoff mutants |
-| Line and branch coverage | 90% | passed on the RTL before the trim change | signoff coverage |
+| Line and branch coverage | 90% each | 98.9% of lines, 98.0% of branches | signoff coverage on commit 084684a |
 
 Closed:
 
