@@ -672,8 +672,10 @@ stream of code words at its slice with the model. The runs are selected with
      - lane clocks at random drifting phases, all four markers on lane edges
        less than 941 ps apart, spread reported
    * - reset_core
-     - ``core_rst_n`` alone in mid-traffic, then an access in the first
-       accepted cycle
+     - ``core_rst_n`` alone in mid-traffic, with a different deskew on every
+       lane at the first reset, then an access in the first accepted cycle.
+       The run ends with a frame started by the first access after a reset
+       with no traffic, whose bins must all stay empty
    * - reset_lane
      - each ``lane_rst_nK`` alone in mid-traffic, including resets of one and
        two cycles
@@ -691,8 +693,9 @@ stream of code words at its slice with the model. The runs are selected with
      - lane edges parked within a few ps of core edges with jitter for 20,000
        cycles, at most one counted step
    * - drift_ramp
-     - one lane drifting three periods late and another three early, bins
-       enabled, every word once apart from counted steps, flags clear
+     - one lane drifting three periods late and two others three early, bins
+       enabled on every drifting lane, every word once apart from counted
+       steps, flags clear
    * - amppm_sweep
      - every AM-PM entry at +1 degree, constant-amplitude phase sweep over
        all quadrants, against floating point

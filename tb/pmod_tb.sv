@@ -758,6 +758,57 @@ module pmod_tb;
       resync_min[k] = pin_sample >= 0 ? pin_sample : next_sample;
   endtask
 
+  // A frame started by the first access after a core reset, with no valid
+  // sample anywhere, must leave every count at zero. The setup phase is
+  // sampled 0.4 ns after the pin rises, well ahead of the 1.9 ns from which
+  // the core side must carry it out, so that the frame runs from the first
+  // cycles after the restart. Refused, it must have no effect.
+  task automatic idle_frame();
+    realtime sampled;
+    realtime rise;
+    logic [31:0] rdata;
+    logic [31:0] data;
+    bit error;
+    traffic = 0;
+    wait_core(200);
+
+    // pin released between two core edges, and the setup phase sampled before the later one
+    @(posedge pclk);
+    sampled = $realtime + 50.0;
+    while (core_phase(sampled) < 0.6 || core_phase(sampled) > 0.85)
+      sampled += 5.0;
+    rise = sampled - 0.4;
+    #(rise - 30 * period_ns - $realtime);
+    core_rst_n = 0;
+    #(sampled - 6.0 - $realtime);
+    @(posedge pclk);
+    apb_end = $realtime;
+    fork
+      apb_access(1, COMMAND, CMD_FRAME_START, 4'hF, rdata, error);
+      begin
+        #(rise - $realtime);
+        core_rst_n = 1;
+      end
+    join
+    if (error)
+      $display("reset_core: FRAME_START sampled %0.3f ns after the pin rises, refused", sampled - rise);
+    else
+      $display("reset_core: FRAME_START sampled %0.3f ns after the pin rises, taken", sampled - rise);
+
+    if (error) begin
+      wait_core(300);
+      expect_state(0, 0, 0, 0);
+    end else begin
+      wait_frame();
+      expect_state(0, 1, 1, 0);
+      for (int word = 0; word < FRAME_WORDS; word++) begin
+        read_reg(CAPTURE + 16'(8 * word), data);
+        if (data[23:0] != 24'd0)
+          fail($sformatf("capture word %0d: count %0d in a frame without a valid sample", word, data[23:0]));
+      end
+    end
+  endtask
+
   task automatic run_reset_core();
     longint rise_edge [LANES];
     logic [31:0] value;
@@ -765,7 +816,17 @@ module pmod_tb;
     bit error;
     int hold;
     random_phases(0.0);
-    bring_up("base", 0, 64);
+    release_resets("base");
+    load_tables();
+    configure(0, 64);
+
+    // The first reset meets a different deskew on every lane. The settings
+    // are loaded while the slices are idle, so that they repeat no data word.
+    for (int k = 0; k < LANES; k++)
+      write_reg(LANE_CONFIG + 4 * k, {21'd0, 3'(k + 4), 2'd0, 6'(SLICE_LATENCY)});
+    for (int k = 0; k < LANES; k++)
+      expect_reg(LANE_STATUS + 4 * k, 32'h0000_0700, 32'(k + 4) << 8);
+    traffic = 1;
     wait_data();
 
     for (int n = 0; n < 16; n++) begin
@@ -838,10 +899,14 @@ module pmod_tb;
         expect_reg(FRAME_LENGTH, 32'hFFFF_FFFF, value);
       else
         expect_reg(FRAME_LENGTH, 32'hFFFF_FFFF, 32'h1000);
+      if (n == 0)
+        for (int k = 0; k < LANES; k++)
+          expect_reg(LANE_STATUS + 4 * k, 32'h0000_0700, 32'h0);
     end
 
     check_flags();
     check_steps(1, 0);
+    idle_frame();
     finish_run();
   endtask
 
@@ -1257,22 +1322,24 @@ module pmod_tb;
     sustain(1);
     wait_core(300);
 
-    // lane 1 three periods late, lane 2 three periods early
+    // lane 1 three periods late, lanes 2 and 3 three periods early
     ramp = 9000;
     lane_drift_ps[1] = 3.0 * period_ns * 1000.0 / ramp;
     lane_drift_ps[2] = -3.0 * period_ns * 1000.0 / ramp;
+    lane_drift_ps[3] = -3.0 * period_ns * 1000.0 / ramp;
     wait_core(3000);
     write_reg(COMMAND, CMD_FRAME_START);
     wait_core(ramp - 3000);
     lane_drift_ps[1] = 0.0;
     lane_drift_ps[2] = 0.0;
+    lane_drift_ps[3] = 0.0;
     $display("drift_ramp: lane offsets %0.0f %0.0f %0.0f %0.0f ps", lane_offset_ps[0], lane_offset_ps[1],
              lane_offset_ps[2], lane_offset_ps[3]);
     wait_frame();
 
     // every observation paired with its own word: counts add up and each
     // bin's mean error stays at the slice's AM-PM
-    for (int k = 1; k <= 2; k++) begin
+    for (int k = 1; k <= 3; k++) begin
       sum = 0;
       for (int bin = 0; bin < BINS; bin++) begin
         if (expected_bins[BINS * k + bin][23:0] == 0 && bin % 16 != 0)
