@@ -27,18 +27,23 @@ place: lane-place top-place
 # SS is the timing corner of the place stage. Yosys reads plain Liberty, so
 # the gzipped views are unpacked under the build folder.
 VTS := L R SL
-LIB_GROUPS := AO_%VT_SS_nldm_211120 INVBUF_%VT_SS_nldm_220122 OA_%VT_SS_nldm_211120 \
-  SIMPLE_%VT_SS_nldm_211120
-SS_GZ_LIBS := $(foreach vt,LVT RVT SLVT,$(foreach group,$(LIB_GROUPS),$(LIB_DIR)/asap7sc7p5t_$(subst %VT,$(vt),$(group)).lib.gz))
-SS_SEQ_LIBS := $(foreach vt,LVT RVT SLVT,$(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+LIB_GROUPS := AO_%VT_%CORNER_nldm_211120 INVBUF_%VT_%CORNER_nldm_220122 OA_%VT_%CORNER_nldm_211120 \
+  SIMPLE_%VT_%CORNER_nldm_211120
+corner_libs = $(foreach vt,LVT RVT SLVT,$(foreach group,$(LIB_GROUPS),\
+  $(LIB_DIR)/asap7sc7p5t_$(subst %CORNER,$(1),$(subst %VT,$(vt),$(group))).lib.gz)) \
+  $(wildcard $(foreach vt,LVT RVT SLVT,$(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib))
 SRAM_MACROS := fakeram_256x64 fakeram7_256x32
+TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 CELL_LEFS := $(foreach vt,$(VTS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+CELL_GDS := $(foreach vt,$(VTS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 SRAM_LEFS := $(foreach macro,$(SRAM_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
 SRAM_LIBS := $(foreach macro,$(SRAM_MACROS),$(LIB_DIR)/$(macro).lib)
-CELL_LIBS := $(SS_GZ_LIBS) $(SS_SEQ_LIBS)
-YOSYS_LIBS := $(foreach group,$(LIB_GROUPS),$(KIT)/asap7sc7p5t_$(subst %VT,LVT,$(group)).lib) \
+CELL_LIBS := $(call corner_libs,SS)
+CELL_LIBS_FF := $(call corner_libs,FF)
+CELL_LIBS_TT := $(call corner_libs,TT)
+YOSYS_LIBS := $(foreach group,$(LIB_GROUPS),$(KIT)/asap7sc7p5t_$(subst %CORNER,SS,$(subst %VT,LVT,$(group))).lib) \
   $(KIT)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib $(foreach macro,$(SRAM_MACROS),$(KIT)/$(macro).lib)
-export CELL_LEFS CELL_LIBS
+export CELL_LEFS CELL_LIBS CELL_LIBS_FF CELL_LIBS_TT
 
 $(KIT)/%.lib: $(LIB_DIR)/%.lib.gz
 	@mkdir -p $(@D)
@@ -68,6 +73,11 @@ TOP_MIN_LAYER = M2
 TOP_MAX_LAYER = M7
 # Timing
 CLOCK_PERIOD_PS = 941
+SETUP_MARGIN_PS = 10
+HOLD_MARGIN_PS = 5
+# Scan chains by clock domain, numbered as the top's scan ports
+LANE_SCAN_CHAINS = core_clk:0,1,2,3 lane_clk:4
+TOP_SCAN_CHAINS = core_clk:20,21 pclk:22
 
 # STAGE INPUTS
 # A stage is redone when the content of its inputs changes, never for their
@@ -91,6 +101,8 @@ define run_tool
 endef
 
 OPENROAD := openroad -exit -no_init -no_splash -threads $(NUM_THREADS)
+STAGE_THREADS ?= 8
+STAGE_OPENROAD := NUM_THREADS=$(STAGE_THREADS) openroad -exit -no_init -no_splash -threads $(STAGE_THREADS)
 LANE_ENV := DESIGN=pmod_lane OUT_DIR=$(LANE) MACRO_LEFS="" MACRO_LIBS=""
 
 # LANE
@@ -121,27 +133,44 @@ $(LANE)/2_2_pdn.odb: $(LANE)/pdn.hash
 	$(call run_tool,lane-pdn,$(LANE),$(LANE_ENV) $(OPENROAD) flow/lane_pdn.tcl)
 
 $(LANE)/place.hash: $(LANE)/2_2_pdn.odb FORCE
-	$(call hash_inputs,$< flow/common.tcl flow/place.tcl $(LANE_SDC) $(wildcard constraints/pmod_lane.shared.sdc),\
-	  $(LANE_UTILIZATION) $(LANE_MIN_LAYER) $(LANE_MAX_LAYER))
+	$(call hash_inputs,$< flow/common.tcl flow/place.tcl flow/region_members.tcl flow/scan_stitch.tcl $(LANE_SDC) \
+	  $(wildcard constraints/pmod_lane.shared.sdc),$(LANE_UTILIZATION) $(LANE_MIN_LAYER) $(LANE_MAX_LAYER) $(LANE_SCAN_CHAINS))
 
 $(LANE)/3_place.odb: $(LANE)/place.hash
 	$(call run_tool,lane-place,$(LANE),$(LANE_ENV) SDC_FILE=$(LANE_SDC) UTILIZATION=$(LANE_UTILIZATION) \
-	  MIN_LAYER=$(LANE_MIN_LAYER) MAX_LAYER=$(LANE_MAX_LAYER) $(OPENROAD) flow/place.tcl)
+	  SCAN_CHAINS="$(LANE_SCAN_CHAINS)" MIN_LAYER=$(LANE_MIN_LAYER) MAX_LAYER=$(LANE_MAX_LAYER) $(OPENROAD) flow/place.tcl)
 
 # LANE VIEWS
-# The top places the lane as a macro from its placed database: an abstract
-# LEF and a timing model at SS.
-lane-views: $(LANE)/views/pmod_lane.lef
+# The top places the lane as a macro from its final database: an abstract
+# LEF, the GDS, and a timing model for each corner, each written in a session
+# of its own so that no corner's delays leak into another's model.
+LANE_VIEWS := $(foreach corner,slow typical fast,$(LANE)/views/pmod_lane_$(corner).lib) \
+  $(LANE)/views/pmod_lane.lef $(LANE)/views/pmod_lane.gds
+lane-views: $(LANE_VIEWS)
 
-$(LANE)/views.hash: $(LANE)/3_place.odb FORCE
-	$(call hash_inputs,$< $(LANE)/3_place.sdc flow/common.tcl flow/lane_views.tcl,)
+$(LANE)/views.hash: $(LANE)/6_final.odb FORCE
+	$(call hash_inputs,$< $(LANE)/6_final.sdc $(LANE)/6_final.spef flow/common.tcl flow/lane_views.tcl,)
 
-$(LANE)/views/pmod_lane.lef: $(LANE)/views.hash
-	$(call run_tool,lane-views,$(LANE),$(LANE_ENV) CORNER=ss $(OPENROAD) flow/lane_views.tcl)
+$(LANE)/views/pmod_lane_slow.lib: $(LANE)/views.hash
+	$(call run_tool,lane-views-slow,$(LANE),$(LANE_ENV) CORNERS=ss VIEW=slow $(OPENROAD) flow/lane_views.tcl)
+
+$(LANE)/views/pmod_lane_typical.lib: $(LANE)/views.hash
+	$(call run_tool,lane-views-typical,$(LANE),$(LANE_ENV) CORNERS=tt VIEW=typical $(OPENROAD) flow/lane_views.tcl)
+
+$(LANE)/views/pmod_lane_fast.lib: $(LANE)/views.hash
+	$(call run_tool,lane-views-fast,$(LANE),$(LANE_ENV) CORNERS=ff VIEW=fast $(OPENROAD) flow/lane_views.tcl)
+
+$(LANE)/views/pmod_lane.lef: $(LANE)/views/pmod_lane_slow.lib
+
+$(LANE)/views/pmod_lane.gds: $(LANE)/6_final.gds
+	@mkdir -p $(@D)
+	cp $< $@
 
 # TOP
 TOP_ENV := DESIGN=pmod OUT_DIR=$(TOP) MACRO_LEFS="$(SRAM_LEFS) $(LANE)/views/pmod_lane.lef" \
-  MACRO_LIBS="$(SRAM_LIBS) $(LANE)/views/pmod_lane_ss.lib"
+  MACRO_LIBS="$(SRAM_LIBS) $(LANE)/views/pmod_lane_slow.lib"
+TOP_MACRO_LIBS_FF := $(SRAM_LIBS) $(LANE)/views/pmod_lane_fast.lib
+LANE_CLOCK_REPORT_top := $(LANE)/reports/6_final_clock.txt
 
 top-synth: $(TOP)/1_synth.v
 top-floorplan: $(TOP)/2_1_floorplan.odb
@@ -156,8 +185,8 @@ $(TOP)/1_synth.v: $(TOP)/synth.hash
 	  PARAMS="" BLACKBOXES=pmod_lane CLOCK_PERIOD_PS=$(CLOCK_PERIOD_PS) FILES="$(TOP_FILES)" \
 	  yosys -c flow/synth.tcl)
 
-$(TOP)/floorplan.hash: $(TOP)/1_synth.v $(LANE)/views/pmod_lane.lef FORCE
-	$(call hash_inputs,$< $(LANE)/views/pmod_lane.lef $(LANE)/views/pmod_lane_ss.lib flow/common.tcl \
+$(TOP)/floorplan.hash: $(TOP)/1_synth.v $(LANE_VIEWS) FORCE
+	$(call hash_inputs,$< $(LANE_VIEWS) flow/common.tcl \
 	  flow/scan_flops.tcl flow/top_floorplan.tcl,$(TOP_UTILIZATION))
 
 $(TOP)/2_1_floorplan.odb: $(TOP)/floorplan.hash
@@ -170,21 +199,21 @@ $(TOP)/2_2_pdn.odb: $(TOP)/pdn.hash
 	$(call run_tool,top-pdn,$(TOP),$(TOP_ENV) $(OPENROAD) flow/top_pdn.tcl)
 
 $(TOP)/place.hash: $(TOP)/2_2_pdn.odb FORCE
-	$(call hash_inputs,$< flow/common.tcl flow/place.tcl $(TOP_SDC) $(wildcard constraints/pmod.shared.sdc),\
-	  $(TOP_UTILIZATION) $(TOP_MIN_LAYER) $(TOP_MAX_LAYER))
+	$(call hash_inputs,$< flow/common.tcl flow/place.tcl flow/region_members.tcl flow/scan_stitch.tcl $(TOP_SDC) \
+	  $(wildcard constraints/pmod.shared.sdc),$(TOP_UTILIZATION) $(TOP_MIN_LAYER) $(TOP_MAX_LAYER) $(TOP_SCAN_CHAINS))
 
 $(TOP)/3_place.odb: $(TOP)/place.hash
 	$(call run_tool,top-place,$(TOP),$(TOP_ENV) SDC_FILE=$(TOP_SDC) UTILIZATION=$(TOP_UTILIZATION) SCAN_UNSTITCHED=1 \
-	  MIN_LAYER=$(TOP_MIN_LAYER) MAX_LAYER=$(TOP_MAX_LAYER) $(OPENROAD) flow/place.tcl)
+	  SCAN_CHAINS="$(TOP_SCAN_CHAINS)" MIN_LAYER=$(TOP_MIN_LAYER) MAX_LAYER=$(TOP_MAX_LAYER) $(OPENROAD) flow/place.tcl)
 
 # FLOORPLAN CHECKS
 lane-check-floorplan: $(LANE)/3_place.odb
 	python3 scripts/check_floorplan.py --level pmod_lane --def $(LANE)/3_place.def \
-	  --utilization $(LANE)/floorplan_utilization.txt
+	  --utilization $(LANE)/floorplan_utilization.txt --chains $(LANE)/scan_chains.tsv
 
 top-check-floorplan: $(TOP)/3_place.odb
 	python3 scripts/check_floorplan.py --level pmod --def $(TOP)/3_place.def \
-	  --utilization $(TOP)/floorplan_utilization.txt $(foreach lef,$(LANE)/views/pmod_lane.lef $(SRAM_LEFS),--lef $(lef))
+	  --utilization $(TOP)/floorplan_utilization.txt --chains $(TOP)/scan_chains.tsv $(foreach lef,$(LANE)/views/pmod_lane.lef $(SRAM_LEFS),--lef $(lef))
 
 # CI
 # Every landing: the lock, design and testbench at both levels with the
@@ -196,6 +225,10 @@ SIGNOFF_JOBS ?= 8
 CI := $(BUILD)/ci
 
 # The sign-off runs and the flow share the machine: 8 jobs and 4 threads.
+# Each expected failure of a floorplan case must also print its own message,
+# so that a crashed script never counts as a caught fault.
+FLOORPLAN_CASES := tests/cases/floorplan
+LANE_CASE := python3 scripts/check_floorplan.py --level pmod_lane --utilization $(FLOORPLAN_CASES)/lane_utilization.txt
 ci:
 	@mkdir -p $(CI)
 	$(MAKE) -j 2 ci-function ci-flow
@@ -203,7 +236,15 @@ ci:
 	  --utilization tests/cases/floorplan/top_utilization.txt --lef tests/cases/floorplan/macros.lef > $(CI)/floorplan-planned.log
 	! python3 scripts/check_floorplan.py --level pmod --def tests/cases/floorplan/top_turned_am.def \
 	  --utilization tests/cases/floorplan/top_utilization.txt --lef tests/cases/floorplan/macros.lef > $(CI)/floorplan-turned.log
-	@echo "ci: 7 passed, 0 failed"
+	$(LANE_CASE) --def $(FLOORPLAN_CASES)/lane_chained.def --chains $(FLOORPLAN_CASES)/lane_chains.tsv > $(CI)/floorplan-chained.log
+	! $(LANE_CASE) --def $(FLOORPLAN_CASES)/lane_broken_link.def --chains $(FLOORPLAN_CASES)/lane_chains.tsv > $(CI)/floorplan-broken-link.log && grep -q 'x\[6\]_reg SI: no connection' $(CI)/floorplan-broken-link.log
+	! $(LANE_CASE) --def $(FLOORPLAN_CASES)/lane_inverted_link.def --chains $(FLOORPLAN_CASES)/lane_chains.tsv > $(CI)/floorplan-inverted-link.log && grep -q 'passes 1 inverter' $(CI)/floorplan-inverted-link.log
+	! $(LANE_CASE) --def $(FLOORPLAN_CASES)/lane_sync_end.def --chains $(FLOORPLAN_CASES)/lane_sync_end_chains.tsv > $(CI)/floorplan-sync-end.log && grep -q 'ends on the synchronizer stage' $(CI)/floorplan-sync-end.log
+	! $(LANE_CASE) --def $(FLOORPLAN_CASES)/lane_mixed_clocks.def --chains $(FLOORPLAN_CASES)/lane_mixed_clocks_chains.tsv > $(CI)/floorplan-mixed-clocks.log && grep -q 'is listed on core_clk, lane_clk' $(CI)/floorplan-mixed-clocks.log
+	! $(LANE_CASE) --def $(FLOORPLAN_CASES)/lane_chained.def --chains $(FLOORPLAN_CASES)/lane_chains_garbled.tsv > $(CI)/floorplan-garbled.log && grep -q 'line 9: cannot parse' $(CI)/floorplan-garbled.log
+	! $(LANE_CASE) --def $(FLOORPLAN_CASES)/lane_chained.def --chains $(FLOORPLAN_CASES)/lane_chains_unknown.tsv > $(CI)/floorplan-unknown.log && grep -q 'not in the DEF' $(CI)/floorplan-unknown.log
+	! $(LANE_CASE) --def $(FLOORPLAN_CASES)/lane_chained.def --chains $(CI)/missing_chains.tsv > $(CI)/floorplan-missing-chains.log && grep -q 'cannot read' $(CI)/floorplan-missing-chains.log
+	@echo "ci: 15 passed, 0 failed"
 
 ci-function:
 	signoff run signoff/pmod.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(CI)/pmod-function
@@ -215,9 +256,118 @@ ci-flow:
 	$(MAKE) top-synth
 	signoff run signoff/pmod.toml --early $(TOP)/1_synth.v -j 2 --out $(CI)/pmod-early
 
-# LATER STAGES
-# Clock tree, routing and the final reports follow the same pattern:
-# 4_cts.odb, 5_route.odb and 6_final.odb, each from the one before.
+# CLOCK TREE, ROUTING AND FINISH
+# The same stages at both levels, each from the database of the one before.
+# $(1) level, $(2) build folder, $(3) environment, $(4) SDC, $(5) clock tree script,
+# $(6) macro LEFs and $(7) macro GDS for the stream-out
+define later_stages
+$(1)-cts: $(2)/4_cts.odb
+$(1)-grt: $(2)/5_1_grt.odb
+$(1)-route: $(2)/5_2_route.odb
+$(1)-final: $(2)/6_final.gds
+
+$(2)/cts.hash: $(2)/3_place.odb FORCE
+	$$(call hash_inputs,$$< $(4) flow/common.tcl flow/$(5) flow/region_members.tcl flow/timing_repair.tcl flow/stage_report.tcl \
+	  $$(wildcard $$(LANE_CLOCK_REPORT_$(1))),\
+	  $(SETUP_MARGIN_PS) $(HOLD_MARGIN_PS))
+
+$(2)/4_cts.odb: $(2)/cts.hash
+	$$(call run_tool,$(1)-cts,$(2),$(3) $(STAGE_ENV) SDC_FILE=$(4) $(STAGE_OPENROAD) flow/$(5))
+
+$(2)/grt.hash: $(2)/4_cts.odb FORCE
+	$$(call hash_inputs,$$< flow/common.tcl flow/global_route.tcl flow/region_members.tcl flow/timing_repair.tcl flow/stage_report.tcl,)
+
+$(2)/5_1_grt.odb: $(2)/grt.hash
+	$$(call run_tool,$(1)-grt,$(2),$(3) $(STAGE_ENV) SDC_FILE=$(4) $(STAGE_OPENROAD) flow/global_route.tcl)
+
+$(2)/route.hash: $(2)/5_1_grt.odb FORCE
+	$$(call hash_inputs,$$< flow/common.tcl flow/detail_route.tcl,)
+
+$(2)/5_2_route.odb: $(2)/route.hash
+	$$(call run_tool,$(1)-route,$(2),$(3) $(STAGE_ENV) SDC_FILE=$(4) $(STAGE_OPENROAD) flow/detail_route.tcl)
+
+$(2)/final.hash: $(2)/5_2_route.odb FORCE
+	$$(call hash_inputs,$$< flow/common.tcl flow/final.tcl flow/stage_report.tcl,)
+
+$(2)/6_final.odb: $(2)/final.hash
+	$$(call run_tool,$(1)-final,$(2),$(3) $(STAGE_ENV) SDC_FILE=$(4) $(STAGE_OPENROAD) flow/final.tcl)
+
+$(2)/6_final.gds: $(2)/6_final.odb
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output $(2)/klayout.lyt --lef-files $(TECH_LEF) $(CELL_LEFS) $(6) --reference-dir $(2) > /dev/null
+	$$(call run_tool,$(1)-gds,$(2),GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$(notdir $(2)) \
+	  -rd in_def=$(2)/6_final.def -rd in_files="$(CELL_GDS) $(7)" -rd seal_file= -rd out_file=$$@ \
+	  -rd tech_file=$(2)/klayout.lyt -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py)
+endef
+
+# Both corners are loaded from the clock tree on, so hold is repaired at FF.
+# These stages run on 8 threads, fixed so that their results repeat.
+STAGE_ENV = CORNERS="ss ff" SETUP_MARGIN_PS=$(SETUP_MARGIN_PS) HOLD_MARGIN_PS=$(HOLD_MARGIN_PS)
+
+.PHONY: lane-cts lane-grt lane-route lane-final top-cts top-grt top-route top-final
+$(eval $(call later_stages,lane,$(LANE),$(LANE_ENV) MACRO_LIBS_FF="" MIN_LAYER=$(LANE_MIN_LAYER) MAX_LAYER=$(LANE_MAX_LAYER),$(LANE_SDC),lane_cts.tcl,,))
+$(eval $(call later_stages,top,$(TOP),$(TOP_ENV) MACRO_LIBS_FF="$(TOP_MACRO_LIBS_FF)" LANE_CLOCK_REPORT=$(LANE)/reports/6_final_clock.txt MIN_LAYER=$(TOP_MIN_LAYER) MAX_LAYER=$(TOP_MAX_LAYER),$(TOP_SDC),top_cts.tcl,$(SRAM_LEFS) $(LANE)/views/pmod_lane.lef,$(LANE)/views/pmod_lane.gds))
+
+# REPORTS
+# The reports read the final databases. REPORT_STAGE=3_place runs them on
+# the placed ones, with parasitics estimated from placement.
+REPORT_STAGE ?= 6_final
+FLAT_NETLIST ?= 6_final
+FLAT_MODE ?= func
+# The final stage writes one SPEF, which serves both corners.
+final_spef = $(if $(filter 6_final,$(2)),$(1)_SS=$(3)/6_final.spef $(1)_FF=$(3)/6_final.spef)
+
+.PHONY: reports lane-gray-report lane-clock-report top-clock-report flat-timing report-cases
+
+reports: lane-gray-report top-clock-report flat-timing
+
+lane-gray-report:
+	@mkdir -p $(LANE)/reports
+	$(call run_tool,lane-gray-report,$(LANE),ODB_FILE=$(LANE)/$(REPORT_STAGE).odb SDC_FILE=$(LANE)/$(REPORT_STAGE).sdc \
+	  $(call final_spef,SPEF,$(REPORT_STAGE),$(LANE)) REPORT_FILE=$(LANE)/reports/gray_bus_report.txt \
+	  $(OPENROAD) scripts/gray_bus_report.tcl)
+	@cat $(LANE)/reports/gray_bus_report.txt
+
+lane-clock-report:
+	@mkdir -p $(LANE)/reports
+	$(call run_tool,lane-clock-report,$(LANE),ODB_FILE=$(LANE)/$(REPORT_STAGE).odb SDC_FILE=$(LANE)/$(REPORT_STAGE).sdc \
+	  $(if $(filter 6_final,$(REPORT_STAGE)),SPEF_SS=$(LANE)/6_final.spef) UTILIZATION=$(LANE_UTILIZATION) \
+	  REPORT_FILE=$(LANE)/reports/clock_report.txt $(OPENROAD) scripts/clock_report.tcl)
+	@cat $(LANE)/reports/clock_report.txt
+
+top-clock-report: lane-clock-report
+	@mkdir -p $(TOP)/reports
+	$(call run_tool,top-clock-report,$(TOP),ODB_FILE=$(TOP)/$(REPORT_STAGE).odb SDC_FILE=$(TOP)/$(REPORT_STAGE).sdc \
+	  $(if $(filter 6_final,$(REPORT_STAGE)),SPEF_SS=$(TOP)/6_final.spef) UTILIZATION=$(TOP_UTILIZATION) \
+	  MACRO_LIBS="$(SRAM_LIBS) $(LANE)/views/pmod_lane_slow.lib" LANE_CLOCK_REPORT=$(LANE)/reports/clock_report.txt \
+	  REPORT_FILE=$(TOP)/reports/clock_report.txt $(OPENROAD) scripts/clock_report.tcl)
+	@cat $(TOP)/reports/clock_report.txt
+
+flat-timing:
+	@mkdir -p $(TOP)/reports
+	$(call run_tool,flat-timing-$(FLAT_MODE),$(TOP),DESIGN=pmod MACRO_LIBS="$(SRAM_LIBS)" \
+	  TOP_NETLIST=$(TOP)/$(FLAT_NETLIST).v LANE_NETLIST=$(LANE)/$(FLAT_NETLIST).v SDC_FILE="constraints/pmod.$(FLAT_MODE).sdc constraints/pmod.flat.sdc" \
+	  $(call final_spef,TOP_SPEF,$(FLAT_NETLIST),$(TOP)) $(call final_spef,LANE_SPEF,$(FLAT_NETLIST),$(LANE)) \
+	  REPORT_FILE=$(TOP)/reports/flat_timing_$(FLAT_MODE).txt sta -no_init -no_splash -threads $(NUM_THREADS) -exit scripts/flat_timing.tcl)
+	@cat $(TOP)/reports/flat_timing_$(FLAT_MODE).txt
+
+# Each report must fail on its bad input, and for the stated reason.
+report-cases:
+	@mkdir -p $(CI)
+	! ODB_FILE=$(LANE)/3_place.odb SDC_FILE=tests/cases/reports/gray_slow_bit.sdc REPORT_FILE=$(CI)/gray_slow_bit.rpt \
+	  $(OPENROAD) scripts/gray_bus_report.tcl > $(CI)/gray_slow_bit.log 2>&1
+	grep -q "spread .* exceeds 150 ps" $(CI)/gray_slow_bit.rpt
+	! ODB_FILE=$(LANE)/3_place.odb SDC_FILE=tests/cases/reports/gray_one_clock.sdc REPORT_FILE=$(CI)/gray_one_clock.rpt \
+	  $(OPENROAD) scripts/gray_bus_report.tcl > $(CI)/gray_one_clock.log 2>&1
+	grep -q "no clock reaches the capture flop" $(CI)/gray_one_clock.rpt
+	! ODB_FILE=$(TOP)/3_place.odb SDC_FILE=$(TOP)/3_place.sdc UTILIZATION=$(TOP_UTILIZATION) \
+	  MACRO_LIBS="$(SRAM_LIBS) $(LANE)/views/pmod_lane_slow.lib" LANE_CLOCK_REPORT=tests/cases/reports/lane_clock_truncated.rpt \
+	  REPORT_FILE=$(CI)/clock_truncated.rpt $(OPENROAD) scripts/clock_report.tcl > $(CI)/clock_truncated.log 2>&1
+	grep -q "lane report: no figure 'lane_clk insertion (ps)'" $(CI)/clock_truncated.rpt
+	! DESIGN=pmod MACRO_LIBS="$(SRAM_LIBS)" TOP_NETLIST=$(TOP)/1_synth.v LANE_NETLIST=tests/cases/reports/flat_empty_lane.v \
+	  SDC_FILE=constraints/pmod.func.sdc REPORT_FILE=$(CI)/flat_empty_lane.rpt \
+	  sta -no_init -no_splash -threads $(NUM_THREADS) -exit scripts/flat_timing.tcl > $(CI)/flat_empty_lane.log 2>&1
+	grep -q "ERROR: u_lane0 is empty" $(CI)/flat_empty_lane.log
 
 clean-lane:
 	rm -rf $(LANE)

@@ -1,29 +1,27 @@
 source flow/common.tcl
-read_db $out/3_place.odb
+read_db $out/6_final.odb
 
 # CONSTRAINTS
-# The views take the placed stage's constraints without the driving cell on
-# the two clock ports: write_timing_model would add that cell's delay to
-# every arc, and the top drives these pins from its own clock tree.
-set placed [open $out/3_place.sdc]
+# The views take the final constraints without the driving cell on the two
+# clock ports: write_timing_model would add that cell's delay to every arc,
+# and the top drives these pins from its own clock tree.
+set final [open $out/6_final.sdc]
 file mkdir $out/views
-set views_sdc [open $out/views/pmod_lane_views.sdc w]
-foreach line [split [read $placed] "\n"] {
-  if {![regexp {^set_driving_cell .*\[get_ports \{(core_clk|lane_clk)\}\]} $line]} {
+set views_sdc [open $out/views/pmod_lane_$::env(VIEW).sdc w]
+foreach line [split [read $final] "\n"] {
+  if {![regexp {^set_driving_cell .*\[get_ports \{?(core_clk|lane_clk)\}?\]} $line]} {
     puts $views_sdc $line
   }
 }
-close $placed
+close $final
 close $views_sdc
-read_sdc $out/views/pmod_lane_views.sdc
-
-# Before the lane has a clock tree each clock is one unbuffered net, whose
-# wire would put nanoseconds of insertion into the model. Its clock wires
-# count as ideal until then.
-source $platform/setRC.tcl
-set_wire_rc -clock -resistance 0 -capacitance 0
-estimate_parasitics -placement
+read_sdc $out/views/pmod_lane_$::env(VIEW).sdc
+set_propagated_clock [all_clocks]
+read_spef $out/6_final.spef
 
 # VIEWS
-write_abstract_lef -bloat_occupied_layers $out/views/pmod_lane.lef
-write_timing_model -library_name pmod_lane_$::env(CORNER) -cell_name pmod_lane $out/views/pmod_lane_$::env(CORNER).lib
+# The slow session also writes the abstract, which is the same at every corner.
+if {$::env(VIEW) eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $out/views/pmod_lane.lef
+}
+write_timing_model -library_name pmod_lane_$::env(VIEW) -cell_name pmod_lane $out/views/pmod_lane_$::env(VIEW).lib

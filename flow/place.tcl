@@ -86,22 +86,7 @@ repair_timing -setup -skip_pin_swap
 set_dont_use {*_ASAP7_75t_SL}
 
 # DETAILED PLACEMENT
-# The legaliser treats a region as a fence both ways. Repair buffers and any
-# other cell that global placement left inside a band join its group, so that
-# they stay where they are rather than being pushed out across the band.
-foreach group [$block getGroups] {
-  foreach box [[$group getRegion] getBoundaries] {
-    foreach inst [$block getInsts] {
-      if {[$inst getGroup] ne "NULL" || [$inst isFixed]} {
-        continue
-      }
-      lassign [$inst getLocation] x y
-      if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
-        $group addInst $inst
-      }
-    }
-  }
-}
+source flow/region_members.tcl
 detailed_placement
 optimize_mirroring
 if {[catch {check_placement -verbose} message]} {
@@ -172,6 +157,17 @@ close $summary
 report_wns
 report_tns
 puts [format "utilization %.3f" $utilization]
+
+# SCAN CHAINS
+# Chains are stitched by location once the flops are legal, after the timing
+# above. Timing on the new links waits for the clock tree stage, which starts
+# a fresh session, since the timer of this one does not follow the removed
+# tie cells.
+source flow/scan_stitch.tcl
+detailed_placement
+if {[catch {check_placement -verbose} message]} {
+  lappend problems "placement: $message"
+}
 
 write_db $out/3_place.odb
 write_def $out/3_place.def

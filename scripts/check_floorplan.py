@@ -3,6 +3,7 @@ import argparse
 import os
 import re
 import sys
+from collections import deque
 
 # PLAN
 LEVELS = {
@@ -11,7 +12,7 @@ LEVELS = {
         "min_layer": "M2",
         "max_layer": "M6",
         "supply_layer": "M6",
-        "chains": 5,
+        "chains": {0: "core_clk", 1: "core_clk", 2: "core_clk", 3: "core_clk", 4: "lane_clk"},
         "north": [r"lane_clk", r"lane_rst_n", r"slice_code\[\d+\]", r"slice_obs\[\d+\]"],
         "west": [],
     },
@@ -20,7 +21,7 @@ LEVELS = {
         "min_layer": "M2",
         "max_layer": "M7",
         "supply_layer": None,
-        "chains": 23,
+        "chains": {20: "core_clk", 21: "core_clk", 22: "pclk"},
         "north": [r"lane_clk\d", r"lane_rst_n\d", r"slice\d_code\[\d+\]", r"slice\d_obs\[\d+\]"],
         "west": [r"pclk", r"presetn", r"apb_\w+(\[\d+\])?"],
     },
@@ -38,10 +39,27 @@ LANE_CHANNEL = 2.0
 MAX_CHANNEL = 12.0
 LANE_NORTH_STRIP = 2.7
 POSITION_TOLERANCE = 0.1
+CHAIN_HEADER = ["chain", "clock", "position", "instance"]
+CHAIN_BALANCE = 0.01
+SYNCHRONIZER_FIRST = "stage1"
 
 
 def layer_index(name):
     return int(name[1:])
+
+
+def counted(number, noun):
+    return f"{number} {noun}" if number == 1 else f"{number} {noun}s"
+
+
+# Setup repair resizes scan flops and swaps their threshold voltage, so any
+# SDFH master counts as a scan flop.
+def is_scan_flop(master):
+    return master.startswith("SDFH")
+
+
+def is_plain_flop(master):
+    return master.startswith(("DFF", "ASYNC_DFF"))
 
 
 # READERS
@@ -94,8 +112,38 @@ def read_def(path):
     for match in re.finditer(r"-\s+PLACEMENT[^;]*?RECT\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", section("BLOCKAGES")):
         blockages.append([float(v) / units for v in match.groups()])
 
-    chains = len(re.findall(r"^\s*-\s+\S+", section("SCANCHAINS"), re.M))
-    return {"die": die, "components": components, "pins": pins, "blockages": blockages, "chains": chains}
+    # Connections end where the net's options or routing begin.
+    nets = {}
+    terminals = {}
+    for entry in section("NETS").split(";"):
+        match = re.match(r"\s*-\s+(\S+)(.*)", entry, re.S)
+        if not match:
+            continue
+        name = match.group(1).replace("\\", "")
+        connections = re.split(r"\s\+\s", match.group(2), maxsplit=1)[0]
+        members = [(instance.replace("\\", ""), pin.replace("\\", ""))
+                   for instance, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", connections)]
+        nets[name] = members
+        for member in members:
+            terminals[member] = name
+
+    return {"die": die, "components": components, "pins": pins, "blockages": blockages, "nets": nets, "terminals": terminals}
+
+
+# Lines starting with # are comments, as in the generated test lists.
+def read_chains(path):
+    with open(path) as listing:
+        lines = [(number, line) for number, line in enumerate(listing.read().splitlines(), start=1) if not line.startswith("#")]
+    if not lines or lines[0][1].split("\t") != CHAIN_HEADER:
+        raise ValueError(f"{path}: the header is not {' '.join(CHAIN_HEADER)}, tab separated")
+    chains = {}
+    for number, line in lines[1:]:
+        fields = line.split("\t")
+        if len(fields) != 4 or not fields[0].isdigit() or not fields[2].isdigit() or not fields[1] or not fields[3]:
+            raise ValueError(f"{path} line {number}: cannot parse {line!r}")
+        chain, clock, position, instance = fields
+        chains.setdefault(int(chain), []).append((int(position), clock, instance.replace("\\", "")))
+    return chains
 
 
 def read_makefile_settings(path):
@@ -229,12 +277,145 @@ def check_macros(level, layout, sizes, checks):
             checks.expect(covered(rect, layout["blockages"]), f"SRAM {name} has no {HALO} um keep-out on its {side} edge")
 
 
-def check_scan(level, layout, checks):
-    plain = [name for name, value in layout["components"].items() if value[0].startswith("DFFHQN")]
-    checks.expect(not plain, f"{len(plain)} flops without scan, e.g. {plain[:3]}")
-    if layout["chains"]:
-        checks.expect(layout["chains"] == LEVELS[level]["chains"],
-                      f"{layout['chains']} scan chains, the plan has {LEVELS[level]['chains']}")
+def check_scan(layout, checks):
+    plain = sorted(name for name, value in layout["components"].items() if is_plain_flop(value[0]))
+    checks.expect(not plain, f"{counted(len(plain), 'flop')} without scan, e.g. {plain[:3]}")
+
+
+# Nets reached from a net through buffers and inverters, each with the
+# buffers and inverters passed on the shortest way there.
+def reach(layout, net):
+    reached = {net: (0, 0)}
+    queue = deque([net])
+    while queue:
+        current = queue.popleft()
+        buffers, inverters = reached[current]
+        for instance, pin in layout["nets"].get(current, []):
+            master = layout["components"].get(instance, ("",))[0]
+            if pin != "A" or not master.startswith(("BUF", "HB", "INV")):
+                continue
+            output = layout["terminals"].get((instance, "Y"))
+            if output is None or output in reached:
+                continue
+            inverter = master.startswith("INV")
+            reached[output] = (buffers + (not inverter), inverters + inverter)
+            queue.append(output)
+    return reached
+
+
+# The port that drives a clock pin, traced back through buffers, inverters
+# and clock gates
+def clock_port(layout, instance, cache):
+    net = layout["terminals"].get((instance, "CLK"))
+    visited = []
+    port = None
+    while net is not None and net not in visited:
+        if net in cache:
+            port = cache[net]
+            break
+        visited.append(net)
+        members = layout["nets"].get(net, [])
+        ports = [pin for name, pin in members if name == "PIN"]
+        if ports:
+            port = ports[0]
+            break
+        driver = next(((name, pin) for name, pin in members if pin in ("Y", "GCLK")), None)
+        if driver is None:
+            break
+        net = layout["terminals"].get((driver[0], "CLK" if driver[1] == "GCLK" else "A"))
+    for net in visited:
+        cache[net] = port
+    return port
+
+
+def terminal_name(terminal):
+    return terminal[1] if terminal[0] == "PIN" else " ".join(terminal)
+
+
+def link_problem(reached, target, need_buffer):
+    if target is None or target not in reached:
+        return "no connection"
+    buffers, inverters = reached[target]
+    if inverters:
+        return f"passes {counted(inverters, 'inverter')}"
+    if need_buffer and not buffers:
+        return "no port buffer"
+    return None
+
+
+def check_chains(level, layout, chains, checks):
+    plan = LEVELS[level]["chains"]
+    components = layout["components"]
+    terminals = layout["terminals"]
+    flops = {name for name, value in components.items() if is_scan_flop(value[0])}
+
+    # MEMBERSHIP
+    checks.expect(sorted(chains) == sorted(plan), f"chains {sorted(chains)}, the plan has {sorted(plan)}")
+    listed = {}
+    for chain, entries in chains.items():
+        for _, _, instance in entries:
+            listed[instance] = listed.get(instance, 0) + 1
+    unchained = sorted(flops - set(listed))
+    checks.expect(not unchained, f"{counted(len(unchained), 'scan flop')} in no chain, e.g. {unchained[:3]}")
+    repeated = sorted(name for name, count in listed.items() if count > 1)
+    checks.expect(not repeated, f"{counted(len(repeated), 'instance')} listed more than once, e.g. {repeated[:3]}")
+    absent = sorted(name for name in listed if name not in components)
+    checks.expect(not absent, f"{counted(len(absent), 'listed instance')} not in the DEF, e.g. {absent[:3]}")
+    others = sorted(f"{name} ({components[name][0]})" for name in listed if name in components and name not in flops)
+    checks.expect(not others, f"{counted(len(others), 'listed instance')} not a scan flop, e.g. {others[:3]}")
+
+    # ORDER AND CLOCKS
+    cache = {}
+    repair_buffers = 0
+    for chain, entries in sorted(chains.items()):
+        entries = sorted(entries)
+        names = [instance for _, _, instance in entries]
+        positions = [position for position, _, _ in entries]
+        checks.expect(positions == list(range(len(entries))),
+                      f"chain {chain} positions are not 0 to {len(entries) - 1} without gaps")
+        clocks = sorted({clock for _, clock, _ in entries})
+        planned = f"the plan has {plan[chain]}" if chain in plan else "a chain the plan does not have"
+        checks.expect(clocks == [plan.get(chain)], f"chain {chain} is listed on {', '.join(clocks)}, {planned}")
+        strays = []
+        for _, clock, name in entries:
+            port = clock_port(layout, name, cache) if name in components else clock
+            if port != clock:
+                strays.append(f"{name} listed on {clock}, clocked from {port or 'no port'}")
+        checks.expect(not strays, f"chain {chain} has {counted(len(strays), 'flop')} on another clock, e.g. {strays[:3]}")
+        checks.expect(SYNCHRONIZER_FIRST not in names[-1], f"chain {chain} ends on the synchronizer stage {names[-1]}")
+
+        # LINKS
+        # Each scan port has a port buffer of its own, so one buffer on a port
+        # link is not a repair buffer. Links of an instance missing from the
+        # DEF are left out, since it is reported above.
+        links = [(("PIN", f"scan_in[{chain}]"), (names[0], "SI"))]
+        links += [((previous, "QN"), (name, "SI")) for previous, name in zip(names, names[1:])]
+        links.append(((names[-1], "QN"), ("PIN", f"scan_out[{chain}]")))
+        broken = []
+        for start, end in links:
+            if not all(instance == "PIN" or instance in components for instance, _ in (start, end)):
+                continue
+            port_link = "PIN" in (start[0], end[0])
+            reached = reach(layout, terminals.get(start))
+            target = terminals.get(end)
+            problem = link_problem(reached, target, need_buffer=port_link)
+            if problem:
+                broken.append(f"{terminal_name(start)} to {terminal_name(end)}: {problem}")
+            else:
+                repair_buffers += reached[target][0] - port_link
+        checks.expect(not broken, f"chain {chain} has {counted(len(broken), 'broken link')}, e.g. {broken[:3]}")
+
+    # BALANCE
+    # A total that does not divide evenly leaves chains one flop apart, which
+    # always passes.
+    domains = {}
+    for chain, entries in chains.items():
+        domains.setdefault(plan.get(chain), []).append(len(entries))
+    for clock, counts in sorted(domains.items(), key=str):
+        spread = max(counts) - min(counts)
+        checks.expect(spread <= max(1, CHAIN_BALANCE * max(counts)),
+                      f"chains on {clock} hold {min(counts)} to {max(counts)} flops, over {CHAIN_BALANCE:.0%} apart")
+    return repair_buffers
 
 
 def check_utilization(level, report, checks):
@@ -251,11 +432,19 @@ def main():
     parser.add_argument("--utilization", required=True, help="the floorplan's utilization report")
     parser.add_argument("--settings", default="Makefile", help="the flow's settings")
     parser.add_argument("--lef", action="append", default=[], help="LEF of every macro in the level")
+    parser.add_argument("--chains", help="scan chain list written by the flow")
     args = parser.parse_args()
 
-    for path in [args.def_file, args.utilization, args.settings] + args.lef:
+    for path in [args.def_file, args.utilization, args.settings] + args.lef + ([args.chains] if args.chains else []):
         if not os.path.isfile(path):
             print(f"check_floorplan: cannot read {path}")
+            return 1
+    chains = None
+    if args.chains:
+        try:
+            chains = read_chains(args.chains)
+        except ValueError as error:
+            print(f"check_floorplan: {error}")
             return 1
 
     checks = Checks()
@@ -264,12 +453,17 @@ def main():
     check_utilization(args.level, read_report(args.utilization), checks)
     check_pins(args.level, layout, checks)
     check_macros(args.level, layout, read_lef_sizes(args.lef), checks)
-    check_scan(args.level, layout, checks)
+    check_scan(layout, checks)
+    if chains is not None:
+        repair_buffers = check_chains(args.level, layout, chains, checks)
 
     for failure in checks.failures:
         print(f"FAIL {failure}")
-    if not layout["chains"]:
-        print("note: scan chains are not stitched yet, so only the scan flops are checked")
+    if chains is None:
+        print("note: no chain list given, so only the scan flops are checked")
+    else:
+        flops = sum(len(entries) for entries in chains.values())
+        print(f"scan: {counted(len(chains), 'chain')}, {counted(flops, 'flop')}, {counted(repair_buffers, 'repair buffer')} in the links")
     print(f"check_floorplan {args.level}: {checks.count - len(checks.failures)} passed, {len(checks.failures)} failed")
     return 1 if checks.failures else 0
 

@@ -1,0 +1,46 @@
+source flow/common.tcl
+read_db $out/5_2_route.odb
+set block [ord::get_db_block]
+
+# FILL
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+global_connect
+check_placement -verbose
+
+# OUTPUTS
+# The database and DEF are written before extraction, which drops the
+# router's patches.
+set fill_cells {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+    lappend fill_cells [[$inst getMaster] getName]
+  }
+}
+write_db $out/6_final.odb
+write_def $out/6_final.def
+write_verilog -remove_cells [lsort -unique $fill_cells] $out/6_final.v
+
+# TIMING WITH EXTRACTED WIRES
+# One set of extraction rules serves both corners.
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $out/6_final.spef
+foreach scene [sta::scenes] {
+  read_spef -corner $scene $out/6_final.spef
+}
+write_sdc $out/6_final.sdc
+set stage 6_final
+source flow/stage_report.tcl
+
+# CLOCK ARRIVALS
+# The mean arrival of each clock at its registers, at SS. The top hangs each
+# lane on its tree ahead by the lane's own core_clk figure.
+set clock_report [open $reports/6_final_clock.txt w]
+foreach clock [all_clocks] {
+  set name [get_name $clock]
+  puts $clock_report [format "%s_mean_ps %.1f" $name [mean_clock_arrival $name ss]]
+}
+close $clock_report

@@ -1,0 +1,131 @@
+# INPUTS
+foreach name {CELL_LIBS CELL_LIBS_FF DESIGN TOP_NETLIST LANE_NETLIST SDC_FILE REPORT_FILE} {
+  if {![info exists ::env($name)] || [string trim $::env($name)] eq ""} {
+    puts "ERROR: $name is not set"
+    exit 1
+  }
+}
+set macro_libs [expr {[info exists ::env(MACRO_LIBS)] ? $::env(MACRO_LIBS) : ""}]
+set spef_files {}
+foreach name {TOP_SPEF_SS TOP_SPEF_FF LANE_SPEF_SS LANE_SPEF_FF} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    dict set spef_files $name $::env($name)
+  }
+}
+if {[dict size $spef_files] != 0 && [dict size $spef_files] != 4} {
+  puts "ERROR: TOP_SPEF_SS, TOP_SPEF_FF, LANE_SPEF_SS and LANE_SPEF_FF must be given together"
+  exit 1
+}
+foreach file [concat $::env(CELL_LIBS) $::env(CELL_LIBS_FF) $macro_libs $::env(TOP_NETLIST) $::env(LANE_NETLIST) \
+                $::env(SDC_FILE) [dict values $spef_files]] {
+  if {![file readable $file]} {
+    puts "ERROR: cannot read $file"
+    exit 1
+  }
+}
+
+# LIBRARIES
+# The SRAMs have a typical view only, which serves both corners.
+define_corners ss ff
+foreach lib $::env(CELL_LIBS) {
+  read_liberty -corner ss $lib
+}
+foreach lib $::env(CELL_LIBS_FF) {
+  read_liberty -corner ff $lib
+}
+foreach lib $macro_libs {
+  read_liberty -corner ss $lib
+  read_liberty -corner ff $lib
+}
+
+# NETLISTS
+# The top netlist instantiates pmod_lane without defining it, so the lane
+# netlist completes the design and every lane instance links to it.
+read_verilog $::env(TOP_NETLIST)
+read_verilog $::env(LANE_NETLIST)
+if {![link_design $::env(DESIGN)]} {
+  puts "ERROR: $::env(DESIGN) does not link"
+  exit 1
+}
+set lanes [lsort [lmap cell [get_cells -filter "ref_name == pmod_lane"] {get_full_name $cell}]]
+if {[llength $lanes] == 0} {
+  puts "ERROR: no pmod_lane instance in $::env(DESIGN)"
+  exit 1
+}
+foreach lane $lanes {
+  if {[llength [get_cells $lane/*]] == 0} {
+    puts "ERROR: $lane is empty"
+    exit 1
+  }
+}
+
+# PARASITICS
+if {[dict size $spef_files] == 4} {
+  foreach corner {ss ff} {
+    set level [string toupper $corner]
+    read_spef -corner $corner [dict get $spef_files TOP_SPEF_$level]
+    foreach lane $lanes {
+      read_spef -corner $corner -path $lane [dict get $spef_files LANE_SPEF_$level]
+    }
+  }
+  set parasitics "SPEF of the top and of each lane"
+} else {
+  set parasitics "no SPEF, pin loads only"
+}
+
+# CONSTRAINTS
+# SDC_FILE may list a mode's file and the flat additions. With parasitics the
+# design has its trees, so port budgets count from the mean clock arrival.
+set ::clock_tree_built [expr {[dict size $spef_files] > 0}]
+foreach sdc $::env(SDC_FILE) {
+  read_sdc $sdc
+}
+set_propagated_clock [all_clocks]
+
+# SLACK
+# One path per endpoint, and as many per group as there are endpoints, so
+# that every failing endpoint is counted once.
+set endpoints [llength [sta::endpoints]]
+set rows {}
+set failed 0
+foreach {corner side} {ss max ss min ff min} {
+  set tns 0.0
+  set count 0
+  foreach end [find_timing_paths -scenes $corner -path_delay $side -group_path_count $endpoints -endpoint_path_count 1 \
+                 -slack_max 0] {
+    if {[$end slack] < 0} {
+      set tns [expr {$tns + [$end slack] * 1e12}]
+      incr count
+    }
+  }
+
+  # The timer frees the path ends of one search at the next, so each list
+  # is read before another search runs.
+  set worst [lmap end [find_timing_paths -scenes $corner -path_delay $side] {expr {[$end slack] * 1e12}}]
+  if {[llength $worst] == 0} {
+    puts "ERROR: no $side path at $corner"
+    exit 1
+  }
+  set slack [tcl::mathfunc::min {*}$worst]
+  if {$slack < 0} {
+    set failed 1
+  }
+  lappend rows [list [string toupper $corner] [expr {$side eq "max" ? "setup" : "hold"}] $slack $tns $count]
+}
+
+# REPORT
+set report [open $::env(REPORT_FILE) w]
+puts $report "Flat timing of $::env(DESIGN) from $::env(TOP_NETLIST) with $::env(LANE_NETLIST) in [join $lanes {, }], $parasitics, $::env(SDC_FILE), propagated clocks."
+puts $report ""
+puts $report [format "%-6s %-6s %12s %14s %10s" corner check "worst ps" "TNS ps" failing]
+foreach row $rows {
+  puts $report [format "%-6s %-6s %12.1f %14.1f %10d" {*}$row]
+}
+puts $report ""
+puts $report [expr {$failed ? "Result: FAIL" : "Result: PASS"}]
+close $report
+
+puts [exec cat $::env(REPORT_FILE)]
+if {$failed} {
+  exit 1
+}

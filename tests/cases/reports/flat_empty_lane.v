@@ -1,0 +1,4 @@
+module pmod_lane(lane_clk, core_clk);
+  input lane_clk;
+  input core_clk;
+endmodule
