@@ -14,7 +14,7 @@ KIT := $(BUILD)/kit
 export NUM_THREADS PLATFORM_DIR
 export TMPDIR := /tmp
 
-.PHONY: all synth place lane-synth lane-floorplan lane-pdn lane-place lane-views \
+.PHONY: signoff handoff all synth place lane-synth lane-floorplan lane-pdn lane-place lane-views \
   top-synth top-floorplan top-pdn top-place lane-check-floorplan top-check-floorplan ci ci-function ci-flow \
   clean-lane clean-top FORCE
 .DELETE_ON_ERROR:
@@ -203,7 +203,7 @@ $(TOP)/place.hash: $(TOP)/2_2_pdn.odb FORCE
 	  $(wildcard constraints/pmod.shared.sdc),$(TOP_UTILIZATION) $(TOP_MIN_LAYER) $(TOP_MAX_LAYER) $(TOP_SCAN_CHAINS))
 
 $(TOP)/3_place.odb: $(TOP)/place.hash
-	$(call run_tool,top-place,$(TOP),$(TOP_ENV) SDC_FILE=$(TOP_SDC) UTILIZATION=$(TOP_UTILIZATION) SCAN_UNSTITCHED=1 \
+	$(call run_tool,top-place,$(TOP),$(TOP_ENV) SDC_FILE=$(TOP_SDC) UTILIZATION=$(TOP_UTILIZATION) \
 	  SCAN_CHAINS="$(TOP_SCAN_CHAINS)" MIN_LAYER=$(TOP_MIN_LAYER) MAX_LAYER=$(TOP_MAX_LAYER) $(OPENROAD) flow/place.tcl)
 
 # FLOORPLAN CHECKS
@@ -217,10 +217,11 @@ top-check-floorplan: $(TOP)/3_place.odb
 
 # CI
 # Every landing: the lock, design and testbench at both levels with the
-# mutants, the lane through placement (which stops on an unconstrained
-# endpoint, an unmatched constraint, an illegal macro or an unconnected
-# supply) with its floorplan check, and the early constraint checks of both
-# levels, the top on its synthesised netlist.
+# mutants and coverage, the lane through placement (which stops on an
+# unconstrained endpoint, an unmatched constraint, an illegal macro or an
+# unconnected supply) with its floorplan and chain check, the early
+# constraint checks of both levels, the top on its synthesised netlist, and
+# the reset and scan simulation checks on their cases.
 SIGNOFF_JOBS ?= 8
 CI := $(BUILD)/ci
 
@@ -244,10 +245,11 @@ ci:
 	! $(LANE_CASE) --def $(FLOORPLAN_CASES)/lane_chained.def --chains $(FLOORPLAN_CASES)/lane_chains_garbled.tsv > $(CI)/floorplan-garbled.log && grep -q 'line 9: cannot parse' $(CI)/floorplan-garbled.log
 	! $(LANE_CASE) --def $(FLOORPLAN_CASES)/lane_chained.def --chains $(FLOORPLAN_CASES)/lane_chains_unknown.tsv > $(CI)/floorplan-unknown.log && grep -q 'not in the DEF' $(CI)/floorplan-unknown.log
 	! $(LANE_CASE) --def $(FLOORPLAN_CASES)/lane_chained.def --chains $(CI)/missing_chains.tsv > $(CI)/floorplan-missing-chains.log && grep -q 'cannot read' $(CI)/floorplan-missing-chains.log
-	@echo "ci: 15 passed, 0 failed"
+	$(MAKE) reset-xsim scan-sim-cases
+	@echo "ci: 21 passed, 0 failed"
 
 ci-function:
-	signoff run signoff/pmod.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(CI)/pmod-function
+	signoff run signoff/pmod.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out $(CI)/pmod-function
 	signoff run signoff/pmod_lane.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(CI)/pmod_lane-function
 
 ci-flow:
@@ -317,6 +319,7 @@ FLAT_MODE ?= func
 # The final stage writes one SPEF, which serves both corners.
 final_spef = $(if $(filter 6_final,$(2)),$(1)_SS=$(3)/6_final.spef $(1)_FF=$(3)/6_final.spef)
 
+.PHONY: reset-xsim scan-sim-cases lane-scan-sim top-scan-sim
 .PHONY: reports lane-gray-report lane-clock-report top-clock-report flat-timing report-cases
 
 reports: lane-gray-report top-clock-report flat-timing
@@ -368,6 +371,60 @@ report-cases:
 	  SDC_FILE=constraints/pmod.func.sdc REPORT_FILE=$(CI)/flat_empty_lane.rpt \
 	  sta -no_init -no_splash -threads $(NUM_THREADS) -exit scripts/flat_timing.tcl > $(CI)/flat_empty_lane.log 2>&1
 	grep -q "ERROR: u_lane0 is empty" $(CI)/flat_empty_lane.log
+
+# SIMULATION CHECKS
+# The four-state reset run and the scan shift run, each with bad inputs that
+# must fail. The top's shift run takes about half an hour, so it runs with
+# sign-off only.
+SIMS := $(BUILD)/sims
+
+reset-xsim:
+	@mkdir -p $(SIMS)
+	python3 scripts/reset_xsim.py --out $(SIMS)/reset_x
+	! python3 scripts/reset_xsim.py --replace tests/cases/sims/no_toggle_reset --out $(SIMS)/reset_x_no_toggle_reset > $(SIMS)/reset_x_no_toggle_reset.log
+	! python3 scripts/reset_xsim.py --replace tests/cases/sims/no_prdata_reset --out $(SIMS)/reset_x_no_prdata_reset > $(SIMS)/reset_x_no_prdata_reset.log
+
+scan-sim-cases:
+	@mkdir -p $(SIMS)
+	python3 scripts/scan_shift_sim.py --netlist tests/cases/sims/scan_small.v --chains tests/cases/sims/scan_small_chains.tsv --out $(SIMS)/scan_small
+	! python3 scripts/scan_shift_sim.py --netlist tests/cases/sims/scan_small_swapped.v --chains tests/cases/sims/scan_small_chains.tsv --out $(SIMS)/scan_small_swapped > $(SIMS)/scan_small_swapped.log
+	! python3 scripts/scan_shift_sim.py --netlist tests/cases/sims/scan_small_skipped.v --chains tests/cases/sims/scan_small_chains.tsv --out $(SIMS)/scan_small_skipped > $(SIMS)/scan_small_skipped.log
+
+lane-scan-sim: $(LANE)/6_final.odb
+	python3 scripts/scan_shift_sim.py --level pmod_lane --build $(BUILD) --out $(SIMS)/scan_pmod_lane
+
+top-scan-sim: $(TOP)/6_final.odb $(LANE)/6_final.odb
+	python3 scripts/scan_shift_sim.py --level pmod --build $(BUILD) --out $(SIMS)/scan_pmod
+
+# HAND-OFF
+# What chip integration takes: the lane's abstract, GDS, timing views,
+# netlist and SPEF, the top's GDS, netlist and SPEF, the constraints of both
+# modes, and the two reports.
+HANDOFF := $(BUILD)/handoff
+
+handoff: lane-views top-final reports
+	@mkdir -p $(HANDOFF)/pmod_lane $(HANDOFF)/pmod $(HANDOFF)/constraints $(HANDOFF)/reports
+	cp $(LANE_VIEWS) $(LANE)/6_final.v $(LANE)/6_final.spef $(HANDOFF)/pmod_lane/
+	cp $(TOP)/6_final.gds $(TOP)/6_final.v $(TOP)/6_final.spef $(HANDOFF)/pmod/
+	cp constraints/*.sdc $(HANDOFF)/constraints/
+	cp $(LANE)/reports/gray_bus_report.txt $(TOP)/reports/clock_report.txt $(HANDOFF)/reports/
+
+# SIGN-OFF
+# Both levels from a clean checkout to GDS, the sign-off command at each
+# level (the lane first, since the top's levels check reads its report),
+# then the project's own reports and simulations. Every step runs even when
+# one before it fails, and the target fails at the end if any did.
+OWN_CHECKS := reports report-cases lane-check-floorplan top-check-floorplan reset-xsim scan-sim-cases lane-scan-sim \
+  top-scan-sim
+
+signoff:
+	$(MAKE) lane-views top-final
+	status=0; \
+	signoff run signoff/pmod_lane.toml -j $(SIGNOFF_JOBS) || status=1; \
+	signoff run signoff/pmod.toml -j $(SIGNOFF_JOBS) || status=1; \
+	$(MAKE) -k $(OWN_CHECKS) FLAT_MODE=func || status=1; \
+	$(MAKE) flat-timing FLAT_MODE=shift || status=1; \
+	exit $$status
 
 clean-lane:
 	rm -rf $(LANE)

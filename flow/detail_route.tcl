@@ -7,6 +7,5 @@ set block [ord::get_db_block]
 set reports $out/reports
 file mkdir $reports
 set_routing_layers -signal $::env(MIN_LAYER)-$::env(MAX_LAYER) -clock M4-$::env(MAX_LAYER)
-detailed_route -output_drc $reports/5_2_route_drc.rpt -bottom_routing_layer $::env(MIN_LAYER) \
-  -top_routing_layer $::env(MAX_LAYER) -droute_end_iter 64 -verbose 1
+detailed_route -output_drc $reports/5_2_route_drc.rpt -droute_end_iter 64 -verbose 1
 write_db $out/5_2_route.odb

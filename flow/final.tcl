@@ -3,7 +3,10 @@ read_db $out/5_2_route.odb
 set block [ord::get_db_block]
 
 # FILL
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# Each threshold voltage has its own implant, so every flavour's fillers are
+# offered.
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 global_connect
 check_placement -verbose
 
