@@ -103,7 +103,7 @@ endef
 OPENROAD := openroad -exit -no_init -no_splash -threads $(NUM_THREADS)
 STAGE_THREADS ?= 8
 STAGE_OPENROAD := NUM_THREADS=$(STAGE_THREADS) openroad -exit -no_init -no_splash -threads $(STAGE_THREADS)
-LANE_ENV := DESIGN=pmod_lane OUT_DIR=$(LANE) MACRO_LEFS="" MACRO_LIBS=""
+LANE_ENV := DESIGN=pmod_lane OUT_DIR=$(LANE) MACRO_LEFS="" MACRO_LIBS="" MACRO_LIBS_FF="" MACRO_LIBS_TT=""
 
 # LANE
 lane-synth: $(LANE)/1_synth.v
@@ -266,6 +266,7 @@ define later_stages
 $(1)-cts: $(2)/4_cts.odb
 $(1)-grt: $(2)/5_1_grt.odb
 $(1)-route: $(2)/5_2_route.odb
+$(1)-eco: $(2)/5_3_eco.odb
 $(1)-final: $(2)/6_final.gds
 
 $(2)/cts.hash: $(2)/3_place.odb FORCE
@@ -288,7 +289,13 @@ $(2)/route.hash: $(2)/5_1_grt.odb FORCE
 $(2)/5_2_route.odb: $(2)/route.hash
 	$$(call run_tool,$(1)-route,$(2),$(3) $(STAGE_ENV) SDC_FILE=$(4) $(STAGE_OPENROAD) flow/detail_route.tcl)
 
-$(2)/final.hash: $(2)/5_2_route.odb FORCE
+$(2)/eco.hash: $(2)/5_2_route.odb FORCE
+	$$(call hash_inputs,$$< flow/common.tcl flow/eco.tcl flow/region_members.tcl,)
+
+$(2)/5_3_eco.odb: $(2)/eco.hash
+	$$(call run_tool,$(1)-eco,$(2),$(3) $(STAGE_ENV) SDC_FILE=$(4) $(STAGE_OPENROAD) flow/eco.tcl)
+
+$(2)/final.hash: $(2)/5_3_eco.odb FORCE
 	$$(call hash_inputs,$$< flow/common.tcl flow/final.tcl flow/stage_report.tcl,)
 
 $(2)/6_final.odb: $(2)/final.hash
@@ -306,7 +313,7 @@ endef
 # These stages run on 8 threads, fixed so that their results repeat.
 STAGE_ENV = CORNERS="ss ff" SETUP_MARGIN_PS=$(SETUP_MARGIN_PS) HOLD_MARGIN_PS=$(HOLD_MARGIN_PS)
 
-.PHONY: lane-cts lane-grt lane-route lane-final top-cts top-grt top-route top-final
+.PHONY: lane-cts lane-grt lane-route lane-eco lane-final top-cts top-grt top-route top-eco top-final
 $(eval $(call later_stages,lane,$(LANE),$(LANE_ENV) MACRO_LIBS_FF="" MIN_LAYER=$(LANE_MIN_LAYER) MAX_LAYER=$(LANE_MAX_LAYER),$(LANE_SDC),lane_cts.tcl,,))
 $(eval $(call later_stages,top,$(TOP),$(TOP_ENV) MACRO_LIBS_FF="$(TOP_MACRO_LIBS_FF)" LANE_CLOCK_REPORT=$(LANE)/reports/6_final_clock.txt MIN_LAYER=$(TOP_MIN_LAYER) MAX_LAYER=$(TOP_MAX_LAYER),$(TOP_SDC),top_cts.tcl,$(SRAM_LEFS) $(LANE)/views/pmod_lane.lef,$(LANE)/views/pmod_lane.gds))
 

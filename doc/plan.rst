@@ -515,6 +515,10 @@ within 25 ps.
    * - left for 5% OCV on 270 ps (14 ps) and margin
      - 29
 
+The flow builds the tree from the pin with BUFx4, BUFx8 and BUFx12 cells
+and then moves every code word flop onto the leaf that already clocks most of
+them. On the first lane tree the 24 flops had been spread over five leaves.
+
 For the observation input, data arrives 612 ps after the pin edge plus two
 port buffers and is captured one period later plus the lane tree insertion,
 which leaves more than 300 ps. At FF the minimum input delay of 0 ps meets a
@@ -535,6 +539,15 @@ The SRAM clock pins are taken off the register tree one level early, about
 gives 46 to 48 ps into the pin, so at zero skew each of the 612 SRAM inputs
 would need about five hold buffers. This skew is intended and is stated as
 such wherever skew is reported.
+
+In the flow, the clock pins of the SRAMs and lanes leave ``core_clk`` before
+the top tree is built, so that the tree builder balances only the top
+registers. Each pin then goes back on the tree at the net whose arrival at SS
+is nearest its target: 60 ps ahead of the mean register arrival for an SRAM,
+and ahead by the lane's own mean ``core_clk`` arrival for a lane, which the
+lane's final stage writes to its reports. A lane's registers and the top's
+registers then see the same edge. Each lane clock passes one BUFx12 in the
+strip above its lane.
 
 Logic per stage
 ~~~~~~~~~~~~~~~
@@ -596,6 +609,15 @@ latches are needed, and no chain ends on the first stage of a synchronizer.
 
 The lane chains go straight to top ports, so the top has 23 chains. The scan
 ports are declared in the RTL with outputs tied low until they are stitched.
+
+The chains are stitched at the end of placement. The flops of each domain are
+ordered along strips 5.4 um tall from the south edge, alternately eastward
+and westward, and cut into runs of equal length, so each chain covers one band
+of its level and links only neighbours. Each scan input gets a port buffer,
+and the port buffer that the RTL gave each scan output takes the last flop of
+its chain. Hold is repaired with ``scan_en`` and ``test_mode`` free, so the
+links get their delay cells with the functional paths. The chain list is
+written beside the database and checked against its nets in CI.
 
 Targets
 -------

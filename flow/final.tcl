@@ -1,5 +1,5 @@
 source flow/common.tcl
-read_db $out/5_2_route.odb
+read_db $out/5_3_eco.odb
 set block [ord::get_db_block]
 
 # FILL

@@ -38,17 +38,6 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added by the back end, and the scan ports stay tied off in the RTL"
 
-# STRUCTURE
-[[allow]]
-what = "unread_input"
-names = ["scan_in"]
-reason = "the lane chains are stitched by the back end, and until then the RTL leaves their inputs open"
-
-[[allow]]
-what = "constant_output"
-names = ["scan_out"]
-reason = "the lane chains are stitched by the back end, and until then the RTL ties their outputs low"
-
 # MACROS
 # The lane holds no SRAM. The top's RTL around it in the bench does, so the bench needs their models.
 [[macro]]
