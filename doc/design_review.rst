@@ -29,7 +29,7 @@ First review
      - serious
      - every SRAM unturned (R0 or MY), pin edge facing its logic
      - CI floorplan check (orientation). Pin access and routing in
-       ``signoff`` on the first routed top, planned
+       ``signoff`` on the first routed top (run T3)
    * - 2
      - a 280 x 150 um die reaches only 48% top utilization and overfills the
        SRAM band
@@ -37,7 +37,8 @@ First review
      - one row of SRAMs, each lane's tables under it around a table-port
        column, capture buffers under lanes 0 and 1, 2 um channels, die
        258 x 157 um
-     - utilization script on the first placed top, planned
+     - utilization in the CI floorplan check and the clock report (runs T2
+       and T3), short of the target, listed in ``signoff/pending``
    * - 3
      - an additive AM-PM entry cannot move the phase by the same angle at
        0, 45 and 90 degrees
@@ -92,21 +93,23 @@ First review
      - moderate
      - SRAM clock pins one tree level early (about 60 ps), 2 um hold strips
        along pin edges, hold cells counted in the top's size
-     - FF hold on the top after clock tree synthesis, planned
+     - FF hold on the top after clock tree synthesis, with 1,355 hold
+       buffers at the tree stage (run T3)
    * - 11
      - a 1% lane and 2% top share of the IR limit leaves the top too little
        over the SRAM band
      - moderate
      - 0.5% lane and 2.5% top, each bump modelled as points over its pad,
        bumps of a rail at most 50 um apart over the band
-     - ``signoff`` IR at both levels, planned after routing
+     - ``signoff`` IR at both levels: 0.48% in the lane (run L5), the top in
+       run T3
    * - 12
      - 64 bins do not fit the planned middle region of the lane
      - moderate
      - regions sized by module area from the first synthesis, ``BINS`` set
        at about 110 instances a bin
      - area by module in the first synthesis record, region density on the
-       placed lane, planned
+       placed and routed lane (runs L4 and L5)
    * - 13
      - a six-stage lookup delay line pairs a sample's correction with the
        previous code

@@ -724,15 +724,20 @@ stream of code words at its slice with the model. The runs are selected with
    * - marker_window
      - a step request forced inside the marker window
 
-Our own scripts cover what ``signoff`` does not measure. All are planned:
+Our own scripts cover what ``signoff`` does not measure. Each has a bad
+input under ``tests/cases`` on which it must fail:
 
-- scan shift simulation through every chain, after scan stitching,
-- four-state reset simulation in Icarus, no control output unknown after
-  reset, at RTL freeze,
-- flat timing over both levels, on the first routed top,
-- Gray pointer delay and spread from the routed databases of both levels,
-- clock skew, insertion and code word launch skew, after clock tree
-  synthesis,
-- SLVT share, after placement of each level,
-- utilization, channels, keep-outs, pin sides, macro orientation, routing
-  layers and chains, in CI on every placed database.
+- scan shift simulation through every chain of a final netlist
+  (``scripts/scan_shift_sim.py``), with ``make signoff``,
+- four-state reset simulation in Icarus, no control output or control
+  register unknown after reset (``scripts/reset_xsim.py``), in CI,
+- flat timing over both levels in sta from the final netlists and SPEF
+  (``scripts/flat_timing.tcl``), with ``make signoff``,
+- Gray pointer delay and spread from the routed lane at SS and FF
+  (``scripts/gray_bus_report.tcl``), with ``make signoff``,
+- clock skew and insertion over top and lanes, lane clock skew, code word
+  launch skew, SLVT share, utilization and channel widths
+  (``scripts/clock_report.tcl``), with ``make signoff``,
+- utilization, keep-outs, pin sides, macro orientation, routing layers and
+  scan chains (``scripts/check_floorplan.py``), in CI on every placed
+  database.

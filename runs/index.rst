@@ -2,11 +2,12 @@ Runs
 ====
 
 Every run that decided something, newest last. Slack is at SS (0.63 V,
-100 C) with 5% derates, 30 ps setup uncertainty and the platform's estimated
-wire RC, with ideal clocks. Hold is at SS with ideal clocks, so it shows only
-what the flow left for the clock tree to fix. Overflow and DRC come with
-routing, which no run has reached yet. Area is standard-cell area after
-synthesis, scan flops excluded.
+100 C) with 5% derates and 30 ps setup uncertainty. Up to L4 and T2 the runs
+stop at placement, with the platform's estimated wire RC and ideal clocks,
+hold at SS only, and area as standard-cell area after synthesis, scan flops
+excluded. From L5 on, slack is sign-off's on the extracted layout with
+propagated clocks, hold is at FF, cells are placed instances without fill
+and taps, and area is sign-off's cell area.
 
 .. list-table::
    :header-rows: 1
@@ -83,8 +84,19 @@ synthesis, scan flops excluded.
      - not run
      - not run
 
+   * - L5
+     - lane, 32 bins
+     - GDS
+     - +27.8
+     - 0
+     - +1.7
+     - 37,289
+     - 5,812
+     - 0
+     - 0
+
 Records: `L1 and L2 <l1_l2_lane_first_placement.rst>`_, `L3 <l3_trim_pipeline.rst>`_,
-`L4 and T2 <l4_t2_trial_netlist.rst>`_. T1 was the top's first placement, on
+`L4 and T2 <l4_t2_trial_netlist.rst>`_, `L5 <l5_lane_routed.rst>`_. T1 was the top's first placement, on
 the views of a lane build before L3.
 
 The pictures ``pmod_place.png`` and ``pmod_lane_place.png`` are drawn from the

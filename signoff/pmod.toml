@@ -49,16 +49,6 @@ what = "unread_input"
 names = ["apb_pprot", "apb_paddr[0]", "apb_paddr[1]", "apb_penable"]
 reason = "protection attributes are ignored, registers are word aligned, and the slave starts every transfer in its setup phase and holds pready low until the core answers, so the access-phase strobe carries nothing it needs"
 
-[[allow]]
-what = "unread_input"
-names = ["scan_in[20]", "scan_in[21]", "scan_in[22]"]
-reason = "the top chains are stitched by the back end, and until then the RTL leaves their inputs open"
-
-[[allow]]
-what = "constant_output"
-names = ["scan_out[20]", "scan_out[21]", "scan_out[22]"]
-reason = "the top chains are stitched by the back end, and until then the RTL ties their outputs low"
-
 # CROSSINGS
 [[crossing]]
 scheme = "synchronizer"
