@@ -101,3 +101,12 @@ then took its first pass over the whole lane and reported 13,267 markers,
 more than the first route of L5 (8,854), so the run would have taken as long
 as a full route. It was stopped, and its result is not used. Whether the
 repair under placement estimates reaches all 13 pins was not seen.
+
+RTL freeze
+----------
+
+L5 called for no RTL change: setup, hold, crossings, equivalence, the bench
+on the final netlist, coverage (98.9% of lines, 98.0% of branches on the
+top's draw) and mutants (29 of 30) pass, and every miss is in layout. The
+RTL is frozen from commit 839a1e3. The sub-cycle phase measurement of the
+second review's case 1 stays open as a reason for a later change.

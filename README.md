@@ -13,7 +13,7 @@ SRAMs, the calibration sequencer, the deskew controller and an APB4 slave.
 It is built on ASAP7 as a hierarchy: four hardened `pmod_lane` partitions
 under the `pmod` top.
 
-![Placed top: four lanes in a row at the north, the SRAM band and top logic to the south](runs/pmod_place.png)
+![Routed lane: chains, trees and routing of one pmod_lane](runs/pmod_lane_route.png)
 
 The specification is in [doc/plan.rst](doc/plan.rst), the ports and registers
 in [doc/interface.rst](doc/interface.rst), the number formats in
@@ -24,65 +24,93 @@ in [doc/interface.rst](doc/interface.rst), the number formats in
 Status
 ------
 
-The design is **not signed off**. This is the trial netlist: RTL, model,
-testbench, constraints and the flow through placement at both levels. Clock
-trees, routing, GDS and the full `signoff run` come next.
+The design is **not signed off**. The lane has been built to GDS and run
+through `signoff` in full: it passes every check but `electrical` (run L5).
+The top has been built through clock trees and global route on the lane's
+views (run T3). Its detailed route, GDS and `signoff` run have not finished,
+so no top sign-off figure exists yet. The RTL is frozen (see below).
 
-Figures below come from commit c0176ce, runs L4 and T2.
+Figures below come from the scripts of commit 4871aaf: run L5 for the lane,
+whose final stage read the routed database before the ECO stage was added,
+and run T3 for the top, on L5's views. Coverage, mutants and the bench come
+from the RTL of commit 839a1e3 and the testbench of commit 532cab6.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Codes per core cycle, four slices | at least 3.998 | 4.0002 | bench `test=workload` |
-| Lane setup at SS, placed (ideal clocks) | WNS no worse than -47 ps (5% of period) | -8.3 ps | L4 |
-| Top setup at SS, placed (ideal clocks) | WNS no worse than -47 ps | +106.8 ps | T2 |
-| Setup and hold, both modes, routed | clean | not run | |
-| Lane placed instances | about 22,000 | 33,246 | L4 |
-| Top placed instances | about 13,000 | 7,163 | T2 |
-| Lane utilization | 58% | 57.9% at the floorplan, 59.2% placed | L4 |
-| Top utilization | 52% | 41.2% at the floorplan, 45.7% placed | T2 |
-| SLVT share of instances | at most 25% | 0.3% (lane), 0% (top) | L4 |
-| Channels between lanes | at most 12 um | 2 um | T2 |
+| Lane setup, func and shift, SS | clean | +27.8 ps | L5 |
+| Lane hold, func and shift, FF | clean | +1.7 ps | L5 |
+| Top setup and hold | clean | not run; +8.1 ps at SS and -50.4 ps at FF at global route | T3 |
+| `core_clk` skew, lane registers | within 100 ps (top and lanes) | 34.4 ps | L5 |
+| `core_clk` skew, top and lanes | within 100 ps | 177.7 ps at global route (open) | T3 |
+| `core_clk` insertion | within 595 ps | 245.2 ps in the lane; 513.6 ps over both levels at global route | L5, T3 |
+| Lane clock skew | within 80 ps | 17.6 ps | L5 |
+| Code word launch skew | within 25 ps | 2.0 ps (one leaf) | L5 |
+| Gray pointer buses, delay and spread | 941 ps and 150 ps at SS and FF | 137.8 ps and 31.5 ps at SS, 58.6 ps and 11.6 ps at FF (worst bus) | L5 |
+| SLVT share of instances | at most 25% | 1.3% (lane), 0.5% (top), 1.2% over both | L5, T3 |
+| Static IR drop | 0.5% lane, 2.5% top | 0.48% (lane), not run (top) | L5 |
+| Lane utilization | 58% | 57.9% at the floorplan, 64.9% routed | L5 |
+| Top utilization | 52% | 41.2% at the floorplan, 47.1% at global route | T3 |
+| Channels between lanes | at most 12 um | 2.0 um | T3 |
+| Lane placed instances | about 22,000 | 37,289 | L5 |
+| Top placed instances | about 13,000 | 9,553 at global route | T3 |
 | Marker spread at the slices | within one lane cycle (941 ps) | 570 ps (927 ps on one of 24 other seeds) | bench `test=drift_marker` |
-| Clock skew, insertion, code word launch skew, Gray bus delay and spread, IR drop | see doc/plan.rst | not run | |
-| Mutants | 26 of 30 and 14 of 20 | 25 of 30 (open), control bar met | signoff mutants |
-| Line and branch coverage | 90% each | 98.9% of lines, 98.0% of branches | signoff coverage on commit 084684a |
+| Mutants | 26 of 30 and 14 of 20 | 29 of 30, control 14 of 20 | signoff mutants |
+| Line and branch coverage | 90% each | 98.9% of lines, 98.0% of branches | signoff coverage |
 
 Closed:
 
 - Bit-accurate model, full RTL and a self-checking testbench of twelve runs,
-  all passing under `signoff run --only lock,design,bench`.
-- Line and branch coverage within its bar.
-- Constraints for `func` and `shift` at both levels, passing the early
-  sign-off checks.
-- Both levels placed at full size on the planned floorplan.
+  all passing on RTL and on the lane's final netlist.
+- Coverage and mutants within their bars.
+- Scan chains stitched at both levels, checked against the plan in CI and
+  shifted in simulation through all 5 lane chains (7,405 flops).
+- The four-state reset simulation: no control output or control register is
+  unknown after reset (3,607 signals).
+- The lane: setup and hold in both modes at both corners, clocks, crossings,
+  equivalence with the synthesised netlist, routing, DRC, LVS, IR drop,
+  power (20.6 mW), gate-level simulation, and the own clock, launch skew,
+  SLVT and Gray bus reports.
 
 Open:
 
-- The lane is larger than planned: 33,246 placed instances against about
-  22,000 with `BINS` at 32, the lowest accepted value. A bin maps to about 170
-  cells rather than 110, and the tagged loop adds about 2,300 cells. The lane
-  outline is 62 x 153 um rather than 62 x 106 um.
-- The top is smaller than planned (7,163 placed instances), so it cannot
-  reach 52% utilization without logic added for size. It reaches 41.2% at
-  the floorplan.
+- The lane fails `electrical` on three input ports that reach logic without a
+  buffer and on 13 pins up to 8 ps over the 320 ps slew limit. The ECO stage
+  that fixes both rerouted the whole lane (13,267 markers after its first
+  pass), so it was stopped. The port buffers and a routed-wire slew margin go
+  into placement and global route next, leaving the ECO stage for last
+  violations.
+- The top's `core_clk` tree misses the 100 ps skew over both levels (177.7 ps
+  at global route) and FF hold (-50.4 ps). Each lane's own arrival (212 ps)
+  is longer than the top tree, so the tree stage hung the lanes on the
+  unbuffered port net, and one tree buffer that took SRAM pins reads 172 ps.
+  The hung pins need clock buffers of their own, and the top registers more
+  insertion (run T3).
+- The top's detailed route, ECO, GDS, `signoff` run, flat timing and scan
+  shift simulation through all 23 chains have not run on a finished top.
+- The lane is larger than planned: 37,289 placed instances against about
+  22,000. A bin maps to about 170 cells rather than 110, the tagged loop adds
+  about 2,300 cells, and hold repair adds 2,740 buffers, most of them on
+  scan links between flops on different clock leaves. Reordering the chains
+  by clock leaf after the tree would remove most of those.
+- The top is smaller than planned, so it cannot reach 52% utilization without
+  logic added for size.
 - Deskew by whole buffer levels can leave two nearly in-phase lanes a cycle
   apart (second review, case 1). The drift_marker run checks the spread
   against one lane period only.
-- Mutants: 25 of the 30 drawn over all modules are caught, short of the 26
-  that the bar asks, so the check stands in `signoff/pending`. The survivors
-  are the bridge's acknowledge compare, a deskew filter reset and a deskew
-  load compare whose effect the reload after a restart hides, a pointer
-  synchronizer bit that matters only near a full buffer, and the reset of the
-  observation CORDIC's valid line. Each needs a sharper test. Wider AM-PM
-  angles in the base vectors caught a sixth survivor in the trim. A trial with
-  an angle of its own in every AM word put the bench over its 40 s and let the
-  drift in drift_marker pass the three periods that a buffer absorbs, so it
-  was not kept.
-- Clock trees, scan stitching, routing, GDS, hold at FF, the hand-off views,
-  the full `signoff run` at both levels and the project's own checks after
-  layout (scan shift, four-state reset, flat timing, Gray bus report, clock
-  skew and launch skew) are not built yet. `signoff/pending` lists what has
-  been run and missed.
+- One mutant survives: the APB bridge's acknowledge compare, which only
+  delays the acknowledge by a core cycle, within the interface's bound.
+- `make signoff` has not yet run from a clean checkout. L5 and T3 were built
+  stage by stage with the same scripts.
+
+RTL freeze
+----------
+
+The RTL is frozen from commit 839a1e3. No report of these runs called for an
+RTL change: timing, crossings, equivalence and the bench all pass on the lane,
+and the misses are in layout. A later RTL change needs a reason from a
+report, a review or a failing test. Case 1 of the second review is such a
+reason and stays open.
 
 Tools
 -----
@@ -97,13 +125,29 @@ Build and test
 --------------
 
 ```
-make place          # both levels through placement (build/ is the output)
 make ci             # the test command: what .ci/run runs on every landing
+make lane-views     # the lane to GDS and its views (build/ is the output)
+make top-final      # the top to GDS on the lane's views
+make signoff        # both levels from scratch, signoff at each, own checks
+make handoff        # views, netlists, SPEF, GDS, constraints and reports
 ```
 
-`make ci` runs `signoff run --only lock,design,bench,mutants` on the top and
-`--only lock,design,bench` on the lane, places the lane and checks its
-floorplan, runs the early constraint checks on the placed lane and the
-synthesised top, and shows the floorplan check failing on a turned SRAM.
-Stages rerun only when the content of their inputs changes, at a pinned
-thread count (`NUM_THREADS`, default 4).
+`make ci` runs `signoff run --only lock,design,bench,mutants,coverage` on the
+top and `--only lock,design,bench` on the lane, places the lane and checks
+its floorplan and scan chains, runs the early constraint checks on the placed
+lane and the synthesised top, runs the reset and scan simulations on their
+cases, and shows each of these checks failing on its bad inputs.
+
+The stages are synthesis, floorplan, power grid, placement with scan
+stitching, clock trees (`4_cts`), global route with repair (`5_1_grt`),
+detailed route (`5_2_route`), ECO (`5_3_eco`) and fill with extraction and
+GDS (`6_final`). Each saves its database, and reruns only when the content
+of its inputs changes, at a pinned thread count (`NUM_THREADS` 4 through
+placement, `STAGE_THREADS` 8 after).
+
+Own checks, beside `signoff`: `scripts/check_floorplan.py` (floorplan and
+chains), `scripts/clock_report.tcl` (skew, insertion, launch skew, SLVT,
+utilization, channels), `scripts/gray_bus_report.tcl`,
+`scripts/flat_timing.tcl` (both levels flat in sta), `scripts/reset_xsim.py`
+and `scripts/scan_shift_sim.py`. Each has a bad input under `tests/cases/`
+that it must fail on.
