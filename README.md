@@ -30,9 +30,9 @@ The top has been built through clock trees and global route on the lane's
 views (run T3). Its detailed route, GDS and `signoff` run have not finished,
 so no top sign-off figure exists yet. The RTL is frozen (see below).
 
-Figures below come from the scripts of commit 4871aaf: run L5 for the lane,
-whose final stage read the routed database before the ECO stage was added,
-and run T3 for the top, on L5's views. Coverage, mutants and the bench come
+Figures below come from run L5 for the lane, built with the scripts of
+commit 087f758 (before the ECO stage was added), and from run T3 for the top,
+built on L5's views with the scripts of commit 4871aaf. Coverage, mutants and the bench come
 from the RTL of commit 839a1e3 and the testbench of commit 532cab6.
 
 | Target | Limit | Measured | Run |
