@@ -97,18 +97,18 @@ and taps, and area is sign-off's cell area.
 
    * - T3
      - top
-     - global route
-     - +8.1
-     - 0
-     - -50.4
+     - GDS
+     - -1.4
+     - -1.6
+     - -25.9
      - 9,553
-     - not run
+     - 1,215
      - 0
-     - not run
+     - 58
 
 Records: `L1 and L2 <l1_l2_lane_first_placement.rst>`_, `L3 <l3_trim_pipeline.rst>`_,
 `L4 and T2 <l4_t2_trial_netlist.rst>`_, `L5 <l5_lane_routed.rst>`_,
-`T3 <t3_top_global_route.rst>`_. T1 was the top's first placement, on the
+`T3 <t3_top_first_route.rst>`_. T1 was the top's first placement, on the
 views of a lane build before L3.
 
 The pictures ``pmod_place.png`` and ``pmod_lane_place.png`` are drawn from the

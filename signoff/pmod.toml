@@ -62,5 +62,5 @@ reason = "address, write data and strobe are held from the request until the ack
 
 [[crossing]]
 scheme = "reset"
-from = ["core_rst_n", "presetn"]
-reason = "raw reset pins, each into its own two-flop reset_sync"
+from = ["core_rst_n", "presetn", "lane_rst_n*"]
+reason = "raw reset pins, each into its own two-flop reset_sync, at the top or inside a lane"

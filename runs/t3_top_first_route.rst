@@ -1,10 +1,12 @@
-T3: the top through clock tree and global route
-===============================================
+T3: the top to GDS and its first sign-off run
+=============================================
 
 T3 is the top on the views of lane run L5, written one corner a session from
-L5's final database and SPEF. It was built through clock trees and global
-route, and its detailed route was still running when this record was
-written, so no sign-off run of the top exists yet.
+L5's final database and SPEF. It was built through clock trees, global route
+and a detailed route stopped after 20 passes with 58 markers. The ECO stage
+was not run: it would have added 88 port buffers and rerouted the whole top,
+so its output database was a copy of the routed one, and the final stage
+filled, extracted and streamed that.
 
 The tree stage held the 14 macro clock pins off ``core_clk``, built the tree
 over the top registers (mean arrival 195.9 ps at SS), and hung each pin back
@@ -59,5 +61,49 @@ over both levels.
 
 The first detailed route of T3 sat at 81 markers from its ninth pass on and
 was stopped after its tenth of up to 64 passes, which is why detailed
-routing now stops after 20. The rerun with that cap reached 58 markers by
-its fourteenth pass.
+routing now stops after 20. The rerun with that cap ended at 58 markers, 57
+of them within 2 um of the west pin edge of ``u_capture1`` (x 73.5 to
+74.3 um), where signal vias and wires crowd the supply shapes on M3, M4 and
+V3. That pin edge faces the back of lane 0's AM table across a 10 um gap
+with its 2 um keep-outs, and the grid and the pin escapes share what is
+left.
+
+Final and sign-off
+------------------
+
+On the extracted top the flow read SS setup -1.4 ps and FF hold -25.9 ps.
+The clock report reads 212.9 ps of ``core_clk`` skew over both levels and
+511.5 ps of insertion, and 17.6 ps on each lane clock. Flat timing in sta,
+with every lane's netlist and SPEF, passes setup (+11.5 ps at SS) and misses
+hold by 13.1 ps at FF (66 endpoints) in func and 10.6 ps (16) in shift.
+
+``signoff run signoff/pmod.toml`` passed, among others, design, bench,
+coverage, gatesim, grid, macros, placement, power, parasitics, corners,
+constrained, exceptions and sdc. It failed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Figure
+     - Cause
+   * - electrical
+     - tree inputs at 358 ps against 320
+     - hung pins without clock buffers
+   * - slack
+     - setup -1.4 ps, hold -25.9 ps
+     - the same tree branch
+   * - clocks
+     - DFE port registers 96.7 ps apart against 47
+     - the same tree branch
+   * - routing, lvs
+     - 15 rule items, 3 shorts
+     - the ``u_capture1`` pin edge
+   * - ir
+     - VSS 10.1% against 2.5%
+     - not yet read, VDD passes
+   * - crossings
+     - reset pins into the lanes
+     - the check does not follow a pin into a hardened block
+
+Every item stands in ``signoff/pending`` with its figure.

@@ -24,11 +24,12 @@ in [doc/interface.rst](doc/interface.rst), the number formats in
 Status
 ------
 
-The design is **not signed off**. The lane has been built to GDS and run
-through `signoff` in full: it passes every check but `electrical` (run L5).
-The top has been built through clock trees and global route on the lane's
-views (run T3). Its detailed route, GDS and `signoff` run have not finished,
-so no top sign-off figure exists yet. The RTL is frozen (see below).
+The design is **not signed off**. Both levels have been built to GDS once and
+run through `signoff` in full. The lane passes every check but `electrical`
+(run L5). The top, built on the lane's views, misses timing by a few
+picoseconds behind one slow clock branch, and also misses clocks, routing,
+LVS and IR drop (run T3). Every miss stands in `signoff/pending` with its
+figure. The RTL is frozen (see below).
 
 Figures below come from run L5 for the lane, built with the scripts of
 commit 087f758 (before the ECO stage was added), and from run T3 for the top,
@@ -40,20 +41,21 @@ from the RTL of commit 839a1e3 and the testbench of commit 532cab6.
 | Codes per core cycle, four slices | at least 3.998 | 4.0002 | bench `test=workload` |
 | Lane setup, func and shift, SS | clean | +27.8 ps | L5 |
 | Lane hold, func and shift, FF | clean | +1.7 ps | L5 |
-| Top setup and hold | clean | not run; +8.1 ps at SS and -50.4 ps at FF at global route | T3 |
+| Top setup and hold | clean | setup -1.4 ps at SS, hold -25.9 ps at FF (open) | T3 |
+| Flat timing over both levels | clean | setup +11.5 ps; hold -13.1 ps at FF, -12.2 ps at SS (open) | T3 |
 | `core_clk` skew, lane registers | within 100 ps (top and lanes) | 34.4 ps | L5 |
-| `core_clk` skew, top and lanes | within 100 ps | 177.7 ps at global route (open) | T3 |
-| `core_clk` insertion | within 595 ps | 245.2 ps in the lane; 513.6 ps over both levels at global route | L5, T3 |
+| `core_clk` skew, top and lanes | within 100 ps | 212.9 ps (open) | T3 |
+| `core_clk` insertion | within 595 ps | 245.2 ps in the lane, 511.5 ps over both levels | L5, T3 |
 | Lane clock skew | within 80 ps | 17.6 ps | L5 |
 | Code word launch skew | within 25 ps | 2.0 ps (one leaf) | L5 |
 | Gray pointer buses, delay and spread | 941 ps and 150 ps at SS and FF | 137.8 ps and 31.5 ps at SS, 58.6 ps and 11.6 ps at FF (worst bus) | L5 |
 | SLVT share of instances | at most 25% | 1.3% (lane), 0.5% (top), 1.2% over both | L5, T3 |
-| Static IR drop | 0.5% lane, 2.5% top | 0.48% (lane), not run (top) | L5 |
+| Static IR drop | 0.5% lane, 2.5% top | 0.48% (lane); top VDD passes, VSS 10.1% (open) | L5, T3 |
 | Lane utilization | 58% | 57.9% at the floorplan, 64.9% routed | L5 |
-| Top utilization | 52% | 41.2% at the floorplan, 47.1% at global route | T3 |
+| Top utilization | 52% | 41.2% at the floorplan, 47.1% routed (open) | T3 |
 | Channels between lanes | at most 12 um | 2.0 um | T3 |
 | Lane placed instances | about 22,000 | 37,289 | L5 |
-| Top placed instances | about 13,000 | 9,553 at global route | T3 |
+| Top placed instances | about 13,000 | 9,553 | T3 |
 | Marker spread at the slices | within one lane cycle (941 ps) | 570 ps (927 ps on one of 24 other seeds) | bench `test=drift_marker` |
 | Mutants | 26 of 30 and 14 of 20 | 29 of 30, control 14 of 20 | signoff mutants |
 | Line and branch coverage | 90% each | 98.9% of lines, 98.0% of branches | signoff coverage |
@@ -80,14 +82,20 @@ Open:
   pass), so it was stopped. The port buffers and a routed-wire slew margin go
   into placement and global route next, leaving the ECO stage for last
   violations.
-- The top's `core_clk` tree misses the 100 ps skew over both levels (177.7 ps
-  at global route) and FF hold (-50.4 ps). Each lane's own arrival (212 ps)
-  is longer than the top tree, so the tree stage hung the lanes on the
-  unbuffered port net, and one tree buffer that took SRAM pins reads 172 ps.
-  The hung pins need clock buffers of their own, and the top registers more
-  insertion (run T3).
-- The top's detailed route, ECO, GDS, `signoff` run, flat timing and scan
-  shift simulation through all 23 chains have not run on a finished top.
+- The top's `core_clk` tree misses the 100 ps skew over both levels
+  (212.9 ps) and, behind one slow branch, slew, port register skew, setup
+  (-1.4 ps) and FF hold (-25.9 ps). Each lane's own arrival (212 ps) is
+  longer than the top tree, so the tree stage hung the lanes on the
+  unbuffered port net, and the SRAM pins hung back on the tree have no clock
+  buffers of their own (run T3).
+- The top's detailed route stopped after 20 passes with 58 markers, 57 of
+  them at the west pin edge of `u_capture1`, which leave 15 routing items and
+  3 LVS shorts. The top's VSS drops 10.1% in the SRAM band.
+- The top's ECO stage has not run: it would add 88 port buffers and reroute
+  the whole top. T3's final stage read the routed database as it was.
+- `signoff` does not follow a reset pin into a hardened lane, so the top's
+  crossings check fails on the lanes' reset pins. The lane's own run checks
+  them into their synchronizers (listed as a fault of the tool).
 - The lane is larger than planned: 37,289 placed instances against about
   22,000. A bin maps to about 170 cells rather than 110, the tagged loop adds
   about 2,300 cells, and hold repair adds 2,740 buffers, most of them on
