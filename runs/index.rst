@@ -112,5 +112,5 @@ Records: `L1 and L2 <l1_l2_lane_first_placement.rst>`_, `L3 <l3_trim_pipeline.rs
 views of a lane build before L3.
 
 The pictures ``pmod_place.png`` and ``pmod_lane_place.png`` are drawn from the
-placed DEF of runs T2 and L4, and ``pmod_lane_route.png`` from the final DEF
-of run L5, by ``scripts/layout_picture.py``, with cells coloured by unit.
+placed DEF of runs T2 and L4, and ``pmod_lane_route.png`` and
+``pmod_route.png`` from the final DEF of runs L5 and T3, by ``scripts/layout_picture.py``, with cells coloured by unit.

@@ -13,7 +13,7 @@ SRAMs, the calibration sequencer, the deskew controller and an APB4 slave.
 It is built on ASAP7 as a hierarchy: four hardened `pmod_lane` partitions
 under the `pmod` top.
 
-![Routed lane: chains, trees and routing of one pmod_lane](runs/pmod_lane_route.png)
+![Routed top (run T3): four lanes along the north edge, the SRAM band and top logic to the south](runs/pmod_route.png)
 
 The specification is in [doc/plan.rst](doc/plan.rst), the ports and registers
 in [doc/interface.rst](doc/interface.rst), the number formats in
