@@ -77,9 +77,11 @@ The clock report reads 212.9 ps of ``core_clk`` skew over both levels and
 with every lane's netlist and SPEF, passes setup (+11.5 ps at SS) and misses
 hold by 13.1 ps at FF (66 endpoints) in func and 10.6 ps (16) in shift.
 
-``signoff run signoff/pmod.toml`` passed, among others, design, bench,
-coverage, gatesim, grid, macros, placement, power, parasitics, corners,
-constrained, exceptions and sdc. It failed:
+``signoff run signoff/pmod.toml`` passed 20 checks, among them design,
+structure, equivalence, bench, coverage, mutants, gatesim, rtl, grid,
+macros, placement, power (142.8 mW with the lanes), constrained, exceptions
+and sdc. The scan shift simulation passed through all 23 chains (30,919
+flops, with the lane netlist in every lane). The run failed:
 
 .. list-table::
    :header-rows: 1
@@ -96,8 +98,8 @@ constrained, exceptions and sdc. It failed:
    * - clocks
      - DFE port registers 96.7 ps apart against 47
      - the same tree branch
-   * - routing, lvs
-     - 15 rule items, 3 shorts
+   * - routing, drc, lvs
+     - 15 rule items, 57 DRC markers, 3 shorts
      - the ``u_capture1`` pin edge
    * - ir
      - VSS 10.1% against 2.5%
@@ -105,5 +107,10 @@ constrained, exceptions and sdc. It failed:
    * - crossings
      - reset pins into the lanes
      - the check does not follow a pin into a hardened block
+   * - record
+     - no recorded row
+     - the run was not recorded, since it fails
 
+The lane reset pins were listed as reset crossings after this run started;
+a crossings run of its own then failed only on the pins into the lanes.
 Every item stands in ``signoff/pending`` with its figure.

@@ -26,9 +26,9 @@ Status
 
 The design is **not signed off**. Both levels have been built to GDS once and
 run through `signoff` in full. The lane passes every check but `electrical`
-(run L5). The top, built on the lane's views, misses timing by a few
-picoseconds behind one slow clock branch, and also misses clocks, routing,
-LVS and IR drop (run T3). Every miss stands in `signoff/pending` with its
+(run L5). The top, built on the lane's views, passes 20 checks and
+misses timing by a few picoseconds behind one slow clock branch, and also
+misses clocks, routing, DRC, LVS and IR drop (run T3). Every miss stands in `signoff/pending` with its
 figure. The RTL is frozen (see below).
 
 Figures below come from run L5 for the lane, built with the scripts of
@@ -66,7 +66,8 @@ Closed:
   all passing on RTL and on the lane's final netlist.
 - Coverage and mutants within their bars.
 - Scan chains stitched at both levels, checked against the plan in CI and
-  shifted in simulation through all 5 lane chains (7,405 flops).
+  shifted in simulation through all 23 chains of the routed top with the
+  lane netlist in every lane (30,919 flops).
 - The four-state reset simulation: no control output or control register is
   unknown after reset (3,607 signals).
 - The lane: setup and hold in both modes at both corners, clocks, crossings,
@@ -89,8 +90,8 @@ Open:
   unbuffered port net, and the SRAM pins hung back on the tree have no clock
   buffers of their own (run T3).
 - The top's detailed route stopped after 20 passes with 58 markers, 57 of
-  them at the west pin edge of `u_capture1`, which leave 15 routing items and
-  3 LVS shorts. The top's VSS drops 10.1% in the SRAM band.
+  them at the west pin edge of `u_capture1`, which leave 15 routing items,
+  57 DRC markers and 3 LVS shorts. The top's VSS drops 10.1% in the SRAM band.
 - The top's ECO stage has not run: it would add 88 port buffers and reroute
   the whole top. T3's final stage read the routed database as it was.
 - `signoff` does not follow a reset pin into a hardened lane, so the top's
