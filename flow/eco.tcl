@@ -18,48 +18,18 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 
-# PORT BUFFERS
-# Every input port that switches must meet a buffer before any logic. The
-# test pins are held by case analysis in every mode, so they are left out,
-# and the clock ports, whose trees start at their own root buffers.
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  set port [$bterm getName]
-  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || $port in {scan_en test_mode} || [string match *clk* $port]} {
-    continue
-  }
-  set bare 0
-  foreach iterm [$net getITerms] {
-    if {![string match {BUF*} [[[$iterm getInst] getMaster] getName]]} {
-      set bare 1
-    }
-  }
-  if {$bare} {
-    set name port_buffer_[regsub -all {\W} [$bterm getName] _]
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] $name]
-    set buffered [odb::dbNet_create $block $name]
-    foreach iterm [$net getITerms] {
-      $iterm disconnect
-      $iterm connect $buffered
-    }
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $buffered
-    set box [[lindex [$bterm getBPins] 0] getBBox]
-    set core [$block getCoreArea]
-    set x [expr {max([$box xMin], [$core xMin])}]
-    set y [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - 270)}]
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    puts "eco: port buffer on [$bterm getName]"
-  }
+# SLEW ON EXTRACTED WIRES
+# Whatever the routed wires still break is repaired from their own extracted
+# parasitics, so a net that already meets its limits is left routed.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+set eco_spef [file join $out 5_3_eco_input.spef]
+write_spef $eco_spef
+foreach scene [sta::scenes] {
+  read_spef -corner $scene $eco_spef
 }
-
-# SLEW
-# Routed wires read slews a few percent above the placement estimate that
-# the repair works from here, so it keeps a 20% margin.
-estimate_parasitics -placement
 unset_case_analysis [get_ports {scan_en test_mode}]
-repair_design -slew_margin 20 -cap_margin 20
+repair_design
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 source flow/region_members.tcl

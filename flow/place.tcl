@@ -31,15 +31,12 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_SL}
 with_output_to_variable setup_log {check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks}
 puts $setup_log
 
-# Until the chains are stitched, the lane model has no arc to its tied-off
-# scan outputs, so the top's scan_out ports are the only endpoints let pass.
 set findings {}
 foreach line [split $setup_log "\n"] {
   set text [string trim $line]
-  if {$text eq "" || ([info exists ::env(SCAN_UNSTITCHED)] && [string match {scan_out\[*\]} $text])} {
-    continue
+  if {$text ne ""} {
+    lappend findings $text
   }
-  lappend findings $text
 }
 if {[llength $findings] > 1 || ([llength $findings] == 1 && ![string match {Warning: There are * unconstrained endpoints.} [lindex $findings 0]])} {
   lappend problems "timing setup: [join $findings {; }]"
@@ -60,6 +57,8 @@ foreach inst [$block getInsts] {
 }
 
 stop_on_problems
+
+source flow/port_buffers.tcl
 
 # GLOBAL PLACEMENT
 # The target density sits a little above the floorplan utilization, which

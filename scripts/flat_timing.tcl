@@ -88,14 +88,19 @@ set_propagated_clock [all_clocks]
 set endpoints [llength [sta::endpoints]]
 set rows {}
 set failed 0
+set failing {}
 foreach {corner side} {ss max ss min ff min} {
   set tns 0.0
   set count 0
   foreach end [find_timing_paths -scenes $corner -path_delay $side -group_path_count $endpoints -endpoint_path_count 1 \
-                 -slack_max 0] {
+                 -sort_by_slack -slack_max 0] {
     if {[$end slack] < 0} {
       set tns [expr {$tns + [$end slack] * 1e12}]
       incr count
+      if {$count <= 10} {
+        lappend failing [list [string toupper $corner] [expr {$side eq "max" ? "setup" : "hold"}] \
+          [expr {[$end slack] * 1e12}] [get_full_name [$end pin]]]
+      }
     }
   }
 
@@ -120,6 +125,13 @@ puts $report ""
 puts $report [format "%-6s %-6s %12s %14s %10s" corner check "worst ps" "TNS ps" failing]
 foreach row $rows {
   puts $report [format "%-6s %-6s %12.1f %14.1f %10d" {*}$row]
+}
+if {[llength $failing] > 0} {
+  puts $report ""
+  puts $report "Worst failing endpoints, up to ten a check"
+  foreach row $failing {
+    puts $report [format "%-6s %-6s %12.1f  %s" {*}$row]
+  }
 }
 puts $report ""
 puts $report [expr {$failed ? "Result: FAIL" : "Result: PASS"}]
