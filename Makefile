@@ -206,6 +206,14 @@ $(TOP)/3_place.odb: $(TOP)/place.hash
 	$(call run_tool,top-place,$(TOP),$(TOP_ENV) SDC_FILE=$(TOP_SDC) UTILIZATION=$(TOP_UTILIZATION) \
 	  SCAN_CHAINS="$(TOP_SCAN_CHAINS)" MIN_LAYER=$(TOP_MIN_LAYER) MAX_LAYER=$(TOP_MAX_LAYER) $(OPENROAD) flow/place.tcl)
 
+# BUMPS
+# The sign-off's IR drop feeds the top's grid at its bump sites, which this
+# target writes from the M9 straps of the grid into signoff/pmod.bumps.toml.
+.PHONY: bump-sources
+bump-sources: $(TOP)/2_2_pdn.odb
+	$(call run_tool,bump-sources,$(TOP),ODB_FILE=$< SOURCES_FILE=signoff/pmod.bumps.toml MACRO_LEFS="$(SRAM_LEFS) $(LANE)/views/pmod_lane.lef" \
+	  $(OPENROAD) scripts/bump_sources.tcl)
+
 # FLOORPLAN CHECKS
 lane-check-floorplan: $(LANE)/3_place.odb
 	python3 scripts/check_floorplan.py --level pmod_lane --def $(LANE)/3_place.def \
@@ -270,7 +278,7 @@ $(1)-eco: $(2)/5_3_eco.odb
 $(1)-final: $(2)/6_final.gds
 
 $(2)/cts.hash: $(2)/3_place.odb FORCE
-	$$(call hash_inputs,$$< $(4) flow/common.tcl flow/$(5) flow/region_members.tcl flow/timing_repair.tcl flow/stage_report.tcl \
+	$$(call hash_inputs,$$< $(4) flow/common.tcl flow/$(5) flow/clock_arrival.tcl flow/region_members.tcl flow/timing_repair.tcl flow/stage_report.tcl \
 	  $$(wildcard $$(LANE_CLOCK_REPORT_$(1))),\
 	  $(SETUP_MARGIN_PS) $(HOLD_MARGIN_PS))
 
@@ -296,7 +304,7 @@ $(2)/5_3_eco.odb: $(2)/eco.hash
 	$$(call run_tool,$(1)-eco,$(2),$(3) $(STAGE_ENV) SDC_FILE=$(4) $(STAGE_OPENROAD) flow/eco.tcl)
 
 $(2)/final.hash: $(2)/5_3_eco.odb FORCE
-	$$(call hash_inputs,$$< flow/common.tcl flow/final.tcl flow/stage_report.tcl,)
+	$$(call hash_inputs,$$< flow/common.tcl flow/final.tcl flow/clock_arrival.tcl flow/stage_report.tcl,)
 
 $(2)/6_final.odb: $(2)/final.hash
 	$$(call run_tool,$(1)-final,$(2),$(3) $(STAGE_ENV) SDC_FILE=$(4) $(STAGE_OPENROAD) flow/final.tcl)

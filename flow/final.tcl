@@ -39,11 +39,12 @@ set stage 6_final
 source flow/stage_report.tcl
 
 # CLOCK ARRIVALS
-# The mean arrival of each clock at its registers, at SS. The top hangs each
-# lane on its tree ahead by the lane's own core_clk figure.
+# The mean arrival of each clock at its registers, at SS. The top aligns its
+# own registers with each lane's by this core_clk figure.
+source flow/clock_arrival.tcl
 set clock_report [open $reports/6_final_clock.txt w]
 foreach clock [all_clocks] {
   set name [get_name $clock]
-  puts $clock_report [format "%s_mean_ps %.1f" $name [mean_clock_arrival $name ss]]
+  puts $clock_report [format "%s_mean_ps %.1f" $name [mean_clock_arrival $name]]
 }
 close $clock_report

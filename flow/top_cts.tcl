@@ -55,9 +55,11 @@ clock_tree_synthesis -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7
   -root_buf BUFx12_ASAP7_75t_L -sink_clustering_enable -repair_clock_nets
 estimate_parasitics -placement
 
-# TREE ARRIVALS
-# The arrival of a rising core_clk edge at the driver of a tree net, at SS,
-# counted as 0 at the port.
+source flow/clock_arrival.tcl
+set_propagated_clock [all_clocks]
+
+# The arrival of a rising core_clk edge at the driver of a tree net in
+# seconds, counted as 0 at the port.
 proc net_arrival {net} {
   if {[llength [$net getBTerms]] > 0} {
     return 0.0
@@ -67,8 +69,7 @@ proc net_arrival {net} {
       set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
     }
   }
-  set arrivals [::clock_arrival::edges [lindex [$pin vertices] 0] rise max]
-  return [dict get $arrivals [list core_clk ss rise]]
+  return [expr {[pin_clock_arrival $pin] * 1e-12}]
 }
 
 # The net one level up the tree, or NULL at the port.
@@ -83,14 +84,26 @@ proc parent_net {net} {
   return NULL
 }
 
-set_propagated_clock [all_clocks]
-set register_mean [expr {[mean_clock_arrival core_clk ss] * 1e-12}]
-puts [format "cts: top registers' mean core_clk arrival %.1f ps" [expr {$register_mean * 1e12}]]
+# A clock buffer driven from a net, placed near a point given in DBU. It
+# drives a new net of the same name.
+proc clock_buffer {name master driver x y} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $driver
+  [$buffer findITerm Y] connect $net
+  set core [$block getCoreArea]
+  set x [expr {min(max($x, [$core xMin]), [$core xMax] - 2000)}]
+  set y [expr {min(max($y, [$core yMin]), [$core yMax] - 270)}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $net
+}
 
-# Each SRAM takes its clock about 60 ps ahead of its table port flops, so
-# that skew meets most of its 50 ps input hold. Each lane takes it ahead by
-# its own insertion delay, read from the lane's final report, so that lane
-# registers and top registers see the same edge.
+# LANE FIGURES
+# Each lane's registers see core_clk a mean of core_clk_mean_ps after its
+# pin, from the lane's final report.
 set lane_report [open $::env(LANE_CLOCK_REPORT)]
 set lane_insertion ""
 foreach line [split [read $lane_report] "\n"] {
@@ -103,6 +116,66 @@ if {$lane_insertion eq ""} {
   error "cts: no core_clk_mean_ps in $::env(LANE_CLOCK_REPORT)"
 }
 
+# CORE CLOCK ROOT
+# One buffer at the core_clk pin drives each lane through a buffer of its
+# own at the lane's pin, and the register tree through a delay chain. The
+# lanes' own trees are longer than the top's, so the chain holds the top
+# registers back until they see the same edge as the lane registers.
+set port [$block findBTerm core_clk]
+set port_net [$port getNet]
+set tree_inputs [$port_net getITerms]
+set pin_box [[lindex [$port getBPins] 0] getBBox]
+set root_x [$pin_box xMin]
+set root_net [clock_buffer core_clock_root BUFx12_ASAP7_75t_L $port_net $root_x 0]
+
+set lane_pins {}
+foreach iterm $macro_pins {
+  set inst [$iterm getInst]
+  if {[[$inst getMaster] getName] ne "pmod_lane"} {
+    continue
+  }
+  lassign [$iterm getAvgXY] found x y
+  set lane_net [clock_buffer [$inst getName]_core_clock BUFx12_ASAP7_75t_L $root_net $x \
+    [expr {[[$inst getBBox] yMin] - 1000}]]
+  $iterm connect $lane_net
+  lappend lane_pins [get_pins [$inst getName]/core_clk]
+}
+
+proc lane_mean {} {
+  global lane_pins lane_insertion
+  set total 0.0
+  foreach pin $lane_pins {
+    set total [expr {$total + [pin_clock_arrival $pin] * 1e-12 + $lane_insertion}]
+  }
+  return [expr {$total / [llength $lane_pins]}]
+}
+
+# The chain stands beside the tree's root buffer, so that the long wire from
+# the pin is driven by the root buffer alone.
+lassign [[lindex $tree_inputs 0] getAvgXY] found chain_x chain_y
+set chain_end $root_net
+set chain_stages 0
+while 1 {
+  foreach iterm $tree_inputs {
+    $iterm disconnect
+    $iterm connect $chain_end
+  }
+  estimate_parasitics -placement
+  set register_mean [expr {[mean_clock_arrival core_clk] * 1e-12}]
+  set gap [expr {[lane_mean] - $register_mean}]
+  puts [format "cts: %d chain stages, top registers %.1f ps, lane registers %.1f ps" $chain_stages \
+    [expr {$register_mean * 1e12}] [expr {[lane_mean] * 1e12}]]
+  if {$gap < 8e-12 || $chain_stages >= 12} {
+    break
+  }
+  incr chain_stages
+  set chain_end [clock_buffer core_clock_delay_$chain_stages BUFx4_ASAP7_75t_L $chain_end $chain_x $chain_y]
+}
+
+# SRAM CLOCK PINS
+# Each SRAM takes its clock about 60 ps ahead of its table port flops, so
+# that skew meets most of its 50 ps input hold. A buffer of its own beside
+# the pin, about 20 ps, keeps the macro's pin load off the register tree.
 set sinks {}
 foreach pin [sta::all_registers -clock_pins] {
   set iterm [$block findITerm [get_full_name $pin]]
@@ -111,10 +184,12 @@ foreach pin [sta::all_registers -clock_pins] {
   }
 }
 
+set sram_target [expr {$register_mean - 60e-12 - 20e-12}]
 foreach iterm $macro_pins {
   set inst [$iterm getInst]
-  set ahead [expr {[[$inst getMaster] getName] eq "pmod_lane" ? $lane_insertion : 60e-12}]
-  set target [expr {$register_mean - $ahead}]
+  if {[[$inst getMaster] getName] eq "pmod_lane"} {
+    continue
+  }
 
   # The nearest register leaf, then up the tree to the net whose arrival is
   # nearest the target
@@ -133,19 +208,30 @@ foreach iterm $macro_pins {
   set chosen $net
   set best_error 1e18
   while {$net ne "NULL"} {
-    set error [expr {abs([net_arrival $net] - $target)}]
+    set error [expr {abs([net_arrival $net] - $sram_target)}]
     if {$error < $best_error} {
       set best_error $error
       set chosen $net
     }
     set net [parent_net $net]
   }
-  $iterm connect $chosen
-  puts [format "cts: %s on %s, target %.1f ps, off by %.1f ps" [$inst getName] [$chosen getName] \
-    [expr {$target * 1e12}] [expr {$best_error * 1e12}]]
+  set box [$inst getBBox]
+  set side_x [expr {[$inst getOrient] eq "MY" ? [$box xMax] + 500 : [$box xMin] - 2500}]
+  set sram_net [clock_buffer [regsub -all {\.} [$inst getName] _]_clock BUFx4_ASAP7_75t_L $chosen $side_x $y]
+  $iterm connect $sram_net
+  puts [format "cts: %s from %s, target %.1f ps, off by %.1f ps" [$inst getName] [$chosen getName] \
+    [expr {$sram_target * 1e12}] [expr {$best_error * 1e12}]]
 }
 estimate_parasitics -placement
 repair_clock_nets
+
+# ARRIVALS
+estimate_parasitics -placement
+puts [format "cts: top registers %.1f ps, lane registers %.1f ps" [mean_clock_arrival core_clk] [expr {[lane_mean] * 1e12}]]
+foreach iterm $macro_pins {
+  set name [[$iterm getInst] getName]
+  puts [format "cts: %s clock pin at %.1f ps" $name [pin_clock_arrival [get_pins $name/[[$iterm getMTerm] getName]]]]
+}
 
 # LEGALIZE
 estimate_parasitics -placement

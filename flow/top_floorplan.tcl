@@ -76,6 +76,11 @@ proc place_at {name x y orientation} {
   $inst setPlacementStatus FIRM
 }
 
+# u_capture1 stands 2.688 um further west than its neighbour table calls
+# for, because an M7 strap pair of the top grid would otherwise cross the
+# SRAM's M4 supply pins right at its signal pins, and the via stacks there
+# left 57 DRC markers in run T3. The grid stage checks every pin edge.
+set capture_shift {0.0 2.688}
 set lane_bottom [expr {$height - $north_strip - $lane_height}]
 set sram_bottom [expr {$lane_bottom - $lane_channel - $sram_height}]
 foreach lane {0 1 2 3} {
@@ -86,14 +91,17 @@ foreach lane {0 1 2 3} {
   place_at u_table_port$lane.u_am.u_macro $am_x $sram_bottom R0
   place_at u_table_port$lane.u_lin.u_macro $lin_x $sram_bottom MY
   if {$lane < 2} {
-    place_at u_capture$lane.u_macro [expr {$lin_x - 2.0 - $lin_width}] $sram_bottom R0
+    place_at u_capture$lane.u_macro [expr {$lin_x - 2.0 - $lin_width - [lindex $capture_shift $lane]}] $sram_bottom R0
   }
 }
 
 # KEEP-OUTS
 # Each SRAM keeps a 2 um row strip along its pin edge for hold buffers and a
 # 2 um keep-out along its other edges. The lanes keep their north and south
-# strips for port buffers, and the channels between them stay plain. A
+# strips for port buffers, and the channels between them stay plain. The row
+# just under each lane goes too: the grid can't drop a via stack onto its
+# top rail beside the lane's edge, so that rail was fed from one end only and
+# dropped 10% (run T3). A
 # keep-out is a placement blockage with the rows under it cut away, so that
 # no tap or end cap lands inside it.
 proc keep_out {x0 y0 x1 y1} {
@@ -140,6 +148,7 @@ foreach inst [$block getInsts] {
   if {[$master getName] eq "pmod_lane"} {
     keep_out [expr {$x0 - $channel}] $y0 $x0 $y1
     keep_out $x1 $y0 [expr {$x1 + $channel}] $y1
+    keep_out [expr {$x0 - $channel}] [expr {$y0 - $row}] [expr {$x1 + $channel}] $y0
     continue
   }
   keep_out $x0 [expr {$y0 - $halo}] $x1 $y0

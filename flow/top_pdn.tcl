@@ -36,4 +36,45 @@ add_pdn_connect -grid srams -layers {M4 M7}
 
 pdngen
 
+# SRAM PIN EDGES
+# An M7 strap over an SRAM's supply pins gets via stacks down to M4. Within
+# 1 um of the pin edge they take the signal pins' escape tracks, so no strap
+# may cross there. In run T3 straps 1.08 um inside routed clean, and one over
+# the edge left 57 DRC markers.
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set straps {}
+foreach net {VDD VSS} {
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "M7"} {
+        lappend straps [list [$box xMin] [$box xMax]]
+      }
+    }
+  }
+}
+set crowded 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock] || [$master getName] eq "pmod_lane"} {
+    continue
+  }
+  set box [$inst getBBox]
+  set reach [expr {round(1.0 * $dbu)}]
+  if {[$inst getOrient] eq "MY"} {
+    set inner [list [expr {[$box xMax] - $reach}] [$box xMax]]
+  } else {
+    set inner [list [$box xMin] [expr {[$box xMin] + $reach}]]
+  }
+  foreach strap [lsort -unique $straps] {
+    if {[lindex $strap 1] > [lindex $inner 0] && [lindex $strap 0] < [lindex $inner 1]} {
+      puts [format "ERROR: M7 strap at x %.3f um crosses the pin edge of %s" [expr {[lindex $strap 0] / double($dbu)}] [$inst getName]]
+      incr crowded
+    }
+  }
+}
+if {$crowded > 0} {
+  exit 1
+}
+
 write_db $out/2_2_pdn.odb

@@ -1,4 +1,4 @@
-include = "signoff/pmod.limits.toml"
+include = ["signoff/pmod.limits.toml", "signoff/pmod.bumps.toml"]
 design = "designs/pmod.json"
 
 [files]
