@@ -542,12 +542,24 @@ such wherever skew is reported.
 
 In the flow, the clock pins of the SRAMs and lanes leave ``core_clk`` before
 the top tree is built, so that the tree builder balances only the top
-registers. Each pin then goes back on the tree at the net whose arrival at SS
-is nearest its target: 60 ps ahead of the mean register arrival for an SRAM,
-and ahead by the lane's own mean ``core_clk`` arrival for a lane, which the
-lane's final stage writes to its reports. A lane's registers and the top's
-registers then see the same edge. Each lane clock passes one BUFx12 in the
-strip above its lane.
+registers. The tree stage then adds the structure around it:
+
+- One BUFx12 at the south pin drives a BUFx12 beside each lane's
+  ``core_clk`` pin and a chain of BUFx4 ahead of the register tree's root.
+- The chain grows one buffer at a time until the mean arrival of the top
+  registers is within 8 ps of the lanes' registers, which is the arrival at
+  a lane's pin plus the lane's own mean ``core_clk`` arrival from its final
+  reports. A lane's tree is longer than the top's, so without the chain the
+  lanes would be 150 to 200 ps late.
+- Each SRAM gets a BUFx4 beside its clock pin. Its input goes on the tree
+  net, between the nearest register leaf and the root, whose driver's
+  arrival is nearest 80 ps ahead of the mean register arrival (60 ps of
+  intended skew and about 20 ps for the buffer). The wire to the pin adds
+  more than that, so in practice the pins arrive 0 to 25 ps ahead of the
+  registers and hold repair covers the rest. Hanging the buffers higher, on
+  the root net, slowed the whole register tree by 130 ps.
+
+Each lane clock passes one BUFx12 in the strip above its lane.
 
 Logic per stage
 ~~~~~~~~~~~~~~~
@@ -582,6 +594,20 @@ bumps. The SRAMs draw 3.0 mW per 256x64 and 2.0 mW per 256x32 (estimates),
 26 mW over a band of about 258 x 42 um, or about 2.4 W/mm2. Each bump is
 therefore modelled as several source points over its pad, and the bumps of
 each rail are at most 50 um apart over the band.
+
+For sign-off each rail has a bump every 50 um in both directions, the two
+rails offset by 25 um both ways, 20 bumps a rail. Each bump sits on the
+nearest M9 strap of its rail and feeds it at five points over its 16 um pad.
+``make bump-sources`` writes these points from the top's grid into
+``signoff/pmod.bumps.toml``.
+
+Two details of the top grid matter for routing and drop. An M7 strap over an
+SRAM's M4 supply pins gets via stacks down to M4, and within 1 um of the pin
+edge these take the escape tracks of the signal pins, so the grid stage fails
+when a strap crosses there, and ``u_capture1`` stands 2.688 um further west
+than its neighbour table alone would put it. The row just under each lane is
+cut, because the grid cannot drop a via stack onto the rail at the lane's
+edge.
 
 Scan
 ----
