@@ -52,6 +52,23 @@ foreach inst [$block getInsts] {
     }
   }
 }
+# The signal nets that the detailed route left markers on are routed again
+# too.
+set route_markers [file join $out reports 5_2_route_drc.rpt]
+if {[file exists $route_markers]} {
+  set marker_file [open $route_markers]
+  foreach line [split [read $marker_file] "\n"] {
+    foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
+      set net [$block findNet $name]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set changed $name $net
+        puts "eco: $name has a routing marker"
+      }
+    }
+  }
+  close $marker_file
+}
+
 dict for {name net} $changed {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
@@ -62,7 +79,8 @@ puts "eco: [dict size $changed] nets to route again"
 global_route -end_incremental
 
 # The router takes its first pass over the whole block even for a few nets
-# (about 25 minutes on a lane), so it runs only when something changed.
+# (about 25 minutes on a lane), so it runs only when something changed or a
+# marker is left.
 set reports $out/reports
 file mkdir $reports
 if {[dict size $changed] > 0} {
