@@ -21,10 +21,18 @@ global_route -start_incremental
 # SLEW ON EXTRACTED WIRES
 # Whatever the routed wires still break is repaired from their own extracted
 # parasitics, so a net that already meets its limits is left routed.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+# Extraction drops the router's patches from the database it runs on, so it
+# runs in a session of its own, which this one writes and starts.
 set eco_spef [file join $out 5_3_eco_input.spef]
-write_spef $eco_spef
+set extract_script [file join $out 5_3_eco_extract.tcl]
+set script [open $extract_script w]
+puts $script "source flow/common.tcl"
+puts $script "read_db [file join $out 5_2_route.odb]"
+puts $script "define_process_corner -ext_model_index 0 X"
+puts $script "extract_parasitics -ext_model_file $platform/rcx_patterns.rules"
+puts $script "write_spef $eco_spef"
+close $script
+exec openroad -exit -no_init -no_splash -threads $::env(NUM_THREADS) $extract_script >@ stdout 2>@ stderr
 foreach scene [sta::scenes] {
   read_spef -corner $scene $eco_spef
 }
@@ -86,4 +94,19 @@ file mkdir $reports
 if {[dict size $changed] > 0} {
   detailed_route -output_drc $reports/5_3_eco_drc.rpt -droute_end_iter 20 -verbose 1
 }
+# NET NAMES
+# A SPEF reader takes NAME:N for pin N of instance NAME, so a net that
+# shares its name with an instance, as each port buffer's net does, loses
+# its inner nodes. Such nets are renamed.
+set clashing {}
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    lappend clashing $net
+  }
+}
+foreach net $clashing {
+  $net rename [$net getName]_net
+}
+puts "eco: [llength $clashing] nets renamed"
+
 write_db $out/5_3_eco.odb
