@@ -45,8 +45,7 @@ detailed_placement
 check_placement -verbose
 
 # CHANGED NETS
-# The router keeps the wires of untouched nets. Every net of a new, moved or
-# resized instance loses its wires and is routed again.
+# The nets of every new, moved or resized instance.
 set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -60,8 +59,8 @@ foreach inst [$block getInsts] {
     }
   }
 }
-# The signal nets that the detailed route left markers on are routed again
-# too.
+
+# The signal nets that the detailed route left markers on count too.
 set route_markers [file join $out reports 5_2_route_drc.rpt]
 if {[file exists $route_markers]} {
   set marker_file [open $route_markers]
@@ -77,23 +76,28 @@ if {[file exists $route_markers]} {
   close $marker_file
 }
 
-dict for {name net} $changed {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+puts "eco: [dict size $changed] nets changed"
+
+# The router can't take a few nets into a routed block: its first pass runs
+# over the whole block anyway, and on the top it then stopped on a pin
+# without an access point (DRT-1231) on a net that had not changed. So once
+# anything changed, every signal wire goes and the block is routed again
+# from its guides.
+if {[dict size $changed] > 0} {
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
   }
 }
-puts "eco: [dict size $changed] nets to route again"
 global_route -end_incremental
 
-# The router takes its first pass over the whole block even for a few nets
-# (about 25 minutes on a lane), so it runs only when something changed or a
-# marker is left.
 set reports $out/reports
 file mkdir $reports
 if {[dict size $changed] > 0} {
   detailed_route -output_drc $reports/5_3_eco_drc.rpt -droute_end_iter 20 -verbose 1
 }
+
 # NET NAMES
 # A SPEF reader takes NAME:N for pin N of instance NAME, so a net that
 # shares its name with an instance, as each port buffer's net does, loses
