@@ -426,18 +426,23 @@ handoff: lane-views top-final reports
 
 # SIGN-OFF
 # Both levels from a clean checkout to GDS, the sign-off command at each
-# level (the lane first, since the top's levels check reads its report),
-# then the project's own reports and simulations. Every step runs even when
-# one before it fails, and the target fails at the end if any did.
+# level, then the project's own reports and simulations. The lane's sign-off
+# runs while the top is built, and the top's after both, since its levels
+# check reads the lane's report. Every step runs even when one before it
+# fails, and the target fails at the end if any did.
 OWN_CHECKS := reports report-cases lane-check-floorplan top-check-floorplan reset-xsim scan-sim-cases lane-scan-sim \
   top-scan-sim
 
+.PHONY: signoff-lane
+signoff-lane:
+	signoff run signoff/pmod_lane.toml -j $(SIGNOFF_JOBS)
+
 signoff:
-	$(MAKE) lane-views top-final
+	$(MAKE) lane-views
 	status=0; \
-	signoff run signoff/pmod_lane.toml -j $(SIGNOFF_JOBS) || status=1; \
+	$(MAKE) -k -j 2 signoff-lane top-final || status=1; \
 	signoff run signoff/pmod.toml -j $(SIGNOFF_JOBS) || status=1; \
-	$(MAKE) -k $(OWN_CHECKS) FLAT_MODE=func || status=1; \
+	$(MAKE) -k -j 3 $(OWN_CHECKS) FLAT_MODE=func || status=1; \
 	$(MAKE) flat-timing FLAT_MODE=shift || status=1; \
 	exit $$status
 
