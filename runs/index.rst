@@ -106,9 +106,20 @@ and taps, and area is sign-off's cell area.
      - 0
      - 58
 
+   * - T4
+     - top, on L5
+     - ECO (stopped)
+     - +8.1 (grt)
+     - 0
+     - +5.1 (grt)
+     - 8,390
+     - not run
+     - 0
+     - 2
+
 Records: `L1 and L2 <l1_l2_lane_first_placement.rst>`_, `L3 <l3_trim_pipeline.rst>`_,
 `L4 and T2 <l4_t2_trial_netlist.rst>`_, `L5 <l5_lane_routed.rst>`_,
-`T3 <t3_top_first_route.rst>`_. T1 was the top's first placement, on the
+`T3 <t3_top_first_route.rst>`_, `T4 <t4_top_clock_root.rst>`_. T1 was the top's first placement, on the
 views of a lane build before L3.
 
 The pictures ``pmod_place.png`` and ``pmod_lane_place.png`` are drawn from the
