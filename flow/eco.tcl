@@ -16,8 +16,6 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 
-global_route -start_incremental
-
 # SLEW ON EXTRACTED WIRES
 # Whatever the routed wires still break is repaired from their own extracted
 # parasitics, so a net that already meets its limits is left routed.
@@ -81,20 +79,21 @@ puts "eco: [dict size $changed] nets changed"
 # The router can't take a few nets into a routed block: its first pass runs
 # over the whole block anyway, and on the top it then stopped on a pin
 # without an access point (DRT-1231) on a net that had not changed. So once
-# anything changed, every signal wire goes and the block is routed again
-# from its guides.
+# anything changed, every signal wire goes and the block is routed again,
+# globally and in detail. Incremental global routing is not used: opened in
+# a session of its own, its end took the wires off 22,709 of the lane's
+# 36,728 nets even with nothing changed.
+set reports $out/reports
+file mkdir $reports
 if {[dict size $changed] > 0} {
   foreach net [$block getNets] {
     if {![$net isSpecial] && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
   }
-}
-global_route -end_incremental
-
-set reports $out/reports
-file mkdir $reports
-if {[dict size $changed] > 0} {
+  set_global_routing_layer_adjustment $::env(MIN_LAYER)-$::env(MAX_LAYER) 0.25
+  pin_access
+  global_route -congestion_iterations 50 -congestion_report_file $reports/5_3_eco_congestion.rpt
   detailed_route -output_drc $reports/5_3_eco_drc.rpt -droute_end_iter 20 -verbose 1
 }
 
