@@ -10,10 +10,13 @@ set_wire_rc -clock -layer M5
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_SL}
 set_routing_layers -signal $::env(MIN_LAYER)-$::env(MAX_LAYER) -clock M4-$::env(MAX_LAYER)
 
-# Every instance's place and master before the changes
+# Every instance's place, orientation and master before the changes
+proc instance_state {inst} {
+  return [list [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
+}
 set before [dict create]
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+  dict set before [$inst getName] [instance_state $inst]
 }
 
 # SLEW ON EXTRACTED WIRES
@@ -38,16 +41,28 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
-source flow/region_members.tcl
-detailed_placement
-check_placement -verbose
+# The legaliser runs only after a repair, since it also turns back the
+# cells that placement mirrored, which moves their pins off their wires.
+set repaired 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [lindex [dict get $before $name] 2] ne [[$inst getMaster] getName]} {
+    set repaired 1
+  }
+}
+if {$repaired} {
+  source flow/region_members.tcl
+  detailed_placement
+  optimize_mirroring
+  check_placement -verbose
+}
 
 # CHANGED NETS
-# The nets of every new, moved or resized instance.
+# The nets of every new, moved, turned or resized instance.
 set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+  if {[dict exists $before $name] && [dict get $before $name] eq [instance_state $inst]} {
     continue
   }
   foreach iterm [$inst getITerms] {
