@@ -171,6 +171,9 @@ TOP_ENV := DESIGN=pmod OUT_DIR=$(TOP) MACRO_LEFS="$(SRAM_LEFS) $(LANE)/views/pmo
   MACRO_LIBS="$(SRAM_LIBS) $(LANE)/views/pmod_lane_slow.lib"
 TOP_MACRO_LIBS_FF := $(SRAM_LIBS) $(LANE)/views/pmod_lane_fast.lib
 LANE_CLOCK_REPORT_top := $(LANE)/reports/6_final_clock.txt
+# The top's placement and clock tree time the lanes by their views, so a new
+# lane view makes both run again.
+LANE_TIMING_top = $(filter %.lib %.lef,$(LANE_VIEWS))
 
 top-synth: $(TOP)/1_synth.v
 top-floorplan: $(TOP)/2_1_floorplan.odb
@@ -199,7 +202,7 @@ $(TOP)/2_2_pdn.odb: $(TOP)/pdn.hash
 	$(call run_tool,top-pdn,$(TOP),$(TOP_ENV) $(OPENROAD) flow/top_pdn.tcl)
 
 $(TOP)/place.hash: $(TOP)/2_2_pdn.odb FORCE
-	$(call hash_inputs,$< flow/common.tcl flow/place.tcl flow/region_members.tcl flow/scan_stitch.tcl $(TOP_SDC) \
+	$(call hash_inputs,$< $(LANE_TIMING_top) flow/common.tcl flow/place.tcl flow/region_members.tcl flow/scan_stitch.tcl $(TOP_SDC) \
 	  $(wildcard constraints/pmod.shared.sdc),$(TOP_UTILIZATION) $(TOP_MIN_LAYER) $(TOP_MAX_LAYER) $(TOP_SCAN_CHAINS))
 
 $(TOP)/3_place.odb: $(TOP)/place.hash
@@ -279,7 +282,7 @@ $(1)-final: $(2)/6_final.gds
 
 $(2)/cts.hash: $(2)/3_place.odb FORCE
 	$$(call hash_inputs,$$< $(4) flow/common.tcl flow/$(5) flow/clock_arrival.tcl flow/region_members.tcl flow/timing_repair.tcl flow/stage_report.tcl \
-	  $$(wildcard $$(LANE_CLOCK_REPORT_$(1))),\
+	  $$(wildcard $$(LANE_CLOCK_REPORT_$(1))) $$(LANE_TIMING_$(1)),\
 	  $(SETUP_MARGIN_PS) $(HOLD_MARGIN_PS))
 
 $(2)/4_cts.odb: $(2)/cts.hash
