@@ -45,6 +45,11 @@ source flow/clock_arrival.tcl
 set clock_report [open $reports/6_final_clock.txt w]
 foreach clock [all_clocks] {
   set name [get_name $clock]
-  puts $clock_report [format "%s_mean_ps %.1f" $name [mean_clock_arrival $name]]
+  # At the top a lane clock reaches no register of the top's own.
+  if {[catch {mean_clock_arrival $name} mean]} {
+    puts $clock_report "${name}_mean_ps none"
+    continue
+  }
+  puts $clock_report [format "%s_mean_ps %.1f" $name $mean]
 }
 close $clock_report
