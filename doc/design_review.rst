@@ -29,7 +29,8 @@ First review
      - serious
      - every SRAM unturned (R0 or MY), pin edge facing its logic
      - CI floorplan check (orientation). Pin access and routing in
-       ``signoff`` on the first routed top (run T3)
+       ``signoff`` on the routed top: an M7 strap over ``u_capture1``'s pin
+       edge left 57 DRC markers in run T3, none in run T5
    * - 2
      - a 280 x 150 um die reaches only 48% top utilization and overfills the
        SRAM band
@@ -93,16 +94,18 @@ First review
      - moderate
      - SRAM clock pins one tree level early (about 60 ps), 2 um hold strips
        along pin edges, hold cells counted in the top's size
-     - FF hold on the top after clock tree synthesis, with 1,355 hold
-       buffers at the tree stage (run T3)
+     - FF hold on the top after clock tree synthesis, with 685 hold buffers
+       at the tree stage (run T5; 1,355 in run T3). The SRAM clock pins
+       arrive 25 ps ahead to 5 ps behind the registers, not 60 ps ahead
    * - 11
      - a 1% lane and 2% top share of the IR limit leaves the top too little
        over the SRAM band
      - moderate
      - 0.5% lane and 2.5% top, each bump modelled as points over its pad,
        bumps of a rail at most 50 um apart over the band
-     - ``signoff`` IR at both levels: 0.48% in the lane (run L5), the top in
-       run T3
+     - ``signoff`` IR at both levels: 0.61% in the lane (run L6), and at the
+       top, fed at 20 bumps a rail, 3.11% on VDD and 3.76% on VSS (run T5),
+       both open in ``signoff/pending``
    * - 12
      - 64 bins do not fit the planned middle region of the lane
      - moderate

@@ -555,8 +555,9 @@ registers. The tree stage then adds the structure around it:
   net, between the nearest register leaf and the root, whose driver's
   arrival is nearest 80 ps ahead of the mean register arrival (60 ps of
   intended skew and about 20 ps for the buffer). The wire to the pin adds
-  more than that, so in practice the pins arrive 0 to 25 ps ahead of the
-  registers and hold repair covers the rest. Hanging the buffers higher, on
+  more than that, so in practice the pins arrive between 25 ps ahead of
+  the registers and 5 ps behind them (runs T4 and T5), and hold repair
+  covers the rest. Hanging the buffers higher, on
   the root net, slowed the whole register tree by 130 ps.
 
 Each lane clock passes one BUFx12 in the strip above its lane.

@@ -117,11 +117,33 @@ and taps, and area is sign-off's cell area.
      - 0
      - 2
 
+   * - L6
+     - lane, 32 bins
+     - GDS
+     - +29.4
+     - 0
+     - -1.4
+     - 37,209
+     - 5,807
+     - 0
+     - 0
+
+   * - T5
+     - top
+     - GDS
+     - -6.9
+     - -11.0
+     - -5.6
+     - 8,485
+     - 1,135
+     - 0
+     - 4 shorts, 25,051 deck markers
+
 Records: `L1 and L2 <l1_l2_lane_first_placement.rst>`_, `L3 <l3_trim_pipeline.rst>`_,
 `L4 and T2 <l4_t2_trial_netlist.rst>`_, `L5 <l5_lane_routed.rst>`_,
-`T3 <t3_top_first_route.rst>`_, `T4 <t4_top_clock_root.rst>`_. T1 was the top's first placement, on the
+`T3 <t3_top_first_route.rst>`_, `T4 <t4_top_clock_root.rst>`_, `L6 and T5 <l6_t5_clean_signoff.rst>`_. T1 was the top's first placement, on the
 views of a lane build before L3.
 
 The pictures ``pmod_place.png`` and ``pmod_lane_place.png`` are drawn from the
 placed DEF of runs T2 and L4, and ``pmod_lane_route.png`` and
-``pmod_route.png`` from the final DEF of runs L5 and T3, by ``scripts/layout_picture.py``, with cells coloured by unit.
+``pmod_route.png`` from the final DEF of runs L6 and T5, by ``scripts/layout_picture.py``, with cells coloured by unit.
