@@ -196,3 +196,24 @@ Run by ``make signoff`` after both sign-off runs:
      - PASS: 3,607 signals, no output port or control state unknown
    * - scan shift, lane
      - PASS: 5 chains, 7,405 flops, 3,070 cycles
+   * - scan shift, top
+     - PASS: 23 chains, 30,919 flops with the lane netlist in every lane,
+       3,070 cycles in 34 minutes
+   * - report bad inputs
+     - each of the four fails for its stated reason
+   * - flat timing, shift
+     - FAIL: setup +211.0 ps; hold -71.5 ps at SS (3 endpoints) and
+       -47.6 ps at FF (337), the same registers and SRAM inputs as in func
+
+``make signoff`` ended in failure, as it must while any of these stands.
+Every miss is listed in ``signoff/pending``.
+
+Outlines
+--------
+
+The lane's die is 62.00 x 153.09 um (9,491.6 um2) and its core 59.83 x
+150.93 um (9,030.4 um2); its cell area of 5,806.9 um2 over 0.58 asks for
+10,011.9 um2 (run L6). The top's die is 258.12 x 209.25 um (54,011.6 um2)
+and its core 254.02 x 206.55 um (52,467.0 um2); its cells (1,135.1 um2) and
+SRAMs (5,617.9 um2) over 0.52, plus the four lane footprints
+(37,966.3 um2), ask for 50,952.9 um2 (run T5).

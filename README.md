@@ -44,7 +44,7 @@ from the RTL of commit 839a1e3 and the testbench of commit 532cab6.
 | Lane hold, func and shift, FF | clean | -1.4 ps on 2 scan inputs (open) | L6 |
 | Top setup, SS | clean | -6.9 ps on 4 endpoints (open) | T5 |
 | Top hold, FF | clean | -5.6 ps on 2 endpoints (open) | T5 |
-| Flat timing over both levels | clean | setup +13.0 ps; hold -44.0 ps at FF (282 endpoints), -62.3 ps at SS (open) | T5 |
+| Flat timing over both levels | clean | setup +13.0 ps; hold -44.0 ps at FF (282 endpoints) in func, -47.6 ps in shift (open) | T5 |
 | `core_clk` skew, top and lanes | within 100 ps | 84.1 ps | T5 |
 | `core_clk` insertion | within 595 ps | 243.7 ps in the lane, 436.3 ps over both levels | L6, T5 |
 | Lane clock skew | within 80 ps | 16.5 ps | L6 |
@@ -92,8 +92,9 @@ Open:
 - Flat timing over both levels in sta misses hold by 44.0 ps at FF on 282
   endpoints: the DFE input registers, whose port budget counts from the mean
   `core_clk` arrival, which in flat timing takes in the lanes' registers,
-  and SRAM write data inputs by up to 22.8 ps, which the top's own timing
-  and `signoff` read as met. The second has not yet been read.
+  and SRAM write data inputs by up to 22.8 ps, whose clock pins arrive
+  after their write data registers' there. The top's own timing and
+  `signoff` read the SRAM inputs as met; that difference has not been read.
 - The top's grid has 25,050 V6 spacing markers in the sampled windows: its
   via stacks up to M7 keep pdngen's default cut pitch.
 - The top's 96 slice code outputs and 20 lane scan outputs leave through no
