@@ -585,7 +585,9 @@ pointer register is placed next to the first stage of its synchronizer.
 Power
 -----
 
-- Lanes: M1 and M2 rails, M5 and M6 straps, supply pins on M6.
+- Lanes: M1 and M2 rails, M5 and M6 straps at a 5.4 um pitch, supply pins on
+  M6. The M5 straps are centred in the core, so that no rail runs more than
+  half a pitch to a strap at either edge.
 - Top: an M8 and M9 mesh fed at the bump sites, M7 straps, and via stacks down
   to the lanes' M6 pins and the SRAMs' M4 pins.
 
@@ -596,11 +598,13 @@ bumps. The SRAMs draw 3.0 mW per 256x64 and 2.0 mW per 256x32 (estimates),
 therefore modelled as several source points over its pad, and the bumps of
 each rail are at most 50 um apart over the band.
 
-For sign-off each rail has a bump every 50 um in both directions, the two
-rails offset by 25 um both ways, 20 bumps a rail. Each bump sits on the
-nearest M9 strap of its rail and feeds it at five points over its 16 um pad.
-``make bump-sources`` writes these points from the top's grid into
-``signoff/pmod.bumps.toml``.
+For sign-off the bumps stand in rows that alternate between VDD and VSS,
+about 24 um apart, so each rail has a row every 48 um and both rails have a
+row across the SRAM band (VSS at y 34 um, VDD at 10 and 58 um). Along a row a
+rail's bumps sit on its own M9 straps, at most 50 um apart and out to both
+die edges. That gives 35 VDD and 24 VSS bumps. Each bump feeds its strap at
+five points over its 16 um pad. ``make bump-sources`` writes these points
+from the top's grid into ``signoff/pmod.bumps.toml``.
 
 Two details of the top grid matter for routing and drop. An M7 strap over an
 SRAM's M4 supply pins gets via stacks down to M4, and within 1 um of the pin
@@ -608,7 +612,10 @@ edge these take the escape tracks of the signal pins, so the grid stage fails
 when a strap crosses there, and ``u_capture1`` stands 2.688 um further west
 than its neighbour table alone would put it. The row just under each lane is
 cut, because the grid cannot drop a via stack onto the rail at the lane's
-edge.
+edge, and so is the row just above, whose bottom rail would lie across the
+lane's north edge. Every via stack that ends on M7 uses a cut pitch of 78 nm,
+since pdngen's default arrays put V6 cuts closer than the 45 nm that the
+deck asks.
 
 Scan
 ----

@@ -101,7 +101,8 @@ foreach lane {0 1 2 3} {
 # strips for port buffers, and the channels between them stay plain. The row
 # just under each lane goes too: the grid can't drop a via stack onto its
 # top rail beside the lane's edge, so that rail was fed from one end only and
-# dropped 10% (run T3). A
+# dropped 10% (run T3). So does the row just above, whose bottom rail lies
+# across the lane's north edge and shorted to its obstruction (run T5). A
 # keep-out is a placement blockage with the rows under it cut away, so that
 # no tap or end cap lands inside it.
 proc keep_out {x0 y0 x1 y1} {
@@ -149,6 +150,7 @@ foreach inst [$block getInsts] {
     keep_out [expr {$x0 - $channel}] $y0 $x0 $y1
     keep_out $x1 $y0 [expr {$x1 + $channel}] $y1
     keep_out [expr {$x0 - $channel}] [expr {$y0 - $row}] [expr {$x1 + $channel}] $y0
+    keep_out [expr {$x0 - $channel}] $y1 [expr {$x1 + $channel}] [expr {$y1 + $row}]
     continue
   }
   keep_out $x0 [expr {$y0 - $halo}] $x1 $y0

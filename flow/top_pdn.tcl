@@ -19,20 +19,22 @@ add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.544 -pitch 5.4 -offse
 add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
 add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
 add_pdn_connect -grid top -layers {M1 M2}
-add_pdn_connect -grid top -layers {M2 M7}
+# pdngen's default via arrays put V6 cuts 34 nm apart, against the 45 nm of
+# V6.S.1-2-3 (25,050 markers in run T5), hence the cut pitch on every stack
+# that ends on M7.
+add_pdn_connect -grid top -layers {M2 M7} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid top -layers {M7 M8}
 # pdngen's default M8 to M9 via array breaks the cut spacing rule.
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # LANES
-# The lanes bring their own grid up to M6 pins. The default M6 to M7 via
-# array breaks the V6 spacing rule, hence the cut pitch.
+# The lanes bring their own grid up to M6 pins.
 define_pdn_grid -name lanes -macro -cells pmod_lane
 add_pdn_connect -grid lanes -layers {M6 M7} -cut_pitch {0.078 0.078}
 
 # SRAMS
 define_pdn_grid -name srams -macro -cells {fakeram_256x64 fakeram7_256x32}
-add_pdn_connect -grid srams -layers {M4 M7}
+add_pdn_connect -grid srams -layers {M4 M7} -cut_pitch {0.078 0.078}
 
 pdngen
 
