@@ -75,6 +75,9 @@ TOP_MAX_LAYER = M7
 CLOCK_PERIOD_PS = 941
 SETUP_MARGIN_PS = 10
 HOLD_MARGIN_PS = 5
+SCAN_HOLD_MARGIN_PS = 12
+ECO_SETUP_MARGIN_PS = 5
+ECO_HOLD_MARGIN_PS = 2
 # Scan chains by clock domain, numbered as the top's scan ports
 LANE_SCAN_CHAINS = core_clk:0,1,2,3 lane_clk:4
 TOP_SCAN_CHAINS = core_clk:20,21 pclk:22
@@ -283,13 +286,14 @@ $(1)-final: $(2)/6_final.gds
 $(2)/cts.hash: $(2)/3_place.odb FORCE
 	$$(call hash_inputs,$$< $(4) flow/common.tcl flow/$(5) flow/clock_arrival.tcl flow/region_members.tcl flow/timing_repair.tcl flow/stage_report.tcl \
 	  $$(wildcard $$(LANE_CLOCK_REPORT_$(1))) $$(LANE_TIMING_$(1)),\
-	  $(SETUP_MARGIN_PS) $(HOLD_MARGIN_PS))
+	  $(SETUP_MARGIN_PS) $(HOLD_MARGIN_PS) $(SCAN_HOLD_MARGIN_PS))
 
 $(2)/4_cts.odb: $(2)/cts.hash
 	$$(call run_tool,$(1)-cts,$(2),$(3) $(STAGE_ENV) SDC_FILE=$(4) $(STAGE_OPENROAD) flow/$(5))
 
 $(2)/grt.hash: $(2)/4_cts.odb FORCE
-	$$(call hash_inputs,$$< flow/common.tcl flow/global_route.tcl flow/region_members.tcl flow/timing_repair.tcl flow/stage_report.tcl,)
+	$$(call hash_inputs,$$< flow/common.tcl flow/global_route.tcl flow/region_members.tcl flow/timing_repair.tcl flow/stage_report.tcl,\
+	  $(SETUP_MARGIN_PS) $(HOLD_MARGIN_PS) $(SCAN_HOLD_MARGIN_PS))
 
 $(2)/5_1_grt.odb: $(2)/grt.hash
 	$$(call run_tool,$(1)-grt,$(2),$(3) $(STAGE_ENV) SDC_FILE=$(4) $(STAGE_OPENROAD) flow/global_route.tcl)
@@ -301,7 +305,7 @@ $(2)/5_2_route.odb: $(2)/route.hash
 	$$(call run_tool,$(1)-route,$(2),$(3) $(STAGE_ENV) SDC_FILE=$(4) $(STAGE_OPENROAD) flow/detail_route.tcl)
 
 $(2)/eco.hash: $(2)/5_2_route.odb FORCE
-	$$(call hash_inputs,$$< flow/common.tcl flow/eco.tcl flow/region_members.tcl,)
+	$$(call hash_inputs,$$< flow/common.tcl flow/eco.tcl flow/region_members.tcl,$(ECO_SETUP_MARGIN_PS) $(ECO_HOLD_MARGIN_PS))
 
 $(2)/5_3_eco.odb: $(2)/eco.hash
 	$$(call run_tool,$(1)-eco,$(2),$(3) $(STAGE_ENV) SDC_FILE=$(4) $(STAGE_OPENROAD) flow/eco.tcl)
@@ -322,11 +326,12 @@ endef
 
 # Both corners are loaded from the clock tree on, so hold is repaired at FF.
 # These stages run on 8 threads, fixed so that their results repeat.
-STAGE_ENV = CORNERS="ss ff" SETUP_MARGIN_PS=$(SETUP_MARGIN_PS) HOLD_MARGIN_PS=$(HOLD_MARGIN_PS)
+STAGE_ENV = CORNERS="ss ff" SETUP_MARGIN_PS=$(SETUP_MARGIN_PS) HOLD_MARGIN_PS=$(HOLD_MARGIN_PS) SCAN_HOLD_MARGIN_PS=$(SCAN_HOLD_MARGIN_PS) \
+  ECO_SETUP_MARGIN_PS=$(ECO_SETUP_MARGIN_PS) ECO_HOLD_MARGIN_PS=$(ECO_HOLD_MARGIN_PS)
 
 .PHONY: lane-cts lane-grt lane-route lane-eco lane-final top-cts top-grt top-route top-eco top-final
-$(eval $(call later_stages,lane,$(LANE),$(LANE_ENV) MACRO_LIBS_FF="" MIN_LAYER=$(LANE_MIN_LAYER) MAX_LAYER=$(LANE_MAX_LAYER),$(LANE_SDC),lane_cts.tcl,,))
-$(eval $(call later_stages,top,$(TOP),$(TOP_ENV) MACRO_LIBS_FF="$(TOP_MACRO_LIBS_FF)" LANE_CLOCK_REPORT=$(LANE)/reports/6_final_clock.txt MIN_LAYER=$(TOP_MIN_LAYER) MAX_LAYER=$(TOP_MAX_LAYER),$(TOP_SDC),top_cts.tcl,$(SRAM_LEFS) $(LANE)/views/pmod_lane.lef,$(LANE)/views/pmod_lane.gds))
+$(eval $(call later_stages,lane,$(LANE),$(LANE_ENV) MACRO_LIBS_FF="" SCAN_CHAINS="$$(LANE_SCAN_CHAINS)" MIN_LAYER=$(LANE_MIN_LAYER) MAX_LAYER=$(LANE_MAX_LAYER),$(LANE_SDC),lane_cts.tcl,,))
+$(eval $(call later_stages,top,$(TOP),$(TOP_ENV) MACRO_LIBS_FF="$(TOP_MACRO_LIBS_FF)" SCAN_CHAINS="$$(TOP_SCAN_CHAINS)" LANE_CLOCK_REPORT=$(LANE)/reports/6_final_clock.txt MIN_LAYER=$(TOP_MIN_LAYER) MAX_LAYER=$(TOP_MAX_LAYER),$(TOP_SDC),top_cts.tcl,$(SRAM_LEFS) $(LANE)/views/pmod_lane.lef,$(LANE)/views/pmod_lane.gds))
 
 # REPORTS
 # The reports read the final databases. REPORT_STAGE=3_place runs them on

@@ -10,14 +10,38 @@ set_wire_rc -clock -layer M5
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_SL}
 set_routing_layers -signal $::env(MIN_LAYER)-$::env(MAX_LAYER) -clock M4-$::env(MAX_LAYER)
 
-# Every instance's place, orientation and master before the changes
+# Every instance's place, orientation and footprint before the changes. The
+# threshold voltage flavours of a cell differ only in their implant layers,
+# so a master counts without its flavour.
+proc footprint {master_name} {
+  regsub {_ASAP7_75t_(L|R|SL)$} $master_name {}
+}
 proc instance_state {inst} {
-  return [list [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
+  return [list [$inst getLocation] [$inst getOrient] [footprint [[$inst getMaster] getName]]]
 }
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [instance_state $inst]
 }
+
+# NET NAMES
+# A SPEF reader takes NAME:N for pin N of instance NAME, so a net that
+# shares its name with an instance, as each port buffer's net does, loses
+# its inner nodes. Such nets are renamed before the extraction, whose
+# parasitics this stage reads too.
+set clashing {}
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    lappend clashing $net
+  }
+}
+foreach net $clashing {
+  $net rename [$net getName]_net
+}
+puts "eco: [llength $clashing] nets renamed"
+
+set named_db [file join $out 5_3_eco_named.odb]
+write_db $named_db
 
 # SLEW ON EXTRACTED WIRES
 # Whatever the routed wires still break is repaired from their own extracted
@@ -28,7 +52,7 @@ set eco_spef [file join $out 5_3_eco_input.spef]
 set extract_script [file join $out 5_3_eco_extract.tcl]
 set script [open $extract_script w]
 puts $script "source flow/common.tcl"
-puts $script "read_db [file join $out 5_2_route.odb]"
+puts $script "read_db $named_db"
 puts $script "define_process_corner -ext_model_index 0 X"
 puts $script "extract_parasitics -ext_model_file $platform/rcx_patterns.rules"
 puts $script "write_spef $eco_spef"
@@ -41,12 +65,102 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
+# THRESHOLD SWAPS
+# A swap of threshold voltage keeps every wire. So each setup miss on the
+# extracted wires first takes faster flavours along its worst path, and each
+# hold miss slower ones, cell by cell from the end of the path. A swap stands
+# only while the other check's worst slack holds.
+proc next_flavour {master_name order} {
+  if {![regexp {^(.*)_ASAP7_75t_(L|R|SL)$} $master_name -> base flavour]} {
+    return ""
+  }
+  set index [lsearch -exact $order $flavour]
+  if {$index < 0 || $index == [llength $order] - 1} {
+    return ""
+  }
+  return ${base}_ASAP7_75t_[lindex $order [expr {$index + 1}]]
+}
+
+proc endpoint_slack {pin check} {
+  set path_end [lindex [find_timing_paths -path_delay $check -to $pin] 0]
+  return [expr {[$path_end slack] * 1e12}]
+}
+
+proc swap_thresholds {check margin} {
+  set order [expr {$check eq "max" ? {R L SL} : {SL L R}}]
+  set other [expr {$check eq "max" ? "min" : "max"}]
+
+  # Paths first, since a swap ends the timer's paths. The clock network
+  # stays as built.
+  set misses {}
+  foreach path_end [find_timing_paths -path_delay $check -slack_max $margin -group_path_count 1000 -endpoint_path_count 1] {
+    set cells {}
+    foreach pin [[$path_end path] pins] {
+      if {[$pin is_top_level_port]} {
+        continue
+      }
+      set inst [sta::sta_to_db_inst [$pin instance]]
+      set clock_cell 0
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {[$iterm isOutputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+          set clock_cell 1
+        }
+      }
+      if {!$clock_cell && ![[$inst getMaster] isBlock] && [lsearch -exact $cells [$inst getName]] < 0} {
+        set cells [linsert $cells 0 [$inst getName]]
+      }
+    }
+    lappend misses [get_full_name [[$path_end path] pin]] $cells
+  }
+
+  set swaps 0
+  foreach {endpoint cells} $misses {
+    set pin [get_pins $endpoint]
+    foreach name $cells {
+      set inst [[ord::get_db_block] findInst $name]
+      set old_master [[$inst getMaster] getName]
+      set new_master [next_flavour $old_master $order]
+      while {$new_master ne "" && [endpoint_slack $pin $check] < $margin} {
+        set other_worst [sta::worst_slack_cmd $other]
+        replace_cell $name $new_master
+        if {[sta::worst_slack_cmd $other] < min($other_worst, 0.0)} {
+          replace_cell $name $old_master
+          break
+        }
+        incr swaps
+        set old_master $new_master
+        set new_master [next_flavour $new_master $order]
+      }
+    }
+    puts [format "eco: %s %s slack %.1f ps" $endpoint $check [endpoint_slack $pin $check]]
+  }
+  puts "eco: $swaps threshold swaps for $check paths"
+}
+
+unset_case_analysis [get_ports {scan_en test_mode}]
+swap_thresholds min $::env(ECO_HOLD_MARGIN_PS)
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+swap_thresholds max $::env(ECO_SETUP_MARGIN_PS)
+
+# TIMING ON EXTRACTED WIRES
+# What the swaps leave is repaired as in the earlier stages, against the
+# extracted wires and with small margins, since a new or resized cell
+# reroutes the whole block and the new wires move slack by a few
+# picoseconds.
+unset_dont_use {*_ASAP7_75t_SL}
+repair_timing -setup -skip_pin_swap -setup_margin $::env(ECO_SETUP_MARGIN_PS)
+set_dont_use {*_ASAP7_75t_SL}
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS)
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+
 # The legaliser runs only after a repair, since it also turns back the
 # cells that placement mirrored, which moves their pins off their wires.
 set repaired 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![dict exists $before $name] || [lindex [dict get $before $name] 2] ne [[$inst getMaster] getName]} {
+  if {![dict exists $before $name] || [lindex [dict get $before $name] 2] ne [footprint [[$inst getMaster] getName]]} {
     set repaired 1
   }
 }
@@ -80,6 +194,9 @@ if {[file exists $route_markers]} {
   foreach line [split [read $marker_file] "\n"] {
     foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
       set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        set net [$block findNet ${name}_net]
+      }
       if {$net ne "NULL" && ![$net isSpecial]} {
         dict set changed $name $net
         puts "eco: $name has a routing marker"
@@ -111,20 +228,5 @@ if {[dict size $changed] > 0} {
   global_route -congestion_iterations 50 -congestion_report_file $reports/5_3_eco_congestion.rpt
   detailed_route -output_drc $reports/5_3_eco_drc.rpt -droute_end_iter 20 -verbose 1
 }
-
-# NET NAMES
-# A SPEF reader takes NAME:N for pin N of instance NAME, so a net that
-# shares its name with an instance, as each port buffer's net does, loses
-# its inner nodes. Such nets are renamed.
-set clashing {}
-foreach net [$block getNets] {
-  if {[$block findInst [$net getName]] ne "NULL"} {
-    lappend clashing $net
-  }
-}
-foreach net $clashing {
-  $net rename [$net getName]_net
-}
-puts "eco: [llength $clashing] nets renamed"
 
 write_db $out/5_3_eco.odb

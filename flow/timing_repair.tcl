@@ -17,7 +17,22 @@ set_dont_use {*_ASAP7_75t_SL}
 # links, which join neighbouring flops without logic, get their delay cells
 # too. The margin covers the few picoseconds by which a lane's hold reads
 # worse in flat timing than alone.
+#
+# A chain's first flop takes its scan input from the port buffer with no
+# logic between, and the routed wires read that path about 6 ps faster than
+# global route did (run L6). So each scan input gets a second, earlier
+# minimum input delay, which gives it the larger margin. The constraint
+# can't be taken back, so it stands in this stage's own reports too, and
+# the next stage reads the constraints afresh.
 unset_case_analysis [get_ports {scan_en test_mode}]
+foreach entry $::env(SCAN_CHAINS) {
+  lassign [split $entry :] clock chains
+  set reference [at_mean_arrival $clock]
+  foreach chain [split $chains ,] {
+    set port [get_ports "scan_in\[$chain\]"]
+    set_input_delay {*}$reference -min -add_delay [expr {$::env(HOLD_MARGIN_PS) - $::env(SCAN_HOLD_MARGIN_PS)}] $port
+  }
+}
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS)
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 

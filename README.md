@@ -164,9 +164,11 @@ cases, and shows each of these checks failing on its bad inputs.
 The stages are synthesis, floorplan, power grid, placement with scan
 stitching, clock trees (`4_cts`), global route with repair (`5_1_grt`),
 detailed route (`5_2_route`), ECO (`5_3_eco`) and fill with extraction and
-GDS (`6_final`). The ECO stage repairs what the extracted routed wires
-break and leaves the routing as it is when nothing changes; otherwise it
-routes the block again. Each saves its database, and reruns only when the content
+GDS (`6_final`). The ECO stage reads the extracted routed wires, swaps
+threshold voltage flavours along paths that miss setup or hold (a swap
+keeps every wire), and then repairs slew and timing as the earlier stages
+do. It leaves the routing as it is when no cell was added, resized or
+moved; otherwise it routes the block again. Each saves its database, and reruns only when the content
 of its inputs changes, at a pinned thread count (`NUM_THREADS` 4 through
 placement, `STAGE_THREADS` 8 after).
 
