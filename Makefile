@@ -394,6 +394,11 @@ report-cases:
 	  SDC_FILE=constraints/pmod.func.sdc REPORT_FILE=$(CI)/flat_empty_lane.rpt \
 	  sta -no_init -no_splash -threads $(NUM_THREADS) -exit scripts/flat_timing.tcl > $(CI)/flat_empty_lane.log 2>&1
 	grep -q "ERROR: u_lane0 is empty" $(CI)/flat_empty_lane.log
+	! DESIGN=pmod MACRO_LIBS="$(SRAM_LIBS)" TOP_NETLIST=$(TOP)/1_synth.v LANE_NETLIST=tests/cases/reports/flat_probe_lane.v \
+	  SDC_FILE=constraints/pmod.func.sdc REPORT_FILE=$(CI)/flat_unmatched.rpt \
+	  $(foreach level,TOP LANE,$(foreach corner,SS FF,$(level)_SPEF_$(corner)=tests/cases/reports/flat_unmatched.spef)) \
+	  sta -no_init -no_splash -threads $(NUM_THREADS) -exit scripts/flat_timing.tcl > $(CI)/flat_unmatched.log 2>&1
+	grep -q "ERROR: top has .* drivers without parasitics" $(CI)/flat_unmatched.log
 
 # SIMULATION CHECKS
 # The four-state reset run and the scan shift run, each with bad inputs that

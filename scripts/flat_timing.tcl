@@ -60,12 +60,51 @@ foreach lane $lanes {
 }
 
 # PARASITICS
+# A corner holds the parasitics of one read_spef only: read with -corner,
+# each file replaced the one before, and only the last lane had wires. Read
+# without a corner they add up, for both corners at once, so the slow and
+# fast files must be the same (ASAP7 has one set of extraction rules).
 if {[dict size $spef_files] == 4} {
-  foreach corner {ss ff} {
-    set level [string toupper $corner]
-    read_spef -corner $corner [dict get $spef_files TOP_SPEF_$level]
+  foreach level {TOP LANE} {
+    if {[file normalize [dict get $spef_files ${level}_SPEF_SS]] ne [file normalize [dict get $spef_files ${level}_SPEF_FF]]} {
+      puts "ERROR: ${level}_SPEF_SS and ${level}_SPEF_FF differ, and one sta session can't hold both"
+      exit 1
+    }
+  }
+  read_spef [dict get $spef_files TOP_SPEF_SS]
+  foreach lane $lanes {
+    read_spef -path $lane [dict get $spef_files LANE_SPEF_SS]
+  }
+
+  # Every level must carry its wires: no more than a tenth of its drivers
+  # may be left without parasitics.
+  sta::redirect_string_begin
+  report_parasitic_annotation -report_unannotated
+  set annotation [sta::redirect_string_end]
+  set levels [concat top $lanes]
+  set unannotated [dict create]
+  foreach level $levels {
+    dict set unannotated $level 0
+  }
+  foreach line [split $annotation "\n"] {
+    if {![regexp {^\s+(\S+)$} $line -> pin]} {
+      continue
+    }
+    set level top
     foreach lane $lanes {
-      read_spef -corner $corner -path $lane [dict get $spef_files LANE_SPEF_$level]
+      if {[string match $lane/* $pin]} {
+        set level $lane
+      }
+    }
+    dict incr unannotated $level
+  }
+  foreach level $levels {
+    set cells [llength [expr {$level eq "top" ? [get_cells *] : [get_cells $level/*]}]]
+    set missing [dict get $unannotated $level]
+    puts "parasitics: $level has $missing unannotated drivers and $cells cells"
+    if {$missing > $cells / 10} {
+      puts "ERROR: $level has $missing drivers without parasitics"
+      exit 1
     }
   }
   set parasitics "SPEF of the top and of each lane"
