@@ -76,6 +76,11 @@ CLOCK_PERIOD_PS = 941
 SETUP_MARGIN_PS = 10
 HOLD_MARGIN_PS = 5
 SCAN_HOLD_MARGIN_PS = 12
+# Flat timing counts the DFE inputs' budget from the mean clock arrival over
+# top and lane registers, which read their hold up to 20 ps worse than the
+# top alone (runs L6 and T5).
+INPUT_HOLD_MARGINS_lane =
+INPUT_HOLD_MARGINS_top = core_clk:dfe_*:25
 ECO_SETUP_MARGIN_PS = 5
 ECO_HOLD_MARGIN_PS = 2
 # Scan chains by clock domain, numbered as the top's scan ports
@@ -286,17 +291,17 @@ $(1)-final: $(2)/6_final.gds
 $(2)/cts.hash: $(2)/3_place.odb FORCE
 	$$(call hash_inputs,$$< $(4) flow/common.tcl flow/$(5) flow/clock_arrival.tcl flow/region_members.tcl flow/timing_repair.tcl flow/stage_report.tcl \
 	  $$(wildcard $$(LANE_CLOCK_REPORT_$(1))) $$(LANE_TIMING_$(1)),\
-	  $(SETUP_MARGIN_PS) $(HOLD_MARGIN_PS) $(SCAN_HOLD_MARGIN_PS))
+	  $(SETUP_MARGIN_PS) $(HOLD_MARGIN_PS) $(SCAN_HOLD_MARGIN_PS)$$(if $$(INPUT_HOLD_MARGINS_$(1)), $$(INPUT_HOLD_MARGINS_$(1))))
 
 $(2)/4_cts.odb: $(2)/cts.hash
-	$$(call run_tool,$(1)-cts,$(2),$(3) $(STAGE_ENV) SDC_FILE=$(4) $(STAGE_OPENROAD) flow/$(5))
+	$$(call run_tool,$(1)-cts,$(2),$(3) $(STAGE_ENV) INPUT_HOLD_MARGINS="$$(INPUT_HOLD_MARGINS_$(1))" SDC_FILE=$(4) $(STAGE_OPENROAD) flow/$(5))
 
 $(2)/grt.hash: $(2)/4_cts.odb FORCE
 	$$(call hash_inputs,$$< flow/common.tcl flow/global_route.tcl flow/region_members.tcl flow/timing_repair.tcl flow/stage_report.tcl,\
-	  $(SETUP_MARGIN_PS) $(HOLD_MARGIN_PS) $(SCAN_HOLD_MARGIN_PS))
+	  $(SETUP_MARGIN_PS) $(HOLD_MARGIN_PS) $(SCAN_HOLD_MARGIN_PS)$$(if $$(INPUT_HOLD_MARGINS_$(1)), $$(INPUT_HOLD_MARGINS_$(1))))
 
 $(2)/5_1_grt.odb: $(2)/grt.hash
-	$$(call run_tool,$(1)-grt,$(2),$(3) $(STAGE_ENV) SDC_FILE=$(4) $(STAGE_OPENROAD) flow/global_route.tcl)
+	$$(call run_tool,$(1)-grt,$(2),$(3) $(STAGE_ENV) INPUT_HOLD_MARGINS="$$(INPUT_HOLD_MARGINS_$(1))" SDC_FILE=$(4) $(STAGE_OPENROAD) flow/global_route.tcl)
 
 $(2)/route.hash: $(2)/5_1_grt.odb FORCE
 	$$(call hash_inputs,$$< flow/common.tcl flow/detail_route.tcl,)

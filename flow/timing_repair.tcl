@@ -33,6 +33,13 @@ foreach entry $::env(SCAN_CHAINS) {
     set_input_delay {*}$reference -min -add_delay [expr {$::env(HOLD_MARGIN_PS) - $::env(SCAN_HOLD_MARGIN_PS)}] $port
   }
 }
+#
+# INPUT_HOLD_MARGINS adds margins of a level's own, each a clock, a port
+# pattern and the margin in ps, set the same way.
+foreach entry $::env(INPUT_HOLD_MARGINS) {
+  lassign [split $entry :] clock pattern extra
+  set_input_delay {*}[at_mean_arrival $clock] -min -add_delay [expr {-$extra}] [get_ports $pattern]
+}
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS)
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
