@@ -111,12 +111,13 @@ proc swap_thresholds {check margin} {
         set cells [linsert $cells 0 [$inst getName]]
       }
     }
-    lappend misses [get_full_name [[$path_end path] pin]] $cells
+    set endpoint [[$path_end path] pin]
+    lappend misses [get_full_name $endpoint] [$endpoint is_top_level_port] $cells
   }
 
   set swaps 0
-  foreach {endpoint cells} $misses {
-    set pin [get_pins $endpoint]
+  foreach {endpoint is_port cells} $misses {
+    set pin [expr {$is_port ? [get_ports $endpoint] : [get_pins $endpoint]}]
     foreach name $cells {
       set inst [[ord::get_db_block] findInst $name]
       set old_master [[$inst getMaster] getName]
