@@ -176,8 +176,11 @@ while 1 {
 # Each SRAM takes its clock about 60 ps ahead of its table port flops, so
 # that skew meets most of its 50 ps input hold. A buffer of its own beside
 # the pin, about 20 ps, keeps the macro's pin load off the register tree.
+# Only core_clk registers count: on the floorplan of run T6 the register
+# nearest u_capture0 was a pclk flop of the APB slave, and the SRAM was
+# clocked from the pclk tree.
 set sinks {}
-foreach pin [sta::all_registers -clock_pins] {
+foreach pin [all_registers -clock core_clk -clock_pins] {
   set iterm [$block findITerm [get_full_name $pin]]
   if {$iterm ne "NULL" && ![[[$iterm getInst] getMaster] isBlock] && [$iterm getNet] ne "NULL"} {
     lappend sinks $iterm
@@ -214,6 +217,9 @@ foreach iterm $macro_pins {
       set chosen $net
     }
     set net [parent_net $net]
+  }
+  if {$best_error > 50e-12} {
+    error [format "cts: no tree net within 50 ps of %.1f ps for %s" [expr {$sram_target * 1e12}] [$inst getName]]
   }
   set box [$inst getBBox]
   set side_x [expr {[$inst getOrient] eq "MY" ? [$box xMax] + 500 : [$box xMin] - 2500}]
