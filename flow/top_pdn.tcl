@@ -38,6 +38,32 @@ add_pdn_connect -grid srams -layers {M4 M7} -cut_pitch {0.078 0.078}
 
 pdngen
 
+# NARROW M7 STUBS
+# Where an SRAM's M4 supply pin ends beside its edge, the SRAM grid leaves a
+# 32 nm wide M7 stub on the via stacks, and the M7 to M8 connection puts a
+# via array on it that M7 cannot enclose (V7.M7.EN.1 at (90.96, 6.47) um in
+# runs T5 and T6). Those vias go, and the stub keeps its stacks down to M4.
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set narrow 0
+foreach net {VDD VSS} {
+  foreach swire [[[ord::get_db_block] findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia]} {
+        continue
+      }
+      set via [$box getBlockVia]
+      if {$via eq "NULL" || [[$via getBottomLayer] getName] ne "M7"} {
+        continue
+      }
+      if {[$box getDX] < round(0.1 * $dbu) || [$box getDY] < round(0.1 * $dbu)} {
+        odb::dbSBox_destroy $box
+        incr narrow
+      }
+    }
+  }
+}
+puts "pdn: $narrow M7 to M8 vias on narrow M7 stubs removed"
+
 # SRAM PIN EDGES
 # An M7 strap over an SRAM's supply pins gets via stacks down to M4. Within
 # 1 um of the pin edge they take the signal pins' escape tracks, so no strap
