@@ -21,8 +21,10 @@ add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4
 add_pdn_connect -grid top -layers {M1 M2}
 # pdngen's default via arrays put V6 cuts 34 nm apart, against the 45 nm of
 # V6.S.1-2-3 (25,050 markers in run T5), hence the cut pitch on every stack
-# that ends on M7.
-add_pdn_connect -grid top -layers {M2 M7} -cut_pitch {0.078 0.078}
+# that ends on M7. The rail stacks keep two cuts a layer: a full-width M3
+# pad blocks the M2 track beside a VSS rail over 14 M3 tracks, and in runs T6
+# and T7 one scan enable pin there was left with an M3 spacing marker.
+add_pdn_connect -grid top -layers {M2 M7} -cut_pitch {0.078 0.078} -max_columns 2
 add_pdn_connect -grid top -layers {M7 M8}
 # pdngen's default M8 to M9 via array breaks the cut spacing rule.
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
