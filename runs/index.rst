@@ -139,9 +139,42 @@ and taps, and area is sign-off's cell area.
      - 0
      - 4 shorts, 25,051 deck markers
 
+   * - L7
+     - lane, 32 bins
+     - GDS
+     - +29.8
+     - 0
+     - +2.1
+     - 37,214
+     - not read
+     - 0
+     - 0
+
+   * - T6
+     - top
+     - GDS
+     - +4.1
+     - 0
+     - +0.2
+     - 8,461
+     - 1,140
+     - 0
+     - 1 router marker, 1 V7.M7.EN.1
+
+   * - L8
+     - lane, 32 bins
+     - GDS
+     - +29.5
+     - 0
+     - +2.2
+     - 37,214
+     - not read
+     - 0
+     - 0
+
 Records: `L1 and L2 <l1_l2_lane_first_placement.rst>`_, `L3 <l3_trim_pipeline.rst>`_,
 `L4 and T2 <l4_t2_trial_netlist.rst>`_, `L5 <l5_lane_routed.rst>`_,
-`T3 <t3_top_first_route.rst>`_, `T4 <t4_top_clock_root.rst>`_, `L6 and T5 <l6_t5_clean_signoff.rst>`_. T1 was the top's first placement, on the
+`T3 <t3_top_first_route.rst>`_, `T4 <t4_top_clock_root.rst>`_, `L6 and T5 <l6_t5_clean_signoff.rst>`_, `L7, T6 and T7 <l7_t6_t7_grid_eco.rst>`_ (L8 too). T1 was the top's first placement, on the
 views of a lane build before L3.
 
 The pictures ``pmod_place.png`` and ``pmod_lane_place.png`` are drawn from the

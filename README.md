@@ -24,15 +24,29 @@ in [doc/interface.rst](doc/interface.rst), the number formats in
 Status
 ------
 
-The design is **not signed off**. `make signoff` has built both levels from
-a clean checkout to GDS and run `signoff` at each (runs L6 and T5, scripts of
-commit 8fe8a7e). The lane ends OPEN: it passes 24 checks and misses hold by
-1.4 ps on two scan inputs and its 0.5% share of IR drop by 0.11 points. The
-top misses timing by a few picoseconds, port buffers on its outputs, four
-rail shorts at the lanes' north edges, V6 spacing in its grid's via stacks
-and its IR drop share, and its crossings check meets a fault of the tool.
-Flat timing over both levels misses hold. Every miss stands in
-`signoff/pending` with its figure. The RTL is frozen (see below).
+The design is **not signed off**. The table below still gives the figures
+of runs L6 and T5 (scripts of commit 8fe8a7e). Since then (runs L7, T6 and
+L8, recorded in runs/l7_t6_t7_grid_eco.rst):
+
+- The lane's run L7 passed every `signoff` check that it finished, slack
+  (+29.8 ps setup, +2.1 ps hold) and IR drop (VDD 0.35%, VSS 0.33%) among
+  them; mutants passed on this RTL. Run L8 rebuilt it from commit 9a7c78f
+  with the same figures within 0.3 ps; its full `signoff` run with
+  `--record` had not finished when these notes were written, so the lane
+  has no PASS report yet.
+- The top's run T6 passed slack (+4.06 ps setup, +0.19 ps hold),
+  electrical and IR drop (VDD 1.89%, VSS 1.76%). It still had one V7
+  enclosure marker in the grid (fixed by commit 9a7c78f, not yet rerun),
+  one router M3 spacing marker at a VSS rail stack (narrower rail stacks in
+  the commit after 9a7c78f, not yet rerun), the SRAM clock pin that hung on
+  a `pclk` tree net (fixed by commit fad2f9e, not yet rerun) and the
+  crossings fault of the tool.
+- Flat timing now reads every SPEF into both corners. On L6 and T5 it read
+  setup -6.9 ps and hold -13.6 ps at SS and -6.3 ps at FF; it has not been
+  run on a later pair.
+
+The rows of `signoff/pending` for the top still carry T5's figures where no
+later full run replaced them.
 
 Figures below come from runs L6 and T5. Coverage, mutants and the bench come
 from the RTL of commit 839a1e3 and the testbench of commit 532cab6.
