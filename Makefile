@@ -141,7 +141,7 @@ $(LANE)/2_2_pdn.odb: $(LANE)/pdn.hash
 	$(call run_tool,lane-pdn,$(LANE),$(LANE_ENV) $(OPENROAD) flow/lane_pdn.tcl)
 
 $(LANE)/place.hash: $(LANE)/2_2_pdn.odb FORCE
-	$(call hash_inputs,$< flow/common.tcl flow/place.tcl flow/region_members.tcl flow/scan_stitch.tcl $(LANE_SDC) \
+	$(call hash_inputs,$< flow/common.tcl flow/place.tcl flow/port_buffers.tcl flow/region_members.tcl flow/scan_stitch.tcl $(LANE_SDC) \
 	  $(wildcard constraints/pmod_lane.shared.sdc),$(LANE_UTILIZATION) $(LANE_MIN_LAYER) $(LANE_MAX_LAYER) $(LANE_SCAN_CHAINS))
 
 $(LANE)/3_place.odb: $(LANE)/place.hash
@@ -210,7 +210,7 @@ $(TOP)/2_2_pdn.odb: $(TOP)/pdn.hash
 	$(call run_tool,top-pdn,$(TOP),$(TOP_ENV) $(OPENROAD) flow/top_pdn.tcl)
 
 $(TOP)/place.hash: $(TOP)/2_2_pdn.odb FORCE
-	$(call hash_inputs,$< $(LANE_TIMING_top) flow/common.tcl flow/place.tcl flow/region_members.tcl flow/scan_stitch.tcl $(TOP_SDC) \
+	$(call hash_inputs,$< $(LANE_TIMING_top) flow/common.tcl flow/place.tcl flow/port_buffers.tcl flow/region_members.tcl flow/scan_stitch.tcl $(TOP_SDC) \
 	  $(wildcard constraints/pmod.shared.sdc),$(TOP_UTILIZATION) $(TOP_MIN_LAYER) $(TOP_MAX_LAYER) $(TOP_SCAN_CHAINS))
 
 $(TOP)/3_place.odb: $(TOP)/place.hash
