@@ -141,7 +141,7 @@ $(LANE)/2_2_pdn.odb: $(LANE)/pdn.hash
 	$(call run_tool,lane-pdn,$(LANE),$(LANE_ENV) $(OPENROAD) flow/lane_pdn.tcl)
 
 $(LANE)/place.hash: $(LANE)/2_2_pdn.odb FORCE
-	$(call hash_inputs,$< flow/common.tcl flow/place.tcl flow/port_buffers.tcl flow/region_members.tcl flow/scan_stitch.tcl $(LANE_SDC) \
+	$(call hash_inputs,$< flow/common.tcl flow/place.tcl flow/port_buffers.tcl flow/region_members.tcl flow/clock_source.tcl flow/scan_stitch.tcl $(LANE_SDC) \
 	  $(wildcard constraints/pmod_lane.shared.sdc),$(LANE_UTILIZATION) $(LANE_MIN_LAYER) $(LANE_MAX_LAYER) $(LANE_SCAN_CHAINS))
 
 $(LANE)/3_place.odb: $(LANE)/place.hash
@@ -210,7 +210,7 @@ $(TOP)/2_2_pdn.odb: $(TOP)/pdn.hash
 	$(call run_tool,top-pdn,$(TOP),$(TOP_ENV) $(OPENROAD) flow/top_pdn.tcl)
 
 $(TOP)/place.hash: $(TOP)/2_2_pdn.odb FORCE
-	$(call hash_inputs,$< $(LANE_TIMING_top) flow/common.tcl flow/place.tcl flow/port_buffers.tcl flow/region_members.tcl flow/scan_stitch.tcl $(TOP_SDC) \
+	$(call hash_inputs,$< $(LANE_TIMING_top) flow/common.tcl flow/place.tcl flow/port_buffers.tcl flow/region_members.tcl flow/clock_source.tcl flow/scan_stitch.tcl $(TOP_SDC) \
 	  $(wildcard constraints/pmod.shared.sdc),$(TOP_UTILIZATION) $(TOP_MIN_LAYER) $(TOP_MAX_LAYER) $(TOP_SCAN_CHAINS))
 
 $(TOP)/3_place.odb: $(TOP)/place.hash
@@ -261,11 +261,12 @@ ci:
 	! $(LANE_CASE) --def $(FLOORPLAN_CASES)/lane_inverted_link.def --chains $(FLOORPLAN_CASES)/lane_chains.tsv > $(CI)/floorplan-inverted-link.log && grep -q 'passes 1 inverter' $(CI)/floorplan-inverted-link.log
 	! $(LANE_CASE) --def $(FLOORPLAN_CASES)/lane_sync_end.def --chains $(FLOORPLAN_CASES)/lane_sync_end_chains.tsv > $(CI)/floorplan-sync-end.log && grep -q 'ends on the synchronizer stage' $(CI)/floorplan-sync-end.log
 	! $(LANE_CASE) --def $(FLOORPLAN_CASES)/lane_mixed_clocks.def --chains $(FLOORPLAN_CASES)/lane_mixed_clocks_chains.tsv > $(CI)/floorplan-mixed-clocks.log && grep -q 'is listed on core_clk, lane_clk' $(CI)/floorplan-mixed-clocks.log
+	! $(LANE_CASE) --def $(FLOORPLAN_CASES)/lane_falling_edge.def --chains $(FLOORPLAN_CASES)/lane_falling_edge_chains.tsv > $(CI)/floorplan-falling-edge.log && grep -q 'falling-edge flop behind a rising-edge flop' $(CI)/floorplan-falling-edge.log
 	! $(LANE_CASE) --def $(FLOORPLAN_CASES)/lane_chained.def --chains $(FLOORPLAN_CASES)/lane_chains_garbled.tsv > $(CI)/floorplan-garbled.log && grep -q 'line 9: cannot parse' $(CI)/floorplan-garbled.log
 	! $(LANE_CASE) --def $(FLOORPLAN_CASES)/lane_chained.def --chains $(FLOORPLAN_CASES)/lane_chains_unknown.tsv > $(CI)/floorplan-unknown.log && grep -q 'not in the DEF' $(CI)/floorplan-unknown.log
 	! $(LANE_CASE) --def $(FLOORPLAN_CASES)/lane_chained.def --chains $(CI)/missing_chains.tsv > $(CI)/floorplan-missing-chains.log && grep -q 'cannot read' $(CI)/floorplan-missing-chains.log
 	$(MAKE) reset-xsim scan-sim-cases
-	@echo "ci: 21 passed, 0 failed"
+	@echo "ci: 23 passed, 0 failed"
 
 ci-function:
 	signoff run signoff/pmod.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out $(CI)/pmod-function
@@ -289,7 +290,7 @@ $(1)-eco: $(2)/5_3_eco.odb
 $(1)-final: $(2)/6_final.gds
 
 $(2)/cts.hash: $(2)/3_place.odb FORCE
-	$$(call hash_inputs,$$< $(4) flow/common.tcl flow/$(5) flow/scan_reorder.tcl flow/clock_arrival.tcl flow/region_members.tcl flow/timing_repair.tcl flow/stage_report.tcl \
+	$$(call hash_inputs,$$< $(4) flow/common.tcl flow/$(5) flow/clock_source.tcl flow/scan_reorder.tcl flow/clock_arrival.tcl flow/region_members.tcl flow/timing_repair.tcl flow/stage_report.tcl \
 	  $$(wildcard $$(LANE_CLOCK_REPORT_$(1))) $$(LANE_TIMING_$(1)),\
 	  $(SETUP_MARGIN_PS) $(HOLD_MARGIN_PS) $(SCAN_HOLD_MARGIN_PS)$$(if $$(INPUT_HOLD_MARGINS_$(1)), $$(INPUT_HOLD_MARGINS_$(1))))
 
@@ -421,6 +422,7 @@ scan-sim-cases:
 	@mkdir -p $(SIMS)
 	python3 scripts/scan_shift_sim.py --netlist tests/cases/sims/scan_small.v --chains tests/cases/sims/scan_small_chains.tsv --out $(SIMS)/scan_small
 	! python3 scripts/scan_shift_sim.py --netlist tests/cases/sims/scan_small_swapped.v --chains tests/cases/sims/scan_small_chains.tsv --out $(SIMS)/scan_small_swapped > $(SIMS)/scan_small_swapped.log
+	! python3 scripts/scan_shift_sim.py --netlist tests/cases/sims/scan_small_falling_late.v --chains tests/cases/sims/scan_small_falling_late_chains.tsv --out $(SIMS)/scan_small_falling_late > $(SIMS)/scan_small_falling_late.log
 	! python3 scripts/scan_shift_sim.py --netlist tests/cases/sims/scan_small_skipped.v --chains tests/cases/sims/scan_small_chains.tsv --out $(SIMS)/scan_small_skipped > $(SIMS)/scan_small_skipped.log
 
 lane-scan-sim: $(LANE)/6_final.odb

@@ -5,6 +5,8 @@
 # flops, scan input and scan output, and is stitched again leaf by leaf. Leaves
 # follow each other by the mean position of their flops in the placed order,
 # and flops keep that order within a leaf.
+source flow/clock_source.tcl
+
 set chains [dict create]
 set chain_clocks [dict create]
 set chain_file [open $out/scan_chains.tsv r]
@@ -68,12 +70,19 @@ dict for {chain flops} $chains {
     }
     lappend keyed [list [expr {double($sum) / [llength $members]}] $members]
   }
-  set ordered {}
+  # Falling-edge flops keep the head of the chain.
+  set falling {}
+  set rising {}
   foreach group [lsort -real -index 0 $keyed] {
     foreach member [lindex $group 1] {
-      lappend ordered [lindex $member 1]
+      if {[falling_edge [lindex $member 1]]} {
+        lappend falling [lindex $member 1]
+      } else {
+        lappend rising [lindex $member 1]
+      }
     }
   }
+  set ordered [concat $falling $rising]
 
   # A chain never ends on the first stage of a synchronizer.
   set last [expr {[llength $ordered] - 1}]

@@ -1,27 +1,7 @@
 # CLOCK DOMAINS
-# Each scan flop belongs to the clock port that its clock pin traces back to,
-# through clock gates and buffers. Chains never mix domains, so they need no
-# lockup latches.
-proc clock_port {net} {
-  while {$net ne "NULL"} {
-    foreach bterm [$net getBTerms] {
-      return [$bterm getName]
-    }
-    set driver NULL
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver $iterm
-      }
-    }
-    if {$driver eq "NULL"} {
-      return ""
-    }
-    set inst [$driver getInst]
-    set input [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]
-    set net [[$inst findITerm $input] getNet]
-  }
-  return ""
-}
+# Each scan flop belongs to the clock port that its clock pin traces back to.
+# Chains never mix domains, so they need no lockup latches.
+source flow/clock_source.tcl
 
 # Setup repair may have resized a scan flop or changed its threshold voltage,
 # so every SDFH master counts.
@@ -30,7 +10,7 @@ foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} {
     continue
   }
-  set port [clock_port [[$inst findITerm CLK] getNet]]
+  set port [lindex [clock_source [[$inst findITerm CLK] getNet]] 0]
   if {$port eq ""} {
     error "scan: [$inst getName] has no clock port"
   }
@@ -58,13 +38,21 @@ foreach entry $::env(SCAN_CHAINS) {
     set along [expr {$row % 2 ? -$x : $x}]
     lappend keyed [list $row $along $inst]
   }
-  set ordered {}
+  # Falling-edge flops lead the domain's chains. Behind a rising-edge flop,
+  # one would take the bit shifted in on the same cycle and drop a position.
+  set falling {}
+  set rising {}
   foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
-    lappend ordered [lindex $item 2]
+    if {[falling_edge [lindex $item 2]]} {
+      lappend falling [lindex $item 2]
+    } else {
+      lappend rising [lindex $item 2]
+    }
   }
+  set ordered [concat $falling $rising]
   set total [llength $ordered]
   set count [llength $chains]
-  puts "scan: $clock $total flops in $count chains"
+  puts "scan: $clock $total flops in $count chains, [llength $falling] on the falling edge"
 
   for {set index 0} {$index < $count} {incr index} {
     set chain [lindex $chains $index]

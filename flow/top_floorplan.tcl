@@ -31,7 +31,9 @@ set site 0.054
 set edge [expr {38 * $site}]
 set channel 2.0
 set north_strip 2.7
-set lane_channel 3.0
+# The channel under the lanes holds the SRAMs' 2 um keep-out and the lanes'
+# keep-out row, and rounds up to whole rows with the die height.
+set lane_channel 2.7
 
 # The macro placer puts macros on the 48 nm grid of the M5 tracks.
 proc lane_x {lane} {

@@ -304,14 +304,14 @@ def reach(layout, net):
 
 
 # The port that drives a clock pin, traced back through buffers, inverters
-# and clock gates
+# and clock gates, and the number of inverters passed on the way
 def clock_port(layout, instance, cache):
     net = layout["terminals"].get((instance, "CLK"))
     visited = []
-    port = None
+    port, inversions = None, 0
     while net is not None and net not in visited:
         if net in cache:
-            port = cache[net]
+            port, inversions = cache[net]
             break
         visited.append(net)
         members = layout["nets"].get(net, [])
@@ -323,9 +323,12 @@ def clock_port(layout, instance, cache):
         if driver is None:
             break
         net = layout["terminals"].get((driver[0], "CLK" if driver[1] == "GCLK" else "A"))
-    for net in visited:
-        cache[net] = port
-    return port
+    for net in reversed(visited):
+        driver = next((name for name, pin in layout["nets"].get(net, []) if pin == "Y"), None)
+        if driver is not None and layout["components"].get(driver, ("",))[0].startswith("INV"):
+            inversions += 1
+        cache[net] = (port, inversions)
+    return port, inversions % 2 == 1
 
 
 def terminal_name(terminal):
@@ -377,11 +380,21 @@ def check_chains(level, layout, chains, checks):
         planned = f"the plan has {plan[chain]}" if chain in plan else "a chain the plan does not have"
         checks.expect(clocks == [plan.get(chain)], f"chain {chain} is listed on {', '.join(clocks)}, {planned}")
         strays = []
+        late_falling = []
+        rising_seen = None
         for _, clock, name in entries:
-            port = clock_port(layout, name, cache) if name in components else clock
+            port, falling = clock_port(layout, name, cache) if name in components else (clock, False)
             if port != clock:
                 strays.append(f"{name} listed on {clock}, clocked from {port or 'no port'}")
+            if falling and rising_seen:
+                late_falling.append(f"{name} after {rising_seen}")
+            if not falling:
+                rising_seen = rising_seen or name
         checks.expect(not strays, f"chain {chain} has {counted(len(strays), 'flop')} on another clock, e.g. {strays[:3]}")
+        # A falling-edge flop behind a rising-edge one takes the bit shifted
+        # in on the same cycle, so the falling-edge flops lead the chain.
+        checks.expect(not late_falling,
+                      f"chain {chain} has {counted(len(late_falling), 'falling-edge flop')} behind a rising-edge flop, e.g. {late_falling[:3]}")
         checks.expect(SYNCHRONIZER_FIRST not in names[-1], f"chain {chain} ends on the synchronizer stage {names[-1]}")
 
         # LINKS

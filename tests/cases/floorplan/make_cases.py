@@ -66,15 +66,16 @@ def layout(am_turn="N", clock_edge="north"):
 
 
 # LANE SCAN CHAINS
-# Sixteen core_clk flops in chains 0 to 3 and four lane_clk flops in chain 4.
-# Only the scan nets and the clock nets are drawn.
+# Sixteen core_clk flops in chains 0 to 3 and five lane_clk flops in chain 4,
+# the first of them on the falling edge behind an inverter. Only the scan nets
+# and the clock nets are drawn.
 LANE_DIE = (62.0, 153.09)
 CHAINS = [
     ["x[0]", "x[1]", "x[2]", "x[3]"],
     ["x[4]", "x[5]", "x[6]", "x[7]"],
     ["x[8]", "x[9]", "read_stage1", "read_stage2"],
     ["bin_value[0]", "bin_value[1]", "bin_value[2]", "bin_value[3]"],
-    ["code[0]", "write_stage1", "write_stage2", "code[1]"],
+    ["tag[0]", "code[0]", "write_stage1", "write_stage2", "code[1]"],
 ]
 FLOPS = {
     "read_stage1": ("u_code_buffer.u_read_pointer_sync.stage1[0]_reg", "core_clk"),
@@ -85,7 +86,8 @@ FLOPS = {
 FLOPS.update({f"x[{k}]": (f"u_datapath.x[{k}]_reg", "core_clk") for k in range(10)})
 FLOPS.update({f"bin_value[{k}]": (f"u_bins.bin_value[{k}]_reg", "gated_clk") for k in range(4)})
 FLOPS.update({f"code[{k}]": (f"u_port_bank.code[{k}]_reg", "lane_clk") for k in range(2)})
-CHAIN_CLOCKS = {"core_clk": "core_clk", "gated_clk": "core_clk", "lane_clk": "lane_clk"}
+FLOPS["tag[0]"] = ("u_alignment.align_tag[0]_reg", "falling_clk")
+CHAIN_CLOCKS = {"core_clk": "core_clk", "gated_clk": "core_clk", "lane_clk": "lane_clk", "falling_clk": "lane_clk"}
 
 
 def escape(name):
@@ -97,7 +99,8 @@ def escape(name):
 def lane_layout(chains=CHAINS, repair_master="BUFx2_ASAP7_75t_R", broken_link=False):
     components = []
     nets = {"core_clk": ["( PIN core_clk )", "( u_bins.u_gate.u_cell CLK )"], "gated_clk": ["( u_bins.u_gate.u_cell GCLK )"],
-            "lane_clk": ["( PIN lane_clk )"]}
+            "lane_clk": ["( PIN lane_clk )", "( u_alignment.clock_inverter A )"],
+            "falling_clk": ["( u_alignment.clock_inverter Y )"]}
     place = iter((x, y) for y in range(2160, 150000, 2160) for x in range(2000, 60000, 4000))
 
     def component(name, master):
@@ -105,6 +108,7 @@ def lane_layout(chains=CHAINS, repair_master="BUFx2_ASAP7_75t_R", broken_link=Fa
         components.append(f"- {escape(name)} {master} + PLACED ( {x} {y} ) N ;")
 
     component("u_bins.u_gate.u_cell", "ICGx1_ASAP7_75t_L")
+    component("u_alignment.clock_inverter", "INVx2_ASAP7_75t_L")
     for chain, flops in enumerate(chains):
         link = f"scan_in_buffered_{chain}"
         component(f"scan_in_buffer_{chain}", "BUFx2_ASAP7_75t_L")
@@ -188,5 +192,8 @@ write("lane_sync_end_chains.tsv", chain_list(sync_end))
 mixed = changed(changed(CHAINS, 0, 3, "code[1]"), 4, 3, "x[3]")
 write("lane_mixed_clocks.def", lane_layout(mixed))
 write("lane_mixed_clocks_chains.tsv", chain_list(mixed))
+falling_late = changed(changed(CHAINS, 4, 0, "code[0]"), 4, 1, "tag[0]")
+write("lane_falling_edge.def", lane_layout(falling_late))
+write("lane_falling_edge_chains.tsv", chain_list(falling_late))
 write("lane_chains_garbled.tsv", chain_list().replace("1\tcore_clk\t2\t", "1 core_clk 2 "))
 write("lane_chains_unknown.tsv", chain_list().replace("x\\[9\\]_reg", "x\\[90\\]_reg"))

@@ -32,6 +32,8 @@ module scan_small (core_clk,
  wire d5;
  wire se;
  wire q1_hold;
+ wire lane_clk_inverted;
+ wire tag_q;
 
  TAPCELL_ASAP7_75t_L PHY_TAP_0 ();
  BUFx2_ASAP7_75t_L scan_in_buffer_0 (.A(scan_in[0]),
@@ -83,11 +85,18 @@ module scan_small (core_clk,
  BUFx2_ASAP7_75t_L scan_out_buffer_0 (.A(q3),
     .Y(scan_out[0]));
 
+ INVx1_ASAP7_75t_L tag_clock_inverter (.A(lane_clk),
+    .Y(lane_clk_inverted));
+ SDFHx1_ASAP7_75t_L \u_alignment.align_tag[0]_reg  (.CLK(lane_clk_inverted),
+    .QN(tag_q),
+    .D(data_in),
+    .SE(se),
+    .SI(scan_in_buffered_1));
  SDFHx1_ASAP7_75t_L \u_lane_reset.stage2_reg  (.CLK(lane_clk),
     .QN(q4),
     .D(data_in),
     .SE(se),
-    .SI(scan_in_buffered_1));
+    .SI(tag_q));
  SDFHx1_ASAP7_75t_L \slice_code_reg[5]  (.CLK(lane_clk),
     .QN(q5),
     .D(d5),
