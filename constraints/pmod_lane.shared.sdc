@@ -30,15 +30,17 @@ set_input_delay 0 -clock lane_clk [get_ports lane_rst_n]
 
 # ALIGNMENT TAG
 # align_ref carries the reference lane's tag on that lane's clock, into a two-flop sync_bit. The top bounds the whole
-# route between lanes to 250 ps, since it sets where the lateness flips. The lane keeps 50 ps of it from the pin to the
-# first stage, and hold is left to the synchronizer. The input delay of 0 only gives the timer a launching clock.
+# route between lanes to 250 ps, since it sets where the lateness flips. The lane keeps 70 ps of it from the pin to the
+# first stage, which takes the port buffer, the synchronizer's reset gate and its setup time (about 61 ps at SS), and
+# hold is left to the synchronizer. The input delay of 0 only gives the timer a launching clock.
 set_input_delay 0 -clock lane_clk [get_ports align_ref*]
-set_max_delay 50 -ignore_clock_latency -from [get_ports align_ref*]
+set_max_delay 70 -ignore_clock_latency -from [get_ports align_ref*]
 set_false_path -hold -from [get_ports align_ref*]
-# align_tag leaves on the falling edge toward the other lanes. The lane keeps 110 ps of the 250 ps route from its
-# flops to the pins. The output delay of 0 only names a capturing clock, and the port keeps its hold check.
+# align_tag leaves on the falling edge toward the other lanes. The lane keeps 100 ps of the 250 ps route from its
+# flops to the pins, which leaves the top 80 ps between lanes. The output delay of 0 only names a capturing clock, and
+# the port keeps its hold check.
 set_output_delay 0 -clock lane_clk [get_ports align_tag*]
-set_max_delay 110 -ignore_clock_latency -from [get_clocks lane_clk] -to [get_ports align_tag*]
+set_max_delay 100 -ignore_clock_latency -from [get_clocks lane_clk] -to [get_ports align_tag*]
 
 # SCAN PORT BUDGETS
 # Both modes give every scan port a budget against its chain clock, so that a chain end is never left unconstrained
