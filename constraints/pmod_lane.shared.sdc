@@ -36,11 +36,11 @@ set_input_delay 0 -clock lane_clk [get_ports lane_rst_n]
 set_input_delay 0 -clock lane_clk [get_ports align_ref*]
 set_max_delay 70 -ignore_clock_latency -from [get_ports align_ref*]
 set_false_path -hold -from [get_ports align_ref*]
-# align_tag leaves on the falling edge toward the other lanes. The lane keeps 100 ps of the 250 ps route from its
-# flops to the pins, which leaves the top 80 ps between lanes. The output delay of 0 only names a capturing clock, and
+# align_tag leaves on the falling edge toward the other lanes. The lane keeps 105 ps of the 250 ps route from its
+# flops to the pins, which leaves the top 75 ps between lanes. The output delay of 0 only names a capturing clock, and
 # the port keeps its hold check.
 set_output_delay 0 -clock lane_clk [get_ports align_tag*]
-set_max_delay 100 -ignore_clock_latency -from [get_clocks lane_clk] -to [get_ports align_tag*]
+set_max_delay 105 -ignore_clock_latency -from [get_clocks lane_clk] -to [get_ports align_tag*]
 
 # SCAN PORT BUDGETS
 # Both modes give every scan port a budget against its chain clock, so that a chain end is never left unconstrained

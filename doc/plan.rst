@@ -574,9 +574,9 @@ The layout flow must:
 
 Constraints: at the top, ``set_max_delay 250 -ignore_clock_latency`` and
 ``set_false_path -hold`` from ``lane_clk1`` to ``lane_clk0``, ``lane_clk2``
-and ``lane_clk3``. In the lane, 100 ps from the ``align_tag`` flops to their
+and ``lane_clk3``. In the lane, 105 ps from the ``align_tag`` flops to their
 pins and 70 ps from the ``align_ref`` pins to the first stage, with
-``set_false_path -hold`` on the input, which leaves 80 ps for the top route.
+``set_false_path -hold`` on the input, which leaves 75 ps for the top route.
 The input side holds the port buffer, the synchronizer's reset gate and the
 flop's setup time, about 61 ps at SS in run L10, so the 50 ps first given to
 it could not be met.
