@@ -306,6 +306,10 @@ ps after lane 1's rising edge.
        its own, so the chain shifts one bit short
      - minor
      - the Scan section puts the six falling-edge flops at the head of the
-       lane's ``lane_clk`` chain. The CI chain check does not test this yet
-       and is listed in ``signoff/pending``
-     - the scan shift simulation on the rebuilt lane (not yet run)
+       lane's ``lane_clk`` chain. The stitch at placement and the reorder
+       after the tree both keep them there, and the CI chain check fails a
+       falling-edge flop behind a rising-edge one (case
+       ``lane_falling_edge``)
+     - scan shift simulation of run L10's lane, which checks each flop a
+       quarter period after the falling edge (case
+       ``scan_small_falling_late`` fails)

@@ -721,7 +721,13 @@ DFE registers need no row of their own. Their pins now sit under each lane's
 table-port column, and the registers are placed in the columns between the
 SRAMs, next to the table ports that take the same samples toward the lane.
 The SRAMs stand on the core's south edge, where the die margin keeps their
-south edge clear, so the band is one SRAM and the channel under the lanes:
+south edge clear, so the band is one SRAM and the channel under the lanes.
+That channel holds the SRAMs' 2 um keep-out and the lanes' keep-out row, and
+is set to 2.7 um before the die height is rounded up to whole rows.
+
+The marker alignment change adds 33 flops and their logic to each lane, which
+at 58% takes the lane from 153.09 to 153.63 um. The outline below is the one
+of runs L10 and T10:
 
 .. list-table::
    :header-rows: 1
@@ -729,25 +735,30 @@ south edge clear, so the band is one SRAM and the channel under the lanes:
 
    * - Item
      - Value
+   * - lane cells with scan flops
+     - 5,254 um2
+   * - lane outline at 58%
+     - 62.00 x 153.63 um (9,525 um2)
    * - port strip, lane, channel, SRAM
-     - 2.70 + 153.09 + 3.09 + 42.00 um
+     - 2.70 + 153.63 + 2.82 + 42.00 um
    * - core's south edge (die margin snapped to a row)
      - 2.16 um
    * - die
-     - 258.12 x 203.04 um (52,409 um2)
+     - 258.12 x 203.31 um (52,478 um2)
    * - core, less the four lane footprints
-     - 254.02 x 200.34 um less 37,966 um2, 12,923 um2
+     - 254.02 x 200.61 um less 38,100 um2, 12,858 um2
    * - top cells and SRAMs after synthesis
-     - 997 + 5,618 um2
+     - 1,008 + 5,618 um2
    * - top utilization over the core
-     - 51.2%
+     - 51.5%
 
 The outline goal of the specification is at most 52,500 um2: the top's cells
 and SRAMs at 52% beside the four lane footprints, plus the die margin. Like
 the lane's, the top's utilization counts over the core, so the margin stays
 out of it. A band lower than one SRAM is not possible, and narrower side
 margins would only move the lanes' row, whose width the four lanes and their
-2 um channels set.
+2 um channels set. With the 3 um channel of run T9 the die would have been
+258.12 x 203.58 um (52,548 um2).
 
 Top pins:
 

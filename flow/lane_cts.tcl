@@ -51,6 +51,33 @@ for {set bit 0} {$bit < 24} {incr bit} {
 clock_tree_synthesis -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
   -root_buf BUFx12_ASAP7_75t_L -sink_clustering_enable -repair_clock_nets
 
+# LANE CLOCK DELAY BUFFERS
+# The tree builder balances the six falling-edge flops behind their clock
+# inverter against the rest of lane_clk, and did so with delay buffers ahead
+# of every other branch (run L10: nine buffers, 30 ps more on the slice
+# outputs). The falling-edge flops only take half-period paths and crossings,
+# which carry that skew, while the code word's budget can't, so the buffers
+# are taken out again. core_clk keeps its own.
+set delay_buffers {}
+foreach inst [$block getInsts] {
+  if {[string match delaybuf_*_lane_clk [$inst getName]]} {
+    lappend delay_buffers $inst
+  }
+}
+foreach inst $delay_buffers {
+  set input_net [[$inst findITerm A] getNet]
+  set output_net [[$inst findITerm Y] getNet]
+  foreach iterm [$output_net getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      $iterm disconnect
+      $iterm connect $input_net
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output_net
+}
+puts "cts: [llength $delay_buffers] lane_clk delay buffers removed"
+
 # CODE WORD LEAF
 # The slice samples all 24 bits on one edge, so their launch skew must stay
 # within 25 ps. The leaf that already clocks most of them takes the rest.

@@ -113,13 +113,24 @@ foreach clock [all_clocks] {
 }
 
 # REGISTER LATENCIES
-# Each latency is the late arrival of the rising edge at SS.
+# Each latency is the late arrival of the rising edge at SS. A register
+# behind an odd number of clock inverters takes the source's falling edge,
+# so its latency counts from that edge.
+source flow/clock_source.tcl
+set falling_registers 0
 proc arrival {pin} {
   set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
   if {$path eq "NULL"} {
     return ""
   }
-  return [expr {[$path arrival] * 1e12}]
+  set value [expr {[$path arrival] * 1e12}]
+  set inst [sta::sta_to_db_inst [$pin instance]]
+  if {[$inst findITerm CLK] ne "NULL" && [falling_edge $inst]} {
+    set clock [lindex [get_property $pin clocks] 0]
+    set value [expr {$value - [lindex [$clock waveform] 1] * 1e12}]
+    incr ::falling_registers
+  }
+  return $value
 }
 
 # Macros with timing checks count as registers to the timer, so lanes and
@@ -181,6 +192,7 @@ foreach clock [lsort [dict keys $latencies]] {
     add_row "$clock skew (ps)" [expr {$latest - $earliest}] %.1f $lane_skew_limit
   }
 }
+add_row "falling-edge registers" $falling_registers %d
 foreach clock {core_clk lane_clk} {
   if {[llength $lanes] == 0 && ![dict exists $latencies $clock]} {
     lappend problems "$clock reaches no register"
