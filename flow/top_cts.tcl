@@ -231,6 +231,120 @@ foreach iterm $macro_pins {
 estimate_parasitics -placement
 repair_clock_nets
 
+# STRAY SINKS
+# Sink clustering can leave a register far from the buffer of its leaf (run
+# T10: two register file flops 44 um from theirs, 85 ps of clock slew at TT
+# against sign-off's 60 ps). Such a register takes the leaf whose buffer is
+# nearest to it.
+proc leaf_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+set register_sinks {}
+foreach pin [all_registers -clock core_clk -clock_pins] {
+  set inst [sta::sta_to_db_inst [$pin instance]]
+  set iterm [$inst findITerm CLK]
+  if {![[$inst getMaster] isBlock] && $iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+    lappend register_sinks $iterm
+  }
+}
+set leaves {}
+foreach net [$block getNets] {
+  if {[string match clknet_leaf_*_core_clk [$net getName]]} {
+    lappend leaves $net
+  }
+}
+set strays 0
+foreach sink $register_sinks {
+  set driver [leaf_driver [$sink getNet]]
+  if {$driver eq "NULL"} {
+    continue
+  }
+  lassign [$sink getAvgXY] found x y
+  lassign [$driver getAvgXY] found driver_x driver_y
+  if {abs($x - $driver_x) + abs($y - $driver_y) <= 25000} {
+    continue
+  }
+  set nearest NULL
+  set best_distance 1e18
+  foreach leaf $leaves {
+    lassign [[leaf_driver $leaf] getAvgXY] found leaf_x leaf_y
+    set distance [expr {abs($x - $leaf_x) + abs($y - $leaf_y)}]
+    if {$distance < $best_distance} {
+      set best_distance $distance
+      set nearest $leaf
+    }
+  }
+  $sink disconnect
+  $sink connect $nearest
+  incr strays
+}
+puts "cts: $strays registers moved to a nearer leaf"
+
+# DFE PORT REGISTERS
+# The DFE input budget counts from the mean clock arrival at the top's
+# registers, and sign-off holds every port register within 5% of the period
+# of their mean. A DFE input register on a late leaf (run T10: two at 54 ps
+# past the mean, on the leaf of the fan-out registers) takes the leaf of its
+# nearest neighbour that lies within 10 ps of their median.
+estimate_parasitics -placement
+set port_flops {}
+foreach sink $register_sinks {
+  set data [[$sink getInst] findITerm D]
+  if {$data eq "NULL" || [$data getNet] eq "NULL"} {
+    continue
+  }
+  set net [$data getNet]
+  while {[llength [$net getBTerms]] == 0} {
+    set driver [leaf_driver $net]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      set net NULL
+      break
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  if {$net ne "NULL" && [string match dfe_* [[lindex [$net getBTerms] 0] getName]]} {
+    lappend port_flops [list $sink [pin_clock_arrival [get_pins [[$sink getInst] getName]/CLK]]]
+  }
+}
+if {[llength $port_flops] == 0} {
+  error "cts: no register takes a dfe_* port"
+}
+set arrivals [lsort -real [lmap flop $port_flops {lindex $flop 1}]]
+set median [lindex $arrivals [expr {[llength $arrivals] / 2}]]
+set moved 0
+foreach flop $port_flops {
+  lassign $flop sink arrival
+  if {abs($arrival - $median) <= 20.0} {
+    continue
+  }
+  lassign [$sink getAvgXY] found x y
+  set nearest NULL
+  set best_distance 1e18
+  foreach other $port_flops {
+    lassign $other other_sink other_arrival
+    if {abs($other_arrival - $median) > 10.0} {
+      continue
+    }
+    lassign [$other_sink getAvgXY] found other_x other_y
+    set distance [expr {abs($x - $other_x) + abs($y - $other_y)}]
+    if {$distance < $best_distance} {
+      set best_distance $distance
+      set nearest [$other_sink getNet]
+    }
+  }
+  if {$nearest ne "NULL"} {
+    $sink disconnect
+    $sink connect $nearest
+    incr moved
+  }
+}
+puts [format "cts: %d DFE port registers, median %.1f ps, %d moved to a leaf near it" [llength $port_flops] $median $moved]
+
 # ARRIVALS
 estimate_parasitics -placement
 puts [format "cts: top registers %.1f ps, lane registers %.1f ps" [mean_clock_arrival core_clk] [expr {[lane_mean] * 1e12}]]

@@ -67,6 +67,12 @@ to = ["u_lane*"]
 reason = "raw reset pins into the hardened lanes, each of which takes core_rst_n and lane_rst_n into its own two-flop reset_sync; the lane's own crossings check passes on both pins, and the inside of a lane is not judged here"
 
 [[crossing]]
+scheme = "other"
+from = ["u_lane1.align_tag"]
+to = ["u_lane0.align_ref", "u_lane2.align_ref", "u_lane3.align_ref"]
+reason = "lane 1's Gray-coded alignment tag, launched on the falling edge of lane_clk1, into each other lane's two-flop sync_bit on its own lane clock; the tag steps by one code per lane cycle, the route is bounded to 250 ps by set_max_delay, the lane's own crossings check passes on align_ref, and the inside of a lane is not judged here"
+
+[[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "presetn"]
 reason = "raw reset pins, each into its own two-flop reset_sync at the top"
