@@ -285,65 +285,115 @@ foreach sink $register_sinks {
 }
 puts "cts: $strays registers moved to a nearer leaf"
 
-# DFE PORT REGISTERS
-# The DFE input budget counts from the mean clock arrival at the top's
-# registers, and sign-off holds every port register within 5% of the period
-# of their mean. A DFE input register on a late leaf (run T10: two at 54 ps
-# past the mean, on the leaf of the fan-out registers) takes the leaf of its
-# nearest neighbour that lies within 10 ps of their median.
+# PORT REGISTERS
+# Sign-off holds every core_clk register on a port path within 5% of the
+# period of their mean arrival: the DFE input registers and the registers at
+# the ends of the scan chains. The tree leaves them 85 ps apart (run T10: two
+# DFE input registers on a leaf of the fan-out registers, 54 ps late). Each
+# one more than 20 ps from the mean takes the leaf within 20 um of it whose
+# registers arrive nearest the mean.
+proc port_reached {net direction} {
+  set visited 0
+  while {$net ne "NULL" && $visited < 8} {
+    if {[llength [$net getBTerms]] > 0} {
+      return 1
+    }
+    set next NULL
+    foreach iterm [$net getITerms] {
+      set master [[[$iterm getInst] getMaster] getName]
+      if {![string match BUF* $master] && ![string match INV* $master]} {
+        continue
+      }
+      if {$direction eq "in" && [$iterm isOutputSignal]} {
+        set next [[[$iterm getInst] findITerm A] getNet]
+      }
+      if {$direction eq "out" && [$iterm isInputSignal]} {
+        set next [[[$iterm getInst] findITerm Y] getNet]
+      }
+    }
+    set net $next
+    incr visited
+  }
+  return 0
+}
 estimate_parasitics -placement
 set port_flops {}
 foreach sink $register_sinks {
-  set data [[$sink getInst] findITerm D]
-  if {$data eq "NULL" || [$data getNet] eq "NULL"} {
-    continue
-  }
-  set net [$data getNet]
-  while {[llength [$net getBTerms]] == 0} {
-    set driver [leaf_driver $net]
-    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
-      set net NULL
-      break
+  set inst [$sink getInst]
+  set on_port 0
+  foreach {pin direction} {D in SI in QN out} {
+    set iterm [$inst findITerm $pin]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && [port_reached [$iterm getNet] $direction]} {
+      set on_port 1
     }
-    set net [[[$driver getInst] findITerm A] getNet]
   }
-  if {$net ne "NULL" && [string match dfe_* [[lindex [$net getBTerms] 0] getName]]} {
-    lappend port_flops [list $sink [pin_clock_arrival [get_pins [[$sink getInst] getName]/CLK]]]
+  if {$on_port} {
+    lappend port_flops $sink
   }
 }
 if {[llength $port_flops] == 0} {
-  error "cts: no register takes a dfe_* port"
+  error "cts: no core_clk register on a port path"
 }
-set arrivals [lsort -real [lmap flop $port_flops {lindex $flop 1}]]
-set median [lindex $arrivals [expr {[llength $arrivals] / 2}]]
+proc sink_arrival {sink} {
+  return [pin_clock_arrival [get_pins [[$sink getInst] getName]/[[$sink getMTerm] getName]]]
+}
+set total 0.0
+foreach sink $port_flops {
+  set total [expr {$total + [sink_arrival $sink]}]
+}
+set port_mean [expr {$total / [llength $port_flops]}]
+
+# The arrival at each leaf, read at one of its registers
+set leaf_arrivals [dict create]
+foreach sink $register_sinks {
+  set net [$sink getNet]
+  if {[string match clknet_leaf_*_core_clk [$net getName]] && ![dict exists $leaf_arrivals [$net getName]]} {
+    dict set leaf_arrivals [$net getName] [sink_arrival $sink]
+  }
+}
 set moved 0
-foreach flop $port_flops {
-  lassign $flop sink arrival
-  if {abs($arrival - $median) <= 20.0} {
+foreach sink $port_flops {
+  set arrival [sink_arrival $sink]
+  if {abs($arrival - $port_mean) <= 20.0} {
     continue
   }
   lassign [$sink getAvgXY] found x y
-  set nearest NULL
-  set best_distance 1e18
-  foreach other $port_flops {
-    lassign $other other_sink other_arrival
-    if {abs($other_arrival - $median) > 10.0} {
+  set chosen NULL
+  set best_error [expr {abs($arrival - $port_mean)}]
+  foreach leaf $leaves {
+    if {![dict exists $leaf_arrivals [$leaf getName]]} {
       continue
     }
-    lassign [$other_sink getAvgXY] found other_x other_y
-    set distance [expr {abs($x - $other_x) + abs($y - $other_y)}]
-    if {$distance < $best_distance} {
-      set best_distance $distance
-      set nearest [$other_sink getNet]
+    lassign [[leaf_driver $leaf] getAvgXY] found leaf_x leaf_y
+    if {abs($x - $leaf_x) + abs($y - $leaf_y) > 20000} {
+      continue
+    }
+    set error [expr {abs([dict get $leaf_arrivals [$leaf getName]] - $port_mean)}]
+    if {$error < $best_error} {
+      set best_error $error
+      set chosen $leaf
     }
   }
-  if {$nearest ne "NULL"} {
+  if {$chosen ne "NULL"} {
     $sink disconnect
-    $sink connect $nearest
+    $sink connect $chosen
     incr moved
   }
 }
-puts [format "cts: %d DFE port registers, median %.1f ps, %d moved to a leaf near it" [llength $port_flops] $median $moved]
+
+estimate_parasitics -placement
+set spread {}
+foreach sink $port_flops {
+  lappend spread [sink_arrival $sink]
+}
+foreach sink $port_flops {
+  set arrival [sink_arrival $sink]
+  if {abs($arrival - $port_mean) > 20.0} {
+    puts [format "cts: port register %s on %s at %.1f ps" [[$sink getInst] getName] [[$sink getNet] getName] $arrival]
+  }
+}
+puts [format "cts: %d port registers, mean %.1f ps, %d moved to a nearby leaf, now %.1f to %.1f ps" \
+  [llength $port_flops] $port_mean $moved [tcl::mathfunc::min {*}$spread] [tcl::mathfunc::max {*}$spread]]
 
 # ARRIVALS
 estimate_parasitics -placement

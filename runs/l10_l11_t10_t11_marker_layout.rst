@@ -1,0 +1,92 @@
+L10, L11, T10 and T11: the marker alignment change in layout
+=============================================================
+
+These runs build both levels on the RTL of the marker alignment change (merge
+c4ea62e): each lane gains the ``u_alignment`` unit, six ``align_tag`` flops
+on the falling edge of ``lane_clk``, and the ``align_tag`` and ``align_ref``
+pins on the north edge beside the code word. All stages ran at eight threads.
+
+Lane outline and chains (L10)
+-----------------------------
+
+At 58% the lane takes 62.00 x 153.63 um (from 153.09). The top's channel
+under the lanes went from 3.0 to 2.7 um, which holds the SRAMs' 2 um keep-out
+and the lanes' keep-out row, so the top die is 258.12 x 203.31 um
+(52,478 um2, goal 52,500 um2) with 51.5% utilization over the core less the
+lane footprints at the floorplan.
+
+Synthesis maps each falling-edge flop to a rising-edge scan flop behind a
+clock inverter. Both the stitch at placement and the reorder after the tree
+now put such flops at the head of their chain::
+
+    scan: core_clk 6147 flops in 4 chains, 0 on the falling edge
+    scan: lane_clk 1291 flops in 1 chains, 6 on the falling edge
+    scan reorder: 5 chains, 5234 leaf changes along them before, 969 after
+
+The floorplan check passes on the placed lane (``check_floorplan pmod_lane:
+833 passed, 0 failed``) and fails a falling-edge flop behind a rising-edge
+one on its new case. The scan shift simulation of L10's final netlist
+passes all five chains over 3,074 cycles. Its bench now checks each flop a
+quarter period after the falling edge, since a falling-edge flop at a chain
+head changes on that edge, and a case with such a flop behind a rising-edge
+one fails it.
+
+What L10 found
+--------------
+
+Routing ended with 0 markers after 76 minutes. Three faults came out of the
+later stages and sign-off:
+
+- The ECO stage stopped with a crash of the resizer (signal 11 in
+  ``GlobalRouter::addDirtyNet`` from ``repair_timing``) while it repaired six
+  ``align_ref`` paths at -10.6 ps. The lane's budget of 50 ps from the pin to
+  the synchronizer could not be met, since the port buffer (15 ps), the
+  synchronizer's reset gate (15 ps) and the flop's setup time (25 ps) take
+  61 ps. The budget is now 70 ps in, and 105 ps out to the ``align_tag``
+  pins (96 ps routed; at 100 ps the ECO stage again tried a repair at
+  +3.7 ps, under its 5 ps margin, and crashed in ``makeBufferedNetGroute``).
+  That leaves the top 75 ps of the 250 ps route. The resizer still crashes on
+  a routed lane whenever the ECO stage has a setup move to make; its
+  threshold swaps run.
+- The tree builder balanced the six falling-edge flops behind their clock
+  inverter against the rest of ``lane_clk`` with nine delay buffers, three of
+  them at the root ahead of 15 of the 16 branches. The code word left the lane
+  30 ps later (clock pin to ``slice_code`` 274.8 ps against 245.3 ps in L9), and
+  T10 missed the slice outputs by 22.5 ps.
+- Static IR drop on VSS read 0.504% against 0.5% at a hold buffer in the north
+  row. The M6 straps started 0.5 um from the south edge, so the north rows lay
+  5.2 um from the last pair.
+
+L10's sign-off ended ``SIGNOFF FAIL pmod_lane: 26 passed; failed: ir``, with
+setup +8.7 ps (the ``align_tag`` outputs) and hold +3.0 ps.
+
+Since the constraint change came after routing, L10's stages from placement
+to routing ran with the 50 ps and 110 ps budgets and its ECO and final stages
+with 70 ps and 105 ps. L11 reran from placement on the committed scripts.
+
+What T10 found
+--------------
+
+T10 is the top on L10's views, run through ``signoff --only`` without the
+bench. Beside the slice outputs it failed three items:
+
+- crossings: the 18 bits from lane 1's ``align_tag`` to the other lanes'
+  ``align_ref`` had no entry. They are now listed as scheme ``other``, with
+  the lane's own passing crossings check as the reason, like the lanes' reset
+  pins.
+- clocks, port skew: two DFE input registers sat on a leaf of the fan-out
+  registers, 54 ps after the mean of the port registers (limit 47 ps).
+- clocks, slew: two register file flops sat 44 um from their leaf buffer
+  after sink clustering, 85 ps of clock slew at TT (limit 60 ps).
+
+Fixes for L11 and T11
+---------------------
+
+- ``flow/lane_cts.tcl`` removes the ``lane_clk`` delay buffers after the tree.
+  ``core_clk`` keeps its own.
+- ``flow/lane_pdn.tcl`` centres the M6 straps in the core, as the M5 straps
+  already were.
+- ``flow/top_cts.tcl`` moves a register more than 25 um from its leaf buffer to
+  the nearest leaf, and a DFE input register more than 20 ps from the median
+  of them to the leaf of its nearest neighbour within 10 ps of it. On T10's
+  placement this moved 12 and 16 registers.
