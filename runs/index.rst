@@ -205,9 +205,42 @@ and taps, and area is sign-off's cell area.
      - 0
      - 0 router markers, no judged DRC class
 
+   * - L10
+     - lane, marker alignment
+     - GDS
+     - +8.7
+     - 0
+     - +3.0
+     - 35,421
+     - 5,698
+     - 0
+     - 0 (IR 0.504% of VSS)
+
+   * - T10
+     - top, 203.31 um die, on L10
+     - GDS
+     - -22.5
+     - -1,983
+     - +2.1
+     - 9,120
+     - 1,200
+     - 0
+     - 0 router markers, no judged DRC class
+
+   * - L11
+     - lane, no lane_clk delay buffers
+     - GDS
+     - +9.7
+     - 0
+     - +2.2
+     - 35,279
+     - LANE_AREA
+     - 0
+     - 0
+
 Records: `L1 and L2 <l1_l2_lane_first_placement.rst>`_, `L3 <l3_trim_pipeline.rst>`_,
 `L4 and T2 <l4_t2_trial_netlist.rst>`_, `L5 <l5_lane_routed.rst>`_,
-`T3 <t3_top_first_route.rst>`_, `T4 <t4_top_clock_root.rst>`_, `L6 and T5 <l6_t5_clean_signoff.rst>`_, `L7, T6 and T7 <l7_t6_t7_grid_eco.rst>`_ (L8 too), `L9, T8 and T9 <l9_t8_t9_outline_chains.rst>`_. T1 was the top's first placement, on the
+`T3 <t3_top_first_route.rst>`_, `T4 <t4_top_clock_root.rst>`_, `L6 and T5 <l6_t5_clean_signoff.rst>`_, `L7, T6 and T7 <l7_t6_t7_grid_eco.rst>`_ (L8 too), `L9, T8 and T9 <l9_t8_t9_outline_chains.rst>`_, `L10, L11, T10 and T11 <l10_l11_t10_t11_marker_layout.rst>`_. T1 was the top's first placement, on the
 views of a lane build before L3.
 
 The pictures ``pmod_place.png`` and ``pmod_lane_place.png`` are drawn from the

@@ -90,3 +90,69 @@ Fixes for L11 and T11
   the nearest leaf, and a DFE input register more than 20 ps from the median
   of them to the leaf of its nearest neighbour within 10 ps of it. On T10's
   placement this moved 12 and 16 registers.
+
+L11 and T11
+-----------
+
+L11 reran the lane from placement on the committed scripts (commit
+cfdd066), T11 the top on L11's views (commit 9d76778)::
+
+    cts: 9 lane_clk delay buffers removed
+    scan reorder: 5 chains, 5179 leaf changes along them before, 963 after
+    cts: 10 registers moved to a nearer leaf
+    cts: 99 port registers, mean 367.6 ps, 16 moved to a nearby leaf, now 347.9 to 409.1 ps
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - L10 / T10
+     - L11 / T11
+   * - lane setup, SS (ps)
+     - +8.7
+     - +9.7
+   * - lane hold, FF (ps)
+     - +3.0
+     - +2.2
+   * - lane clock pin to ``slice_code`` (ps)
+     - 274.8
+     - 242.1
+   * - top slice code outputs, SS (ps)
+     - -22.5
+     - +10.1
+   * - top alignment tag between lanes, SS (ps)
+     - +9.0 (at the tree stage)
+     - -52.8
+   * - top hold, FF (ps)
+     - +2.1
+     - -1.2
+   * - lane IR drop, VSS
+     - 0.504%
+     - 0.42%
+   * - ``lane_clk`` skew, own clock report (ps)
+     - 49.2
+     - 83.0 (15.9 without the falling-edge flops)
+
+Without the delay buffers the code word is back at L9's timing, but the six
+falling-edge flops now see the clock 67 ps after the rest of ``lane_clk``:
+their inverter hangs on a leaf with a two-level tree below it. Three items
+follow from that one cause. The lane's sign-off fails port skew on
+``lane_clk`` (``align_tag[0]_reg/CLK at 0.1896, mean 0.117``, limit 47 ps),
+the own clock report reads 83.0 ps of ``lane_clk`` skew, and at the top the
+lane's arc from ``lane_clk`` to ``align_tag`` grows to 294.6 ps while the
+capturing lane's setup arc gives back less, so the 250 ps bound misses by
+52.8 ps. L10 met all three by holding every other branch back, at the slice
+outputs' cost. The next lane run hangs the inverter on the tree net whose
+arrival brings these flops to the mean of the lane's registers.
+
+L11's sign-off also found one ``Corner_Spacing`` marker on M3 (between
+``net3609`` and ``u_bins.bin_data[26]`` at (20.907, 47.316) um) that the router's
+own report did not hold, so the ECO stage left it. T11's ECO stage repaired
+46 nets and routed the top again, after which one DFE register pair reads
+-1.2 ps of hold at FF.
+
+Not run on T11: flat timing, the top clock report and the top scan shift
+simulation. The lane's own checks ran on L11: floorplan check (833
+passed), Gray bus report (worst 144.6 ps and 32.7 ps of spread at SS), clock
+report (``core_clk`` skew 45.2 ps, code word launch skew 4.3 ps, ``lane_clk``
+skew 83.0 ps, fail) and scan shift simulation (all five chains).
