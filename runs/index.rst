@@ -234,9 +234,20 @@ and taps, and area is sign-off's cell area.
      - 0
      - +2.2
      - 35,279
-     - LANE_AREA
+     - 5,681
      - 0
      - 0
+
+   * - T11
+     - top, 203.31 um die, on L11
+     - GDS
+     - -52.8
+     - -2,220
+     - -1.2
+     - 8,735
+     - 1,163
+     - 0
+     - 0 router markers
 
 Records: `L1 and L2 <l1_l2_lane_first_placement.rst>`_, `L3 <l3_trim_pipeline.rst>`_,
 `L4 and T2 <l4_t2_trial_netlist.rst>`_, `L5 <l5_lane_routed.rst>`_,

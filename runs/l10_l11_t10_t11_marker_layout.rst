@@ -156,3 +156,16 @@ simulation. The lane's own checks ran on L11: floorplan check (833
 passed), Gray bus report (worst 144.6 ps and 32.7 ps of spread at SS), clock
 report (``core_clk`` skew 45.2 ps, code word launch skew 4.3 ps, ``lane_clk``
 skew 83.0 ps, fail) and scan shift simulation (all five chains).
+
+Sign-off verdicts::
+
+    SIGNOFF FAIL pmod_lane (not signed off): 25 passed; failed: routing, clocks
+    SIGNOFF FAIL pmod (not signed off): 26 passed; failed: electrical; open: slack, levels
+
+T11's electrical check fails slew at SS on 6 pins of ``u_register_file``
+(0.351 ns against 0.32 ns) after the ECO stage's second route. Its IR drop
+reads 2.17% and 2.14%, and DRC, routing, clocks (with the top's leaf moves),
+crossings, bench, mutants and gate-level simulation pass. Flat timing on
+T11 misses in func (setup -45.8 ps on 75 endpoints, hold -3.5 ps at FF on
+``u_capture1``'s write data) and passes setup in shift (+30.5 ps) with the
+same hold miss.

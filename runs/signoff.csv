@@ -1,19 +1,19 @@
 name,figure,value
 pmod,bench_codes_per_cycle,4.0002
 pmod,bench_cycles,6000
-pmod,cell_area_um2,1146.82
-pmod,core_area_um2,50889.6
-pmod,die_area_um2,52408.7
-pmod,excepted_endpoints,384
-pmod,exceptions,10
-pmod,hold_slack_ns,0.002153
-pmod,max_delays_ns,0.941
+pmod,cell_area_um2,1162.78
+pmod,core_area_um2,50958.1
+pmod,die_area_um2,52478.4
+pmod,excepted_endpoints,456
+pmod,exceptions,12
+pmod,hold_slack_ns,-0.001199
+pmod,max_delays_ns,1.191
 pmod,period_ns,0.941
-pmod,power_mw,142.879
-pmod,setup_slack_ns,0.00685
-pmod,synth_cells,7304
-pmod,timed_endpoints,7684
-pmod,wire_length_um,112757
+pmod,power_mw,143.715
+pmod,setup_slack_ns,-0.052771
+pmod,synth_cells,7387
+pmod,timed_endpoints,7836
+pmod,wire_length_um,117093
 pmod_lane,bench_codes_per_cycle,4.0002
 pmod_lane,bench_cycles,6000
 pmod_lane,cell_area_um2,5681.1

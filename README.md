@@ -59,15 +59,15 @@ and L9 or T9 where a figure was not measured again.
 | Lane hold, func and shift, FF | clean | +2.2 ps | L11 |
 | Top setup, func and shift, SS | clean | -52.8 ps on the alignment tag between lanes; slice code outputs +10.1 ps | T11 |
 | Top hold, func and shift, FF | clean | -1.2 ps (one DFE register) | T11 |
-| Flat timing over both levels, func | clean | setup +3.3 ps; hold +12.9 ps at SS, +0.5 ps at FF | T9 |
-| Flat timing over both levels, shift | clean | setup +201.3 ps; hold +12.9 ps at SS, +0.5 ps at FF | T9 |
+| Flat timing over both levels, func | clean | setup -45.8 ps (75 endpoints); hold +17.1 ps at SS, -3.5 ps at FF (SRAM write data) | T11 |
+| Flat timing over both levels, shift | clean | setup +30.5 ps; hold +17.1 ps at SS, -3.5 ps at FF | T11 |
 | `core_clk` skew, top and lanes | within 100 ps | 88.0 ps | T9 |
 | `core_clk` insertion | within 595 ps | 251.0 ps in the lane (L11), 442.3 ps over both levels (T9) | L11, T9 |
 | Lane clock skew | within 80 ps | 83.0 ps (rising-edge registers alone 15.9 ps) | L11 |
 | Code word launch skew | within 25 ps | 4.3 ps (one leaf) | L11 |
 | Gray pointer buses, delay and spread | 941 ps and 150 ps at SS and FF | 144.6 ps and 32.7 ps at SS, 61.7 ps and 14.5 ps at FF (worst bus) | L11 |
 | SLVT share of instances | at most 25% | 1.1% (lane), 1.5% (top) | L11, T11 |
-| Static IR drop | 0.5% lane, 2.5% top | lane 0.39% (VDD), 0.42% (VSS) | L11 |
+| Static IR drop | 0.5% lane, 2.5% top | lane 0.39% (VDD), 0.42% (VSS); top 2.17% and 2.14% | L11, T11 |
 | Lane utilization | 58% | 58.0% at the floorplan, 62.7% routed | L11 |
 | Top utilization | 52% | 51.5% at the floorplan | T11 |
 | Lane die area | at most 10,482 um2 | 9,525.1 um2 (62.00 x 153.63 um) | L11 |
@@ -120,8 +120,17 @@ Open:
   phase measurement needs a delay line, and a line that covers a period at
   FF exceeds the 941 ps crossing bound at SS. It also needs a 45 to 55%
   lane clock duty cycle, which the requirements do not state.
-- Flat timing, the top clock report and the top scan shift simulation have
-  not been run on T11; their figures are T9's.
+- Flat timing on T11 misses: func setup -45.8 ps on 75 endpoints (worst
+  `u_register_file.table_data[50]_reg`, met in the top's own run; the
+  difference has not been read) and hold -3.5 ps at FF on `u_capture1`'s
+  write data in both modes. The top clock report fails on the lane's
+  `lane_clk` skew. The top scan shift simulation has not been run on T11.
+- Top slew 0.351 ns against 0.32 ns on 6 pins of `u_register_file` after
+  T11's second route (electrical).
+- Sign-off verdicts: L11 `SIGNOFF FAIL pmod_lane: 25 passed; failed:
+  routing, clocks`; T11 `SIGNOFF FAIL pmod: 26 passed; failed: electrical;
+  open: slack, levels` (IR 2.17% and 2.14%, DRC, routing, clocks,
+  crossings, bench, mutants and gate-level simulation pass).
 - The APB bridge's acknowledge-compare mutant survives. It only delays the
   fall of the acknowledge by a core cycle, which the pclk side samples 5 ns
   after the request drops, so no port shows it at the specified clocks (the
