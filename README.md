@@ -31,8 +31,8 @@ its first complete layout. They were made stage by stage in one build
 folder from the scripts of commit 9d76778, not by one `make signoff` from a
 clean checkout, and no release run has been made.
 
-L11 and T11 leave four misses, all listed in `signoff/pending`. Three have
-one cause: the six falling-edge `align_tag` flops of each lane sit below
+L11 and T11 leave the misses listed in `signoff/pending`. Three have one
+cause: the six falling-edge `align_tag` flops of each lane sit below
 their clock inverter on a leaf of the `lane_clk` tree, two buffer levels
 down, so they see the clock 67 ps after the lane's other registers. That
 breaks the lane clock skew target (83.0 ps against 80 ps), the lane's port
@@ -41,9 +41,10 @@ alignment tag between lanes (-52.8 ps). Run L10 had the tree builder's
 delay buffers hold the rest of `lane_clk` back instead, which met these
 three and cost the slice outputs 30 ps (-22.5 ps at the top). The fix is to
 hang the inverter on an earlier net of the tree, which needs the lane to be
-built again. The fourth is one M3 corner spacing marker in the lane that the
-router did not report, and the top's hold reads -1.2 ps at FF on one DFE
-register after the ECO stage routed the top a second time.
+built again. The others are one M3 corner spacing marker in the lane that
+the router did not report, the top's hold of -1.2 ps at FF and slew on 6
+pins after the ECO stage routed the top a second time, and flat timing
+(below).
 
 The last signed-off layout is runs L9 and T9 (SIGNOFF PASS at both levels
 and every own check passing), on the RTL before marker alignment, recorded
