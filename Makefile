@@ -74,7 +74,12 @@ TOP_MAX_LAYER = M7
 # Timing
 CLOCK_PERIOD_PS = 941
 SETUP_MARGIN_PS = 10
-HOLD_MARGIN_PS = 5
+# Hold margins of each level before routing. The top's detailed route moved
+# hold by 6 ps (run T11: +4.8 ps at global route, -1.2 ps routed), and each
+# hold buffer that the ECO stage then adds sends the top through a second
+# route, which moved its slack by up to 50 ps.
+HOLD_MARGIN_PS_lane = 5
+HOLD_MARGIN_PS_top = 10
 SCAN_HOLD_MARGIN_PS = 12
 # Extra hold margins on a level's input ports, each clock:ports:ps. Flat
 # timing now counts the DFE budget from the top's own register, as the top's
@@ -292,17 +297,17 @@ $(1)-final: $(2)/6_final.gds
 $(2)/cts.hash: $(2)/3_place.odb FORCE
 	$$(call hash_inputs,$$< $(4) flow/common.tcl flow/$(5) flow/clock_source.tcl flow/scan_reorder.tcl flow/clock_arrival.tcl flow/region_members.tcl flow/timing_repair.tcl flow/stage_report.tcl \
 	  $$(wildcard $$(LANE_CLOCK_REPORT_$(1))) $$(LANE_TIMING_$(1)),\
-	  $(SETUP_MARGIN_PS) $(HOLD_MARGIN_PS) $(SCAN_HOLD_MARGIN_PS)$$(if $$(INPUT_HOLD_MARGINS_$(1)), $$(INPUT_HOLD_MARGINS_$(1))))
+	  $(SETUP_MARGIN_PS) $(HOLD_MARGIN_PS_$(1)) $(SCAN_HOLD_MARGIN_PS)$$(if $$(INPUT_HOLD_MARGINS_$(1)), $$(INPUT_HOLD_MARGINS_$(1))))
 
 $(2)/4_cts.odb: $(2)/cts.hash
-	$$(call run_tool,$(1)-cts,$(2),$(3) $(STAGE_ENV) INPUT_HOLD_MARGINS="$$(INPUT_HOLD_MARGINS_$(1))" SDC_FILE=$(4) $(STAGE_OPENROAD) flow/$(5))
+	$$(call run_tool,$(1)-cts,$(2),$(3) $(STAGE_ENV) HOLD_MARGIN_PS=$(HOLD_MARGIN_PS_$(1)) INPUT_HOLD_MARGINS="$$(INPUT_HOLD_MARGINS_$(1))" SDC_FILE=$(4) $(STAGE_OPENROAD) flow/$(5))
 
 $(2)/grt.hash: $(2)/4_cts.odb FORCE
 	$$(call hash_inputs,$$< flow/common.tcl flow/global_route.tcl flow/region_members.tcl flow/timing_repair.tcl flow/stage_report.tcl,\
-	  $(SETUP_MARGIN_PS) $(HOLD_MARGIN_PS) $(SCAN_HOLD_MARGIN_PS)$$(if $$(INPUT_HOLD_MARGINS_$(1)), $$(INPUT_HOLD_MARGINS_$(1))))
+	  $(SETUP_MARGIN_PS) $(HOLD_MARGIN_PS_$(1)) $(SCAN_HOLD_MARGIN_PS)$$(if $$(INPUT_HOLD_MARGINS_$(1)), $$(INPUT_HOLD_MARGINS_$(1))))
 
 $(2)/5_1_grt.odb: $(2)/grt.hash
-	$$(call run_tool,$(1)-grt,$(2),$(3) $(STAGE_ENV) INPUT_HOLD_MARGINS="$$(INPUT_HOLD_MARGINS_$(1))" SDC_FILE=$(4) $(STAGE_OPENROAD) flow/global_route.tcl)
+	$$(call run_tool,$(1)-grt,$(2),$(3) $(STAGE_ENV) HOLD_MARGIN_PS=$(HOLD_MARGIN_PS_$(1)) INPUT_HOLD_MARGINS="$$(INPUT_HOLD_MARGINS_$(1))" SDC_FILE=$(4) $(STAGE_OPENROAD) flow/global_route.tcl)
 
 $(2)/route.hash: $(2)/5_1_grt.odb FORCE
 	$$(call hash_inputs,$$< flow/common.tcl flow/detail_route.tcl,)
@@ -311,10 +316,10 @@ $(2)/5_2_route.odb: $(2)/route.hash
 	$$(call run_tool,$(1)-route,$(2),$(3) $(STAGE_ENV) SDC_FILE=$(4) $(STAGE_OPENROAD) flow/detail_route.tcl)
 
 $(2)/eco.hash: $(2)/5_2_route.odb FORCE
-	$$(call hash_inputs,$$< flow/common.tcl flow/eco.tcl flow/region_members.tcl,$(ECO_SETUP_MARGIN_PS) $(ECO_HOLD_MARGIN_PS))
+	$$(call hash_inputs,$$< flow/common.tcl flow/eco.tcl flow/region_members.tcl $$(wildcard flow/reroute_$(1).txt),$(ECO_SETUP_MARGIN_PS) $(ECO_HOLD_MARGIN_PS))
 
 $(2)/5_3_eco.odb: $(2)/eco.hash
-	$$(call run_tool,$(1)-eco,$(2),$(3) $(STAGE_ENV) SDC_FILE=$(4) $(STAGE_OPENROAD) flow/eco.tcl)
+	$$(call run_tool,$(1)-eco,$(2),$(3) $(STAGE_ENV) SDC_FILE=$(4) REROUTE_FILE=flow/reroute_$(1).txt $(STAGE_OPENROAD) flow/eco.tcl)
 
 $(2)/final.hash: $(2)/5_3_eco.odb FORCE
 	$$(call hash_inputs,$$< flow/common.tcl flow/final.tcl flow/clock_arrival.tcl flow/stage_report.tcl,)
@@ -332,7 +337,7 @@ endef
 
 # Both corners are loaded from the clock tree on, so hold is repaired at FF.
 # These stages run on 8 threads, fixed so that their results repeat.
-STAGE_ENV = CORNERS="ss ff" SETUP_MARGIN_PS=$(SETUP_MARGIN_PS) HOLD_MARGIN_PS=$(HOLD_MARGIN_PS) SCAN_HOLD_MARGIN_PS=$(SCAN_HOLD_MARGIN_PS) \
+STAGE_ENV = CORNERS="ss ff" SETUP_MARGIN_PS=$(SETUP_MARGIN_PS) SCAN_HOLD_MARGIN_PS=$(SCAN_HOLD_MARGIN_PS) \
   ECO_SETUP_MARGIN_PS=$(ECO_SETUP_MARGIN_PS) ECO_HOLD_MARGIN_PS=$(ECO_HOLD_MARGIN_PS)
 
 .PHONY: lane-cts lane-grt lane-route lane-eco lane-final top-cts top-grt top-route top-eco top-final
@@ -375,13 +380,16 @@ top-clock-report: lane-clock-report
 	  REPORT_FILE=$(TOP)/reports/clock_report.txt $(OPENROAD) scripts/clock_report.tcl)
 	@cat $(TOP)/reports/clock_report.txt
 
-flat-timing:
+flat-timing: flat-timing-ss flat-timing-ff
+
+# One corner a session, as sign-off times them
+flat-timing-%:
 	@mkdir -p $(TOP)/reports
-	$(call run_tool,flat-timing-$(FLAT_MODE),$(TOP),DESIGN=pmod MACRO_LIBS="$(SRAM_LIBS)" \
+	$(call run_tool,flat-timing-$(FLAT_MODE)-$*,$(TOP),CORNER=$* DESIGN=pmod MACRO_LIBS="$(SRAM_LIBS)" \
 	  TOP_NETLIST=$(TOP)/$(FLAT_NETLIST).v LANE_NETLIST=$(LANE)/$(FLAT_NETLIST).v SDC_FILE="constraints/pmod.$(FLAT_MODE).sdc constraints/pmod.flat.sdc" \
-	  $(call final_spef,TOP_SPEF,$(FLAT_NETLIST),$(TOP)) $(call final_spef,LANE_SPEF,$(FLAT_NETLIST),$(LANE)) \
-	  REPORT_FILE=$(TOP)/reports/flat_timing_$(FLAT_MODE).txt sta -no_init -no_splash -threads $(NUM_THREADS) -exit scripts/flat_timing.tcl)
-	@cat $(TOP)/reports/flat_timing_$(FLAT_MODE).txt
+	  $(if $(filter 6_final,$(FLAT_NETLIST)),TOP_SPEF=$(TOP)/6_final.spef LANE_SPEF=$(LANE)/6_final.spef) \
+	  REPORT_FILE=$(TOP)/reports/flat_timing_$(FLAT_MODE)_$*.txt sta -no_init -no_splash -threads $(NUM_THREADS) -exit scripts/flat_timing.tcl)
+	@cat $(TOP)/reports/flat_timing_$(FLAT_MODE)_$*.txt
 
 # Each report must fail on its bad input, and for the stated reason.
 report-cases:
@@ -396,13 +404,13 @@ report-cases:
 	  MACRO_LIBS="$(SRAM_LIBS) $(LANE)/views/pmod_lane_slow.lib" LANE_CLOCK_REPORT=tests/cases/reports/lane_clock_truncated.rpt \
 	  REPORT_FILE=$(CI)/clock_truncated.rpt $(OPENROAD) scripts/clock_report.tcl > $(CI)/clock_truncated.log 2>&1
 	grep -q "lane report: no figure 'lane_clk insertion (ps)'" $(CI)/clock_truncated.rpt
-	! DESIGN=pmod MACRO_LIBS="$(SRAM_LIBS)" TOP_NETLIST=$(TOP)/1_synth.v LANE_NETLIST=tests/cases/reports/flat_empty_lane.v \
+	! CORNER=ss DESIGN=pmod MACRO_LIBS="$(SRAM_LIBS)" TOP_NETLIST=$(TOP)/1_synth.v LANE_NETLIST=tests/cases/reports/flat_empty_lane.v \
 	  SDC_FILE=constraints/pmod.func.sdc REPORT_FILE=$(CI)/flat_empty_lane.rpt \
 	  sta -no_init -no_splash -threads $(NUM_THREADS) -exit scripts/flat_timing.tcl > $(CI)/flat_empty_lane.log 2>&1
 	grep -q "ERROR: u_lane0 is empty" $(CI)/flat_empty_lane.log
-	! DESIGN=pmod MACRO_LIBS="$(SRAM_LIBS)" TOP_NETLIST=$(TOP)/1_synth.v LANE_NETLIST=tests/cases/reports/flat_probe_lane.v \
+	! CORNER=ss DESIGN=pmod MACRO_LIBS="$(SRAM_LIBS)" TOP_NETLIST=$(TOP)/1_synth.v LANE_NETLIST=tests/cases/reports/flat_probe_lane.v \
 	  SDC_FILE=constraints/pmod.func.sdc REPORT_FILE=$(CI)/flat_unmatched.rpt \
-	  $(foreach level,TOP LANE,$(foreach corner,SS FF,$(level)_SPEF_$(corner)=tests/cases/reports/flat_unmatched.spef)) \
+	  TOP_SPEF=tests/cases/reports/flat_unmatched.spef LANE_SPEF=tests/cases/reports/flat_unmatched.spef \
 	  sta -no_init -no_splash -threads $(NUM_THREADS) -exit scripts/flat_timing.tcl > $(CI)/flat_unmatched.log 2>&1
 	grep -q "ERROR: top has .* drivers without parasitics" $(CI)/flat_unmatched.log
 

@@ -34,3 +34,15 @@ proc mean_clock_arrival {clock_name} {
   }
   return [expr {$total / $count}]
 }
+
+# The net one level up the tree, or NULL at the port.
+proc parent_net {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set inst [$iterm getInst]
+      set input [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]
+      return [[$inst findITerm $input] getNet]
+    }
+  }
+  return NULL
+}

@@ -40,30 +40,30 @@ foreach net $clashing {
 }
 puts "eco: [llength $clashing] nets renamed"
 
-set named_db [file join $out 5_3_eco_named.odb]
-write_db $named_db
-
 # SLEW ON EXTRACTED WIRES
 # Whatever the routed wires still break is repaired from their own extracted
 # parasitics, so a net that already meets its limits is left routed.
 # Extraction drops the router's patches from the database it runs on, so it
 # runs in a session of its own, which this one writes and starts.
-set eco_spef [file join $out 5_3_eco_input.spef]
-set extract_script [file join $out 5_3_eco_extract.tcl]
-set script [open $extract_script w]
-puts $script "source flow/common.tcl"
-puts $script "read_db $named_db"
-puts $script "define_process_corner -ext_model_index 0 X"
-puts $script "extract_parasitics -ext_model_file $platform/rcx_patterns.rules"
-puts $script "write_spef $eco_spef"
-close $script
-exec openroad -exit -no_init -no_splash -threads $::env(NUM_THREADS) $extract_script >@ stdout 2>@ stderr
-foreach scene [sta::scenes] {
-  read_spef -corner $scene $eco_spef
+proc read_extracted {name} {
+  global out platform
+  set db [file join $out $name.odb]
+  set spef [file join $out $name.spef]
+  set script_name [file join $out ${name}_extract.tcl]
+  write_db $db
+  set script [open $script_name w]
+  puts $script "source flow/common.tcl"
+  puts $script "read_db $db"
+  puts $script "define_process_corner -ext_model_index 0 X"
+  puts $script "extract_parasitics -ext_model_file $platform/rcx_patterns.rules"
+  puts $script "write_spef $spef"
+  close $script
+  exec openroad -exit -no_init -no_splash -threads $::env(NUM_THREADS) $script_name >@ stdout 2>@ stderr
+  foreach scene [sta::scenes] {
+    read_spef -corner $scene $spef
+  }
 }
-unset_case_analysis [get_ports {scan_en test_mode}]
-repair_design
-set_case_analysis 0 [get_ports {scan_en test_mode}]
+read_extracted 5_3_eco_named
 
 # THRESHOLD SWAPS
 # A swap of threshold voltage keeps every wire. So each setup miss on the
@@ -139,10 +139,67 @@ proc swap_thresholds {check margin} {
   puts "eco: $swaps threshold swaps for $check paths"
 }
 
+# SLEW
+# A pin over its slew limit first takes a faster flavour of its driver,
+# which keeps every wire. What that leaves is buffered, and buffers send the
+# block through a second route. The test pins are free here and in every
+# swap below, so that no swap breaks a scan link that the guards can't see.
+proc slew_violators {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+(-[0-9.]+)\s+\(VIOLATED\)} $line -> name slack]} {
+      lappend pins $name
+    }
+  }
+  return [lsort -unique $pins]
+}
+
+proc swap_slew_drivers {} {
+  set swaps 0
+  for {set round 0} {$round < 3} {incr round} {
+    set drivers {}
+    foreach name [slew_violators] {
+      set pin [get_pins [string map {[ \\[ ] \\]} $name]]
+      set inst [sta::sta_to_db_inst [$pin instance]]
+      set iterm [$inst findITerm [get_name [$pin port]]]
+      if {![$iterm isOutputSignal]} {
+        set inst [[[$iterm getNet] getFirstOutput] getInst]
+      }
+      if {![[$inst getMaster] isBlock] && [lsearch -exact $drivers [$inst getName]] < 0} {
+        lappend drivers [$inst getName]
+      }
+    }
+    if {[llength $drivers] == 0} {
+      break
+    }
+    foreach name $drivers {
+      set inst [[ord::get_db_block] findInst $name]
+      set old_master [[$inst getMaster] getName]
+      set new_master [next_flavour $old_master {R L SL}]
+      if {$new_master eq ""} {
+        continue
+      }
+      set hold_worst [sta::worst_slack_cmd min]
+      replace_cell $name $new_master
+      if {[sta::worst_slack_cmd min] < min($hold_worst, 0.0)} {
+        replace_cell $name $old_master
+        continue
+      }
+      incr swaps
+    }
+  }
+  puts "eco: $swaps threshold swaps for slew, [llength [slew_violators]] pins over their limit"
+}
+
 unset_case_analysis [get_ports {scan_en test_mode}]
+swap_slew_drivers
+repair_design
 swap_thresholds min $::env(ECO_HOLD_MARGIN_PS)
-set_case_analysis 0 [get_ports {scan_en test_mode}]
 swap_thresholds max $::env(ECO_SETUP_MARGIN_PS)
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 # TIMING ON EXTRACTED WIRES
 # What the swaps leave is repaired as in the earlier stages, against the
@@ -209,6 +266,34 @@ if {[file exists $route_markers]} {
 
 puts "eco: [dict size $changed] nets changed"
 
+# NETS FROM SIGN-OFF
+# Sign-off's checker can fault a wire that the router's own last check
+# passed (run L11: one M3 corner spacing). REROUTE_FILE names such nets of
+# this level, one a line, with the run that found them in a comment. Their
+# wires alone are taken off, and the router lays them again along their
+# global route.
+set reroute {}
+set reroute_name [expr {[info exists ::env(REROUTE_FILE)] ? $::env(REROUTE_FILE) : ""}]
+if {[file exists $reroute_name]} {
+  set reroute_file [open $reroute_name]
+  foreach line [split [read $reroute_file] "\n"] {
+    set name [string trim [regsub {#.*} $line {}]]
+    if {$name eq ""} {
+      continue
+    }
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      set net [$block findNet ${name}_net]
+    }
+    if {$net eq "NULL" || [$net isSpecial]} {
+      error "eco: $name of $reroute_name is not a signal net of $design"
+    }
+    lappend reroute $net
+  }
+  close $reroute_file
+}
+puts "eco: [llength $reroute] nets to reroute from sign-off"
+
 # The router can't take a few nets into a routed block: its first pass runs
 # over the whole block anyway, and on the top it then stopped on a pin
 # without an access point (DRT-1231) on a net that had not changed. So once
@@ -228,6 +313,27 @@ if {[dict size $changed] > 0} {
   pin_access
   global_route -congestion_iterations 50 -congestion_report_file $reports/5_3_eco_congestion.rpt
   detailed_route -output_drc $reports/5_3_eco_drc.rpt -droute_end_iter 20 -verbose 1
+} elseif {[llength $reroute] > 0} {
+  foreach net $reroute {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  detailed_route -output_drc $reports/5_3_eco_drc.rpt -droute_end_iter 20 -verbose 1
+}
+
+if {[dict size $changed] > 0 || [llength $reroute] > 0} {
+  # SWAPS ON THE NEW WIRES
+  # The new route moves slack by tens of picoseconds on long nets (run T11:
+  # an APB decode path at -45.8 ps after it) and slew by up to 13% (0.351 ns
+  # against 0.32 ns). Threshold swaps keep every wire, so they alone take
+  # back what it moved.
+  read_extracted 5_3_eco_routed
+  unset_case_analysis [get_ports {scan_en test_mode}]
+  swap_slew_drivers
+  swap_thresholds max $::env(ECO_SETUP_MARGIN_PS)
+  swap_thresholds min $::env(ECO_HOLD_MARGIN_PS)
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
 }
 
 write_db $out/5_3_eco.odb

@@ -72,18 +72,6 @@ proc net_arrival {net} {
   return [expr {[pin_clock_arrival $pin] * 1e-12}]
 }
 
-# The net one level up the tree, or NULL at the port.
-proc parent_net {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set inst [$iterm getInst]
-      set input [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]
-      return [[$inst findITerm $input] getNet]
-    }
-  }
-  return NULL
-}
-
 # A clock buffer driven from a net, placed near a point given in DBU. It
 # drives a new net of the same name.
 proc clock_buffer {name master driver x y} {
@@ -173,9 +161,14 @@ while 1 {
 }
 
 # SRAM CLOCK PINS
-# Each SRAM takes its clock about 60 ps ahead of its table port flops, so
-# that skew meets most of its 50 ps input hold. A buffer of its own beside
-# the pin, about 20 ps, keeps the macro's pin load off the register tree.
+# Each SRAM is hung on the tree net that arrives 80 ps ahead of the top
+# registers, through a buffer of its own beside the pin that keeps the
+# macro's pin load off the register tree. The wire to that buffer and the
+# 25 fF pin take 70 to 100 ps, so the pins see the clock with the registers
+# rather than 60 ps ahead (run T11: 360 to 400 ps, registers 379 ps), and
+# hold repair covers the SRAMs' 50 ps input hold. Two buffers from a net
+# higher up came no nearer: from clknet_0 the far SRAMs read 110 to 155 ps
+# after the net, and the taps moved the register mean 10 ps later.
 # Only core_clk registers count: on the floorplan of run T6 the register
 # nearest u_capture0 was a pclk flop of the APB slave, and the SRAM was
 # clocked from the pclk tree.

@@ -1,23 +1,32 @@
 # INPUTS
-foreach name {CELL_LIBS CELL_LIBS_FF DESIGN TOP_NETLIST LANE_NETLIST SDC_FILE REPORT_FILE} {
+# One corner a session: with the slow and fast libraries loaded together,
+# the fast corner's clock nets read up to 1.2 fF less load than alone, and
+# hold at an SRAM read 3 ps worse than sign-off's (run T11, -3.5 against
+# -0.5 ps, and -0.5 ps with the fast corner alone).
+foreach name {CORNER DESIGN TOP_NETLIST LANE_NETLIST SDC_FILE REPORT_FILE} {
   if {![info exists ::env($name)] || [string trim $::env($name)] eq ""} {
     puts "ERROR: $name is not set"
     exit 1
   }
 }
+set corner $::env(CORNER)
+if {$corner ni {ss ff}} {
+  puts "ERROR: CORNER is $corner, not ss or ff"
+  exit 1
+}
+set cell_libs $::env([expr {$corner eq "ss" ? "CELL_LIBS" : "CELL_LIBS_FF"}])
 set macro_libs [expr {[info exists ::env(MACRO_LIBS)] ? $::env(MACRO_LIBS) : ""}]
 set spef_files {}
-foreach name {TOP_SPEF_SS TOP_SPEF_FF LANE_SPEF_SS LANE_SPEF_FF} {
+foreach name {TOP_SPEF LANE_SPEF} {
   if {[info exists ::env($name)] && $::env($name) ne ""} {
     dict set spef_files $name $::env($name)
   }
 }
-if {[dict size $spef_files] != 0 && [dict size $spef_files] != 4} {
-  puts "ERROR: TOP_SPEF_SS, TOP_SPEF_FF, LANE_SPEF_SS and LANE_SPEF_FF must be given together"
+if {[dict size $spef_files] == 1} {
+  puts "ERROR: TOP_SPEF and LANE_SPEF must be given together"
   exit 1
 }
-foreach file [concat $::env(CELL_LIBS) $::env(CELL_LIBS_FF) $macro_libs $::env(TOP_NETLIST) $::env(LANE_NETLIST) \
-                $::env(SDC_FILE) [dict values $spef_files]] {
+foreach file [concat $cell_libs $macro_libs $::env(TOP_NETLIST) $::env(LANE_NETLIST) $::env(SDC_FILE) [dict values $spef_files]] {
   if {![file readable $file]} {
     puts "ERROR: cannot read $file"
     exit 1
@@ -26,16 +35,8 @@ foreach file [concat $::env(CELL_LIBS) $::env(CELL_LIBS_FF) $macro_libs $::env(T
 
 # LIBRARIES
 # The SRAMs have a typical view only, which serves both corners.
-define_corners ss ff
-foreach lib $::env(CELL_LIBS) {
-  read_liberty -corner ss $lib
-}
-foreach lib $::env(CELL_LIBS_FF) {
-  read_liberty -corner ff $lib
-}
-foreach lib $macro_libs {
-  read_liberty -corner ss $lib
-  read_liberty -corner ff $lib
+foreach lib [concat $cell_libs $macro_libs] {
+  read_liberty $lib
 }
 
 # NETLISTS
@@ -60,20 +61,10 @@ foreach lane $lanes {
 }
 
 # PARASITICS
-# A corner holds the parasitics of one read_spef only: read with -corner,
-# each file replaced the one before, and only the last lane had wires. Read
-# without a corner they add up, for both corners at once, so the slow and
-# fast files must be the same (ASAP7 has one set of extraction rules).
-if {[dict size $spef_files] == 4} {
-  foreach level {TOP LANE} {
-    if {[file normalize [dict get $spef_files ${level}_SPEF_SS]] ne [file normalize [dict get $spef_files ${level}_SPEF_FF]]} {
-      puts "ERROR: ${level}_SPEF_SS and ${level}_SPEF_FF differ, and one sta session can't hold both"
-      exit 1
-    }
-  }
-  read_spef [dict get $spef_files TOP_SPEF_SS]
+if {[dict size $spef_files] == 2} {
+  read_spef [dict get $spef_files TOP_SPEF]
   foreach lane $lanes {
-    read_spef -path $lane [dict get $spef_files LANE_SPEF_SS]
+    read_spef -path $lane [dict get $spef_files LANE_SPEF]
   }
 
   # Every level must carry its wires: no more than a tenth of its drivers
@@ -130,10 +121,10 @@ set endpoints [llength [sta::endpoints]]
 set rows {}
 set failed 0
 set failing {}
-foreach {corner side} {ss max ss min ff min} {
+foreach side {max min} {
   set tns 0.0
   set count 0
-  foreach end [find_timing_paths -scenes $corner -path_delay $side -group_path_count $endpoints -endpoint_path_count 1 \
+  foreach end [find_timing_paths -path_delay $side -group_path_count $endpoints -endpoint_path_count 1 \
                  -sort_by_slack -slack_max 0] {
     if {[$end slack] < 0} {
       set tns [expr {$tns + [$end slack] * 1e12}]
@@ -147,7 +138,7 @@ foreach {corner side} {ss max ss min ff min} {
 
   # The timer frees the path ends of one search at the next, so each list
   # is read before another search runs.
-  set worst [lmap end [find_timing_paths -scenes $corner -path_delay $side] {expr {[$end slack] * 1e12}}]
+  set worst [lmap end [find_timing_paths -path_delay $side] {expr {[$end slack] * 1e12}}]
   if {[llength $worst] == 0} {
     puts "ERROR: no $side path at $corner"
     exit 1
@@ -161,7 +152,7 @@ foreach {corner side} {ss max ss min ff min} {
 
 # REPORT
 set report [open $::env(REPORT_FILE) w]
-puts $report "Flat timing of $::env(DESIGN) from $::env(TOP_NETLIST) with $::env(LANE_NETLIST) in [join $lanes {, }], $parasitics, $::env(SDC_FILE), propagated clocks."
+puts $report "Flat timing of $::env(DESIGN) at [string toupper $corner] from $::env(TOP_NETLIST) with $::env(LANE_NETLIST) in [join $lanes {, }], $parasitics, $::env(SDC_FILE), propagated clocks."
 puts $report ""
 puts $report [format "%-6s %-6s %12s %14s %10s" corner check "worst ps" "TNS ps" failing]
 foreach row $rows {
