@@ -53,6 +53,46 @@ puts "cts: [llength $macro_pins] macro clock pins held off the tree"
 # CLOCK TREES
 clock_tree_synthesis -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
   -root_buf BUFx12_ASAP7_75t_L -sink_clustering_enable -repair_clock_nets
+
+# LAST-LEVEL BUFFERS
+# The tree builder left the two buffers that drive the leaves west of the
+# SRAM band 55 um east of them (run T12: leaves 50 to 90 um from their
+# driver, 106 ps from it to the leaf outputs, and the top registers 93 ps
+# apart). Each buffer that drives leaf buffers moves to their centroid, and
+# the legaliser finds it a site there.
+set moved 0
+foreach net [$block getNets] {
+  if {![string match clknet_*_core_clk [$net getName]] || [string match clknet_leaf_* [$net getName]]} {
+    continue
+  }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [string match clkbuf_leaf_* [[$iterm getInst] getName]]} {
+      lappend loads [$iterm getInst]
+    }
+  }
+  if {[llength $loads] == 0} {
+    continue
+  }
+  set sum_x 0
+  set sum_y 0
+  foreach inst $loads {
+    lassign [$inst getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set x [expr {$sum_x / [llength $loads]}]
+  set y [expr {$sum_y / [llength $loads]}]
+  set driver [[$net getFirstOutput] getInst]
+  lassign [$driver getLocation] driver_x driver_y
+  if {abs($x - $driver_x) + abs($y - $driver_y) > 20 * $dbu} {
+    $driver setLocation $x $y
+    incr moved
+  }
+}
+source flow/region_members.tcl
+detailed_placement
+puts "cts: $moved last-level tree buffers moved to their leaves"
 estimate_parasitics -placement
 
 source flow/clock_arrival.tcl
@@ -127,6 +167,40 @@ foreach iterm $macro_pins {
     [expr {[[$inst getBBox] yMin] - 1000}]]
   $iterm connect $lane_net
   lappend lane_pins [get_pins [$inst getName]/core_clk]
+}
+
+# Each lane register follows its lane's pin, and the lane buffers stand at
+# different distances from the root (run T12: pins at 129.8 to 167.5 ps). A
+# lane whose pin is more than 8 ps ahead of the latest gets delay buffers
+# ahead of its own buffer, beside it, as long as each brings it nearer.
+estimate_parasitics -placement
+set latest_pin [tcl::mathfunc::max {*}[lmap pin $lane_pins {pin_clock_arrival $pin}]]
+foreach pin $lane_pins {
+  set lane_buffer [[[[ord::get_db_block] findITerm [get_full_name $pin]] getNet] getFirstOutput]
+  set lane_buffer [$lane_buffer getInst]
+  lassign [$lane_buffer getLocation] x y
+  set stages 0
+  while {$latest_pin - [pin_clock_arrival $pin] > 8.0 && $stages < 6} {
+    set before [expr {abs($latest_pin - [pin_clock_arrival $pin])}]
+    set input [$lane_buffer findITerm A]
+    set driver_net [$input getNet]
+    set delay_net [clock_buffer [$lane_buffer getName]_delay_[expr {$stages + 1}] BUFx2_ASAP7_75t_L $driver_net $x $y]
+    $input disconnect
+    $input connect $delay_net
+    estimate_parasitics -placement
+    if {abs($latest_pin - [pin_clock_arrival $pin]) >= $before} {
+      set delay_buffer [$delay_net getFirstOutput]
+      $input disconnect
+      $input connect $driver_net
+      odb::dbInst_destroy [$delay_buffer getInst]
+      odb::dbNet_destroy $delay_net
+      estimate_parasitics -placement
+      break
+    }
+    incr stages
+  }
+  puts [format "cts: %s pin at %.1f ps after %d delay buffers, latest lane pin %.1f ps" [get_full_name $pin] \
+    [pin_clock_arrival $pin] $stages $latest_pin]
 }
 
 proc lane_mean {} {
