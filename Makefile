@@ -483,7 +483,7 @@ $(HANDOFF_BENCH)/marker_alignment.txt: $(TOP_FILES) tb/pmod_tb.sv tb/slice_model
 	signoff run signoff/pmod.toml --only bench -j $(SIGNOFF_JOBS) --out $(HANDOFF_BENCH)/signoff > $(HANDOFF_BENCH)/signoff.log
 	{ echo "pmod_tb +test=drift_marker: four lane clocks at random drifting phases, markers at the slices"; \
 	  grep -h '^drift_marker:\|^BENCH' '$(HANDOFF_BENCH)/signoff/bench/run.test=drift_marker.log'; } > $@
-	grep -q '^drift_marker: largest marker spread' $@
+	grep -q '^drift_marker: largest spread above the smallest' $@
 	grep -q '^BENCH PASS' $@
 
 # Each file of the hand-off as path:level:run. A run's log is

@@ -3,8 +3,8 @@ PMOD integration notes
 
 PMOD is delivered as one hard block, ``pmod``, with four hardened copies of
 ``pmod_lane`` (``u_lane0`` to ``u_lane3``) along its north edge and ten SRAMs
-in a band south of them. Its die is 258.12 x 203.04 um (run T9), and each
-lane's die is 62.00 x 153.09 um (run L9). The DFE upsampler feeds it from the
+in a band south of them. Its die is 258.12 x 203.31 um (run T13), and each
+lane's die is 62.00 x 153.63 um (run L12). The DFE upsampler feeds it from the
 south, the four phase-interpolator slices sit over its north edge, and the
 APB master is to the west. Integration places ``pmod`` as a macro from its
 abstract and timing views, and can also time it flat from the netlists and
@@ -50,22 +50,25 @@ In ``shift`` all six clocks run at 10 ns.
 ``core_clk`` is the clock that integration must balance. Inside PMOD one
 BUFx12 at the pin drives a BUFx12 beside each lane's pin and a chain of BUFx4
 ahead of the top's register tree, and the chain is sized so that the top
-registers arrive with the lane registers. In run T9 at SS the top registers
-arrived on average 380.1 ps after the pin edge. The latest register of top
-and lanes arrived after 442.3 ps and the skew over top and lane registers
-was 88.0 ps. Integration should treat the ``core_clk`` pin as a sink with
-about 380 ps of insertion at SS. The
+registers arrive with the lane registers. Lanes whose pin buffer stands
+nearer the root get one or two delay buffers ahead of it, so that the four
+lane pins see the edge together. In run T13 at SS the top registers
+arrived on average 370.4 ps after the pin edge. The latest register of top
+and lanes arrived after 422.9 ps and the skew over top and lane registers
+was 88.8 ps. Integration should treat the ``core_clk`` pin as a sink with
+about 370 ps of insertion at SS. The
 hand-off constraints carry the latency of the final database at each corner
 (see Hand-off files).
 
-The SRAM clock pins hang on the top's register tree and arrive from 354.0 to
-401.3 ps at SS, with the top's registers from 354.3 ps (run T9). This is
+The SRAM clock pins hang on the top's register tree and arrive from 339.9 to
+412.5 ps at SS, with the top's and lanes' registers from 334.2 ps (run T13). This is
 inside PMOD and needs nothing from integration.
 
 Each lane clock passes one BUFx12 in the strip above its lane and then the
-lane's own tree of two levels. In run L9 the lane tree had 144.9 ps of
-insertion and 15.5 ps of skew from the lane's pin, 172.7 ps from PMOD's
-pin in run T9, and the top clock report
+lane's own tree of two levels. In run L12 the lane tree had 137.9 ps of
+insertion and 15.4 ps of skew from the lane's pin, with the six falling-edge
+flops counted from their edge, and 165.8 ps from PMOD's pin in run T13. The
+top clock report
 in the hand-off gives each lane clock's insertion from PMOD's pin. The slice
 interface budgets count from the ``lane_clkK`` pin and include this
 insertion, so integration does not balance the lane clocks against anything
@@ -190,11 +193,11 @@ Slice interfaces
 The slice retimer samples on a phase staggered for interleaving, so PMOD's
 slice ports have 65% of the period outside and 299 ps inside, measured from
 the ``lane_clkK`` pin edge. The 24 code word flops of a lane share one clock
-leaf at its north edge, so a slice never sees fields of two words. In run L9
-their launch skew was 3.0 ps against the limit of 25 ps. Each code bit leaves
+leaf at its north edge, so a slice never sees fields of two words. In run L12
+their launch skew was 4.1 ps against the limit of 25 ps. Each code bit leaves
 through a port buffer in the lane and another at the top. The slice code
-outputs had +6.9 ps of setup slack at SS in run T9's sign-off, the least of
-the top. At FF each observation input needs about 50 ps
+outputs had +9.7 ps of setup slack at SS in run T13, after the alignment
+tag between lanes (+7.6 ps against its 250 ps bound). At FF each observation input needs about 50 ps
 of delay for hold against the 0 ps minimum (a plan estimate), and PMOD's own
 hold repair adds it.
 
@@ -204,7 +207,7 @@ DFE and APB
 The DFE budget of 380 ps and the APB budgets of 2.5 ns count from PMOD's own
 registers, not from its pins. In the hand-off constraints each of these
 budgets is a number that already includes the clock latency from the pin to
-that register at the file's corner. In run T9 that latency was about 380 ps
+that register at the file's corner. In run T13 that latency was about 370 ps
 at SS for ``core_clk``. The DFE launching flops should therefore be clocked
 together with PMOD's registers, about that much after PMOD's ``core_clk``
 pin. A DFE clock that arrives later shortens the 380 ps by the difference,
@@ -255,8 +258,8 @@ Grid
   the lanes' M6 pins and the SRAMs' M4 pins. Every via stack that ends on M7
   uses a cut pitch of 78 nm.
 
-The supplies are ``VDD`` and ``VSS``. In run T9 PMOD drew 142.9 mW with its
-lanes at TT on the workload, of which each lane drew 20.6 mW (run L9). The SRAMs are taken at
+The supplies are ``VDD`` and ``VSS``. In run T13 PMOD drew 143.8 mW with its
+lanes at TT on the workload, of which each lane drew 20.8 mW (run L12). The SRAMs are taken at
 3.0 mW per 256x64 and 2.0 mW per 256x32, both estimates.
 
 Bumps
@@ -266,7 +269,7 @@ The bumps stand in rows across the die that alternate between VDD and VSS,
 about 24 um apart. Each rail's bumps sit on its own M9 straps, 43.2 um apart
 along a row and out to both die edges, and a 16 um pad feeds its strap at
 five points. Both rails have a row across the SRAM band, where the current
-density is highest. Run T9's grid had 35 VDD bumps in five rows and 24 VSS
+density is highest. Run T13's grid has 35 VDD bumps in five rows and 24 VSS
 bumps in four. The sites come from the top's grid by ``make bump-sources``,
 which writes them into ``signoff/pmod.bumps.toml``, so they follow the
 closing run's outline.
@@ -291,18 +294,18 @@ bumps is not included.
      - Run
    * - lane, from its pins
      - 0.5%
-     - 0.35%
-     - 0.33%
-     - L9
+     - 0.39%
+     - 0.42%
+     - L12
    * - top, from the bumps
      - 2.5%
-     - 2.13%
-     - 2.35%
-     - T9
+     - 2.17%
+     - 2.23%
+     - T13
    * - both levels
      - 3%
-     - 2.48%
-     - 2.68%
+     - 2.56%
+     - 2.65%
      -
 
 Hand-off files
@@ -373,10 +376,10 @@ session and ``pmod_func_fast.sdc`` in its FF session.
 Open items
 ----------
 
-- ``signoff`` passed at both levels on runs L9 and T9, and flat timing
-  over both levels passes in both modes on them. Those runs are on the RTL
-  before the marker alignment change, which changes the lane's ports, so
-  the hand-off must be built again once both levels are rebuilt on it.
+- ``signoff`` passed at both levels on runs L12 and T13, on the marker
+  alignment RTL, and flat timing over both levels passes in both modes on
+  them. They were built stage by stage, not by one ``make signoff`` from a
+  clean checkout, and no release run has been made.
 - No hand-off has yet been built from a final database. ``make handoff`` was
   tested only with ``make -n`` and on the cases.
 - The SRAMs have typical-only Liberty, so every figure on their paths,

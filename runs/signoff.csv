@@ -1,31 +1,31 @@
 name,figure,value
 pmod,bench_codes_per_cycle,4.0002
 pmod,bench_cycles,6000
-pmod,cell_area_um2,1162.78
+pmod,cell_area_um2,1191.22
 pmod,core_area_um2,50958.1
 pmod,die_area_um2,52478.4
 pmod,excepted_endpoints,456
 pmod,exceptions,12
-pmod,hold_slack_ns,-0.001199
+pmod,hold_slack_ns,0.004725
 pmod,max_delays_ns,1.191
 pmod,period_ns,0.941
-pmod,power_mw,143.715
-pmod,setup_slack_ns,-0.052771
+pmod,power_mw,143.758
+pmod,setup_slack_ns,0.007561
 pmod,synth_cells,7387
 pmod,timed_endpoints,7836
-pmod,wire_length_um,117093
+pmod,wire_length_um,117443
 pmod_lane,bench_codes_per_cycle,4.0002
 pmod_lane,bench_cycles,6000
-pmod_lane,cell_area_um2,5681.1
+pmod_lane,cell_area_um2,5680.6
 pmod_lane,core_area_um2,9062.75
 pmod_lane,die_area_um2,9525.06
 pmod_lane,excepted_endpoints,448
 pmod_lane,exceptions,13
-pmod_lane,hold_slack_ns,0.002165
+pmod_lane,hold_slack_ns,0.002219
 pmod_lane,max_delays_ns,1.116
 pmod_lane,period_ns,0.941
-pmod_lane,power_mw,20.7992
-pmod_lane,setup_slack_ns,0.009659
+pmod_lane,power_mw,20.7909
+pmod_lane,setup_slack_ns,0.009731
 pmod_lane,synth_cells,32747
 pmod_lane,timed_endpoints,30192
-pmod_lane,wire_length_um,161173
+pmod_lane,wire_length_um,161140
