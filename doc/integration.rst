@@ -380,8 +380,8 @@ Open items
   alignment RTL, and flat timing over both levels passes in both modes on
   them. They were built stage by stage, not by one ``make signoff`` from a
   clean checkout, and no release run has been made.
-- No hand-off has yet been built from a final database. ``make handoff`` was
-  tested only with ``make -n`` and on the cases.
+- The hand-off of runs L12 and T13 was built by ``make handoff`` in the
+  build folder of those runs, not from a clean checkout.
 - The SRAMs have typical-only Liberty, so every figure on their paths,
   including their power, is an estimate.
 - The top has no typical timing model.

@@ -62,6 +62,55 @@ proc exception_key {command args} {
   return [list $command [lsort $flags] $points $values]
 }
 
+# MERGED EXCEPTIONS
+# write_sdc merges exceptions that differ only in their start points (the
+# reset pins' and align_ref's hold false paths). Such a line is written
+# again as its reasoned parts, when their points together are exactly its
+# own.
+proc exception_parts {key} {
+  global reasons
+  lassign $key command flags points values
+  if {[llength $points] != 2} {
+    return {}
+  }
+  lassign $points kind objects
+  set parts {}
+  set covered {}
+  dict for {reasoned reason} $reasons {
+    lassign $reasoned other_command other_flags other_points other_values
+    if {$other_command ne $command || $other_flags ne $flags || $other_values ne $values || [llength $other_points] != 2
+        || [lindex $other_points 0] ne $kind || $reason eq ""} {
+      continue
+    }
+    set subset [lindex $other_points 1]
+    if {[llength [lmap object $subset {expr {$object in $objects ? [continue] : $object}}]] == 0} {
+      lappend parts $reasoned
+      lappend covered {*}$subset
+    }
+  }
+  if {[llength $parts] < 2 || [lsort -unique $covered] ne $objects} {
+    return {}
+  }
+  return $parts
+}
+
+proc exception_line {key} {
+  lassign $key command flags points values
+  set queries {clock get_clocks port get_ports pin get_pins instance get_cells net get_nets}
+  set line [concat $command $flags]
+  foreach {kind objects} $points {
+    set terms [lmap object $objects {
+      regexp {^(\w+):(.*)$} $object -> type name
+      format {[%s {%s}]} [dict get $queries $type] $name
+    }]
+    append line " $kind \[list [join $terms]\]"
+  }
+  foreach value $values {
+    append line " $value"
+  }
+  return $line
+}
+
 # REFERENCE LATENCIES
 # A budget that counted from a reference pin counts from the level's clock
 # pin instead, with the pin's latency at this corner added: the late one to a
@@ -134,7 +183,13 @@ foreach line [split $raw "\n"] {
     if {[catch {interp eval $queries $line} key]} {
       problem "cannot read: $line ($key)"
     } elseif {![dict exists $reasons $key] || [dict get $reasons $key] eq ""} {
-      problem "no written reason for: $line"
+      set parts [exception_parts $key]
+      if {[llength $parts] == 0} {
+        problem "no written reason for: $line"
+      }
+      foreach part $parts {
+        dict lappend exceptions [dict get $reasons $part] [exception_line $part]
+      }
     } else {
       dict lappend exceptions [dict get $reasons $key] $line
     }
