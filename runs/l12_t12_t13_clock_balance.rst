@@ -210,3 +210,26 @@ and one beside the pin, came no nearer: from ``clknet_0_core_clk`` the far
 SRAMs read 110 to 155 ps after the net at the tree stage, u_capture0 could
 not be brought within 30 ps of its target, and the taps moved the register
 mean 10 ps later. Hold repair still covers the SRAMs' 50 ps input hold.
+
+Release bars
+------------
+
+Both levels were run again with ``--release`` on the same build, after the
+records above were committed (commit 95cabd4)::
+
+    SIGNOFF PASS pmod_lane: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+The top's first release run was started beside the lane's and failed two
+checks, both because the lane's run had emptied its report folder::
+
+    FAIL  levels       pmod_lane: no run of its own has judged this GDS
+    FAIL  record       power_mw: 60.594, recorded as 143.76 (within 2.88)
+
+The top's power counts each lane's from the lane's report, and 143.76 less
+60.59 mW is the four lanes' 83.2 mW. The top's release run was made again
+once the lane's had ended::
+
+    SIGNOFF PASS pmod: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Neither level has been through one ``make signoff`` from a clean checkout,
+and the hand-off was built in this build folder.

@@ -26,7 +26,7 @@ Status
 
 The design is **not signed off**: the closing runs were made stage by stage
 in one build folder from the committed scripts, not by one `make signoff`
-from a clean checkout, and no release run has been made. Runs L12 (lane)
+from a clean checkout, and release 1.0 has not been tagged. Runs L12 (lane)
 and T13 (top) are the closing layout of the marker alignment RTL, from the
 scripts of commits a9ec295 (lane) and 69d69bb (top), recorded in
 [runs/l12_t12_t13_clock_balance.rst](runs/l12_t12_t13_clock_balance.rst).
@@ -35,6 +35,10 @@ scripts of commits a9ec295 (lane) and 69d69bb (top), recorded in
   antenna, rebuilt, levels, faults, record`.
 - T13: `SIGNOFF PASS pmod: 29 passed; not applicable: frozen, antenna,
   rebuilt, faults, record`.
+- With the release bars, on the same build (commit 95cabd4):
+  `SIGNOFF PASS pmod_lane: 28 passed; not applicable: frozen, macros,
+  antenna, rebuilt, levels, faults` and `SIGNOFF PASS pmod: 30 passed; not
+  applicable: frozen, antenna, rebuilt, faults`.
 
 Every own check passes on L12 and T13: flat timing in both modes at SS and
 FF, the clock reports of both levels, the Gray bus report, the floorplan
@@ -97,7 +101,9 @@ Closed:
 Open:
 
 - The design has not been through one `make signoff` from a clean
-  checkout, and no release has been tagged.
+  checkout, so release 1.0 has not been tagged. That run, then
+  `signoff run --release` at both levels on it, is what remains for the
+  release.
 - The ECO stage's timing repair crashes (signal 11 in the resizer) whenever
   it has a setup move to make on a routed lane (run L10); its threshold
   swaps run. A marker that the router itself reports still sends the block
