@@ -10,9 +10,9 @@ APB master is to the west. Integration places ``pmod`` as a macro from its
 abstract and timing views, and can also time it flat from the netlists and
 SPEF of both levels.
 
-These notes were written before the closing runs of release 1.0. Each figure
-names the run that gave it, so that it can be replaced by the figure of the
-closing run. The runs are recorded in `the run index <../runs/index.rst>`_.
+Each figure names the run that gave it. Release 1.0 was built from a clean
+checkout in run R1, which reproduced runs L12 and T13 exactly, so their
+figures are those of the release. The runs are recorded in `the run index <../runs/index.rst>`_.
 What is seen at the ports and registers is specified in
 `the interface note <interface.rst>`_, and the floorplan, clocking and power
 plan in `the plan <plan.rst>`_.
@@ -312,7 +312,8 @@ Hand-off files
 --------------
 
 ``make handoff`` gathers the files below in ``build/handoff`` from the final
-databases and fails when any of them is missing or empty. ``MANIFEST.txt``
+databases (for release 1.0, those of run R1, built from a clean checkout of
+commit 122ef9e) and fails when any of them is missing or empty. ``MANIFEST.txt``
 lists every file with its size, sha256, level and the run that wrote it,
 under the git commit of the build (marked ``-dirty`` when the tree had
 uncommitted changes). A run's log is ``build/LEVEL/logs/RUN.log``.
@@ -376,12 +377,10 @@ session and ``pmod_func_fast.sdc`` in its FF session.
 Open items
 ----------
 
-- ``signoff`` passed at both levels on runs L12 and T13, on the marker
-  alignment RTL, and flat timing over both levels passes in both modes on
-  them. They were built stage by stage, not by one ``make signoff`` from a
-  clean checkout, and no release run has been made.
-- The hand-off of runs L12 and T13 was built by ``make handoff`` in the
-  build folder of those runs, not from a clean checkout.
+- After a lane restart, every lane with a nonzero deskew setting drops one
+  word and then repeats one, because the deskew controller steps once
+  before its wanted settings include the restarted lane. A slice sees this
+  pair at each restart of any lane.
 - The SRAMs have typical-only Liberty, so every figure on their paths,
   including their power, is an estimate.
 - The top has no typical timing model.

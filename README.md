@@ -24,26 +24,27 @@ in [doc/interface.rst](doc/interface.rst), the number formats in
 Status
 ------
 
-The design is **not signed off**: the closing runs were made stage by stage
-in one build folder from the committed scripts, not by one `make signoff`
-from a clean checkout, and release 1.0 has not been tagged. Runs L12 (lane)
-and T13 (top) are the closing layout of the marker alignment RTL, from the
-scripts of commits a9ec295 (lane) and 69d69bb (top), recorded in
+The design is **signed off** as release 1.0, commit 122ef9e (tag `v1.0`).
+One `make signoff` from a clean checkout of that commit built both levels
+from RTL to GDS and gave SIGNOFF PASS at both, every own check passed, and
+`signoff run --release` passed at both levels on the same build. This is
+run R1, recorded in [runs/r1_release.rst](runs/r1_release.rst).
+
+- `SIGNOFF PASS pmod_lane: 28 passed; not applicable: frozen, macros,
+  antenna, rebuilt, levels, faults` (make signoff, and again with
+  `--release`).
+- `SIGNOFF PASS pmod: 30 passed; not applicable: frozen, antenna, rebuilt,
+  faults` (make signoff, and again with `--release`).
+
+R1 reproduced the closing runs L12 (lane) and T13 (top) exactly: every
+figure in sign-off's reports equals the one recorded in `runs/signoff.csv`.
+The table below therefore names L12 and T13, whose causes and fixes are in
 [runs/l12_t12_t13_clock_balance.rst](runs/l12_t12_t13_clock_balance.rst).
-
-- L12: `SIGNOFF PASS pmod_lane: 27 passed; not applicable: frozen, macros,
-  antenna, rebuilt, levels, faults, record`.
-- T13: `SIGNOFF PASS pmod: 29 passed; not applicable: frozen, antenna,
-  rebuilt, faults, record`.
-- With the release bars, on the same build (commit 95cabd4):
-  `SIGNOFF PASS pmod_lane: 28 passed; not applicable: frozen, macros,
-  antenna, rebuilt, levels, faults` and `SIGNOFF PASS pmod: 30 passed; not
-  applicable: frozen, antenna, rebuilt, faults`.
-
-Every own check passes on L12 and T13: flat timing in both modes at SS and
-FF, the clock reports of both levels, the Gray bus report, the floorplan
-checks, the scan shift simulations of both levels (5 and 23 chains) and the
-four-state reset simulation. `signoff/pending` is empty.
+Every own check passed in R1: flat timing in both modes at SS and FF, the
+clock reports of both levels, the Gray bus report, the floorplan checks,
+the scan shift simulations of both levels (5 and 23 chains) and the
+four-state reset simulation. `make handoff` built every view from R1.
+`signoff/pending` is empty.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -93,17 +94,24 @@ Closed:
   adds any cell, and again after a second route; in L12 and T13 it changed
   no cell, so both kept their first route.
 - Hand-off: `make handoff` built every view, netlist, SPEF, GDS, constraint
-  file and report from the final databases of L12 and T13, with its
-  manifest. The corner pass now writes an exception that `write_sdc` merged
+  file and report from the final databases of R1 in its clean checkout,
+  with its manifest at commit 122ef9e. The corner pass now writes an exception that `write_sdc` merged
   from two reasoned ones (the reset pins' and `align_ref`'s hold false
   paths) as its two parts, each under its reason.
 
 Open:
 
-- The design has not been through one `make signoff` from a clean
-  checkout, so release 1.0 has not been tagged. That run, then
-  `signoff run --release` at both levels on it, is what remains for the
-  release.
+- After a lane restart, every lane with a nonzero deskew setting drops one
+  word and then repeats one (seen in the reset_lane run). The deskew
+  controller's tracking enable rises on the same edge as the new target,
+  one cycle before the wanted settings follow it, so for that cycle each
+  lane is stepped toward the settings computed without the restarted lane.
+  Both steps are counted in the step counters and the bench accepts them.
+  Deriving the wanted settings on the tracking edge would remove the pair.
+  That is an RTL change after release 1.0 and has not been made.
+- A lane clock that loses three or more pulses in a row, which the clock
+  specification does not allow, made lane 0 lose words without raising
+  OVERFLOW in one probe of the bench. This was not examined further.
 - The ECO stage's timing repair crashes (signal 11 in the resizer) whenever
   it has a setup move to make on a routed lane (run L10); its threshold
   swaps run. A marker that the router itself reports still sends the block
@@ -140,6 +148,25 @@ Open:
   and the observation buffer's read enable (`rtl/elastic_buffer.sv:108`).
   The lists are in `build/signoff/NAME/mutants/mutants.csv` of runs L12
   and T13.
+
+Release notes
+-------------
+
+Release 1.0 is commit 122ef9e, tagged `v1.0`. Run R1 built it from a clean
+checkout with `make signoff` and then ran `signoff run --release` at both
+levels, with these verdicts:
+
+- `SIGNOFF PASS pmod_lane: 28 passed; not applicable: frozen, macros,
+  antenna, rebuilt, levels, faults`
+- `SIGNOFF PASS pmod: 30 passed; not applicable: frozen, antenna, rebuilt,
+  faults`
+
+Every own check passed, and `make handoff` built the hand-off views, SPEF,
+GDS, constraints and reports listed in
+[doc/integration.rst](doc/integration.rst). What stays open is the list
+above: the deskew step pair after a lane restart, the ECO stage's resizer
+crash, the marker alignment resolution, the surviving mutants that no port
+shows, the planned sizes and the SRAM clock advance.
 
 RTL freeze
 ----------
