@@ -1060,8 +1060,9 @@ stream of code words at its slice with the model. The runs are selected with
        enabled on every drifting lane, every word once apart from counted
        steps, flags clear
    * - amppm_sweep
-     - every AM-PM entry at +1 degree, constant-amplitude phase sweep over
-       all quadrants, against floating point
+     - AM-PM entries at -12 degrees on lane 0 and +1 degree on the others,
+       constant-amplitude phase sweep over all quadrants, against floating
+       point. Two points of lane 0 end with a trimmed cosine just below -256
    * - marker_window
      - a step request forced inside the marker window
 

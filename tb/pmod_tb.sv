@@ -272,6 +272,7 @@ module pmod_tb;
   int      collision_stale = 0;
   bit      sweep_check = 0;
   real     sweep_tolerance = 0.23;        // degrees, worst code word phase error of the datapath
+  real     sweep_degrees [LANES] = '{-12.0, 1.0, 1.0, 1.0};   // AM-PM angle of the sweep tables
   real     sweep_worst = 0.0;
 
   // On the collision lane a word may come from the old table, from the new one
@@ -318,7 +319,7 @@ module pmod_tb;
     logic [23:0] sample;
     real error;
     sample = samples[index % LENGTH][24 * lane +: 24];
-    error = word_degrees(word) - 1.0
+    error = word_degrees(word) - sweep_degrees[lane]
           - $atan2(real'($signed(sample[23:12])), real'($signed(sample[11:0]))) * 180.0 / 3.14159265358979;
     while (error > 180.0)
       error -= 360.0;
@@ -329,7 +330,8 @@ module pmod_tb;
     if (error > sweep_worst)
       sweep_worst = error;
     if (error > sweep_tolerance)
-      fail($sformatf("lane %0d sample %0d: phase off by %0.3f degrees after +1 degree AM-PM", lane, index, error));
+      fail($sformatf("lane %0d sample %0d: phase off by %0.3f degrees after %0.1f degree AM-PM", lane, index, error,
+                     sweep_degrees[lane]));
   endfunction
 
   function automatic void note_anomaly(input int lane, input realtime launched);

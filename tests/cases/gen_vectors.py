@@ -248,7 +248,13 @@ def collision_set():
 
 
 # AM-PM SWEEP SET
+# Lane 0 takes -12 degrees, beyond the first two trim angles together, so that
+# its first trim stage turns clockwise three times. Two of its points are moved
+# to where the trimmed cosine ends just below -256, a weight of 8 whose sign
+# still sets the quadrant.
 SWEEP_STEPS = 64
+SWEEP_DEGREES = (-12.0, 1.0, 1.0, 1.0)
+SWEEP_MOVED = {18: 100.125, 50: 280.125}
 
 
 def output_degrees(code):
@@ -260,21 +266,25 @@ def output_degrees(code):
 
 def sweep_set():
     lin = [0] * 1024
-    am = [(dp.degrees_to_angle(1.0) & 0xFFFF) << 16] * 256
     streams, codes, loads = [], [], []
     worst = 0.0
     for lane in range(LANES):
+        am = [(dp.degrees_to_angle(SWEEP_DEGREES[lane]) & 0xFFFF) << 16] * 256
         radius = (1900, 1300, 700, 2000)[lane]
-        points = [polar(radius, 360.0 * (step + lane / 4.0) / SWEEP_STEPS) for step in range(SWEEP_STEPS)]
+        phases = [360.0 * (step + lane / 4.0) / SWEEP_STEPS for step in range(SWEEP_STEPS)]
+        if lane == 0:
+            for step, phase in SWEEP_MOVED.items():
+                phases[step] = phase
+        points = [polar(radius, phase) for phase in phases]
         samples = [points[n % SWEEP_STEPS] for n in range(LENGTH)]
         lane_codes = codes_of(samples, lin, am)
         for (i, q), code in zip(points, lane_codes):
-            error = (output_degrees(code) - math.degrees(math.atan2(q, i)) - 1.0 + 180.0) % 360.0 - 180.0
+            error = (output_degrees(code) - math.degrees(math.atan2(q, i)) - SWEEP_DEGREES[lane] + 180.0) % 360.0 - 180.0
             worst = max(worst, abs(error))
         streams.append(samples)
         codes.append(lane_codes)
         # Only the AM words around the sweep's amplitude are written, each with
-        # +1 degree. Writing all 1,024 would make this run six times longer.
+        # the lane's angle. Writing all 1,024 would make this run six times longer.
         loads += load_list(lane, points, lin, am, am_margin=2)
     if worst > SWEEP_TOLERANCE:
         raise SystemExit(f"model phase error {worst:.3f} degrees exceeds {SWEEP_TOLERANCE}")
