@@ -1041,7 +1041,9 @@ stream of code words at its slice with the model. The runs are selected with
    * - reset_lane
      - each ``lane_rst_nK`` alone in mid-traffic, including resets of one and
        two cycles. STATUS ALIGNED is 0 during a long reset and returns after
-       each restart
+       each restart. Lane 0 is also reset for one edge as it comes up, and
+       restarted with ``SLICE_DELAY`` at 20 and no data word, when its bins
+       must stay empty
    * - reset_apb
      - ``presetn`` alone with an access in flight, then an access in the
        first accepted cycle
@@ -1049,7 +1051,10 @@ stream of code words at its slice with the model. The runs are selected with
      - a linearization commit in mid-traffic, its neighbours, the lookups of
        codes 4 to 7 and one collision per commit
    * - capture
-     - double buffering, with a release before and after a copy ends
+     - double buffering, with a release before and after a copy ends. A frame
+       with 9 valid samples in every 16 cycles counts that share on every
+       lane, and one across an overflow and underflow of lane 0 counts fewer
+       than its length there
    * - apb_errors
      - every error case of the interface note
    * - boundary_park

@@ -216,9 +216,12 @@ module pmod_tb;
   longint pin_sample = -1;       // index on the pins, -1 while dfe_valid is low
   bit     traffic = 0;
   int     gap_percent = 0;
+  logic [15:0] valid_pattern = 16'hFFFF;  // cycles of every sixteen that may carry a sample
+  int     pattern_slot = 0;
 
   always @(posedge core_clk) begin
-    if (traffic && ($urandom_range(0, 99) >= gap_percent)) begin
+    pattern_slot <= (pattern_slot + 1) % 16;
+    if (traffic && ($urandom_range(0, 99) >= gap_percent) && valid_pattern[pattern_slot]) begin
       dfe_valid <= 1'b1;
       dfe_data <= samples[next_sample % LENGTH];
       pin_sample <= next_sample;
@@ -1136,6 +1139,7 @@ module pmod_tb;
     int holds [8] = '{1, 2, 60, 7, 1, 2, 17, 3};
     longint fall;
     longint rise;
+    longint sum;
     logic [31:0] data;
     int k;
     random_phases(0.0);
@@ -1181,6 +1185,65 @@ module pmod_tb;
       wait_aligned(1500);
       wait_core(100);
     end
+
+    // Lane 0 is reset again for one edge just as its side raises up. The
+    // core side, which may have missed that flag, must fall back from WAIT.
+    // First holds of 40 to 43 edges bring that flag to the core side at
+    // different points of its wait.
+    for (int n = 0; n < 4; n++) begin
+      no_idle[0] = 0;
+      @(negedge lane_clk[0]);
+      fall = edge_count[0];
+      lane_rst_n[0] = 0;
+      data_from[0] = fall + 1;
+      data_until[0] = fall + 3;
+      idle_from[0] = fall + 3;
+      idle_until[0] = fall + 1_000_000;
+      arm_restart(0, next_sample + 1_000_000);
+      do
+        @(negedge lane_clk[0]);
+      while (edge_count[0] < fall + 40 + n);
+      lane_rst_n[0] = 1;
+      rise = edge_count[0];
+      do
+        @(negedge lane_clk[0]);
+      while (edge_count[0] < rise + 4);
+      lane_rst_n[0] = 0;
+      @(negedge lane_clk[0]);
+      lane_rst_n[0] = 1;
+      rise = edge_count[0];
+      idle_until[0] = rise + 3;
+      resync_min[0] = next_sample - 30;
+      while (edge_count[0] < rise + 65)
+        @(negedge lane_clk[0]);
+      if (resync_armed[0] || resync_edge[0] > rise + 64)
+        fail($sformatf("lane 0: no data within 64 edges of a reset taken as it came up after %0d edges", 40 + n));
+      no_idle[0] = 1;
+      wait_aligned(1500);
+      wait_core(100);
+    end
+
+    // With SLICE_DELAY at 20, the first observations after a restart pair
+    // with words launched before it. No data word is sent after the reset,
+    // so a frame over the restart must leave lane 0's bins empty.
+    write_reg(LANE_CONFIG, 32'd20);
+    wait_core(100);
+    sustain(0);
+    traffic = 0;
+    @(negedge lane_clk[0]);
+    fall = edge_count[0];
+    lane_rst_n[0] = 0;
+    arm_restart(0, next_sample + 1_000_000);
+    write_reg(FRAME_LENGTH, 256);
+    write_reg(COMMAND, CMD_FRAME_START);
+    do
+      @(negedge lane_clk[0]);
+    while (edge_count[0] < fall + 60);
+    lane_rst_n[0] = 1;
+    wait_frame();
+    count_sum(0, sum);
+    if (sum != 0)
+      fail($sformatf("lane 0: %0d observations counted over a restart with no data word", sum));
 
     check_flags();
     check_steps(0, 0);
@@ -1361,7 +1424,17 @@ module pmod_tb;
     end
   endtask
 
+  task automatic count_sum(input int lane, output longint sum);
+    logic [31:0] data;
+    sum = 0;
+    for (int bin = 0; bin < BINS; bin++) begin
+      read_reg(CAPTURE + 16'(8 * (BINS * lane + bin)), data);
+      sum += data[23:0];
+    end
+  endtask
+
   task automatic run_capture();
+    longint sum;
     random_phases(0.0);
     bring_up("base", 0, 64);
     apb_timed = 1;
@@ -1406,6 +1479,44 @@ module pmod_tb;
     expect_state(0, 0, 1, 0);
     write_reg(COMMAND, CMD_CAPTURE_RELEASE);
     expect_state(0, 0, 1, 0);
+
+    // nine valid samples in every sixteen cycles
+    sustain(0);
+    valid_pattern = 16'h01FF;
+    write_reg(FRAME_LENGTH, 1024);
+    wait_core(150);
+    write_reg(COMMAND, CMD_FRAME_START);
+    wait_frame();
+    expect_state(0, 1, 0, 0);
+    for (int k = 0; k < LANES; k++) begin
+      count_sum(k, sum);
+      if (sum != 1024 * 9 / 16)
+        fail($sformatf("lane %0d: counts sum to %0d with 9 valid samples in 16, expected %0d", k, sum, 1024 * 9 / 16));
+    end
+    valid_pattern = 16'hFFFF;
+
+    // Lane 0 falls eight cycles behind in steps of two. Its code buffer
+    // overflows first and loses words, then its observation buffer runs
+    // empty, and a read that finds it empty gives the bins nothing.
+    write_reg(COMMAND, CMD_CAPTURE_RELEASE);
+    wait_core(150);
+    write_reg(COMMAND, CMD_FRAME_START);
+    wait_core(200);
+    for (int n = 0; n < 4; n++) begin
+      arm_restart(0, next_index[0]);
+      lane_offset_ps[0] += 2.0 * period_ns * 1000.0;
+      wait_core(150);
+    end
+    resync_armed[0] = 0;
+    wait_frame();
+    expect_reg(STATUS, 32'h0000_0FF0, 32'h0000_0110);
+    for (int k = 0; k < LANES; k++) begin
+      count_sum(k, sum);
+      if (k == 0 ? sum >= 1024 : sum != 1024)
+        fail($sformatf("lane %0d: counts sum to %0d in a frame of 1024 cycles%s", k, sum,
+                       k == 0 ? " across an underflow" : ""));
+    end
+    write_reg(COMMAND, CMD_STATUS_CLEAR);
 
     check_flags();
     check_steps(1, 0);
