@@ -1033,6 +1033,7 @@ module pmod_tb;
     logic [31:0] rdata;
     bit error;
     int hold;
+    int marker_lead;
     random_phases(0.0);
     release_resets("base");
     load_tables();
@@ -1047,6 +1048,7 @@ module pmod_tb;
     traffic = 1;
     wait_data();
 
+    marker_lead = 3;
     for (int n = 0; n < 16; n++) begin
       hold = 20 + n;                       // every hold length modulo 16
       sustain(1);
@@ -1064,6 +1066,24 @@ module pmod_tb;
           end
         join_none
         @(posedge pclk);
+      end
+
+      // A marker still in the core pipeline when the reset acts is lost on
+      // every lane, so it is not counted. The pin falls 3 to 10 core edges
+      // after the setup phase of its write, which sweeps the marker over the
+      // first lane stages.
+      if (n >= 6 && n % 4 != 1) begin
+        inflight = 1;
+        fork
+          begin
+            apb_access(1, COMMAND, CMD_MARKER, 4'hF, rdata, error);
+            inflight = 0;
+          end
+        join_none
+        wait (apb_psel);
+        @(posedge pclk);
+        wait_core(marker_lead);
+        marker_lead++;
       end
 
       @(negedge core_clk);
@@ -1136,11 +1156,25 @@ module pmod_tb;
     longint rise;
     logic [31:0] data;
     int k;
+    int setting [LANES];
+    int shown [LANES];
     random_phases(0.0);
     bring_up("base", 1, 4);
     wait_data();
     sustain(1);
     wait_core(300);
+
+    // Lane 3 loses two edges, so that the first restarts of the other lanes
+    // meet a deskew of about two. ALIGNED stays 1 until its new lateness has
+    // held, hence the wait ahead of it.
+    lane_offset_ps[3] += 2.0 * period_ns * 1000.0;
+    wait_core(300);
+    wait_aligned(2000);
+    for (int lane = 0; lane < LANES; lane++) begin
+      read_reg(LANE_STATUS + 4 * lane, data);
+      setting[lane] = data[10:8];
+      shown[lane] = repeats[lane] - drops[lane];
+    end
 
     for (int n = 0; n < 8; n++) begin
       k = lanes[n];
@@ -1178,6 +1212,15 @@ module pmod_tb;
       expect_reg(STATUS, 32'h0000_000F, 32'h0000_000F);
       wait_aligned(1500);
       wait_core(100);
+    end
+
+    // A restarted stream resumes at the setting in use, so every later
+    // setting change is one repeat or drop at the slice.
+    for (int lane = 0; lane < LANES; lane++) begin
+      read_reg(LANE_STATUS + 4 * lane, data);
+      if (repeats[lane] - drops[lane] - shown[lane] != int'(data[10:8]) - setting[lane])
+        fail($sformatf("lane %0d: deskew moved from %0d to %0d, but the slice shows %0d more repeats than drops",
+                       lane, setting[lane], data[10:8], repeats[lane] - drops[lane] - shown[lane]));
     end
 
     check_flags();
@@ -1540,6 +1583,10 @@ module pmod_tb;
     real mean;
     real expected_mean;
     int ramp;
+    real period_ps;
+    real relative;
+    logic [4:0] lateness;
+    int steps;
     random_phases(0.0);
     bring_up("base", 1, 8);
     $readmemh("tests/cases/base_bins.hex", expected_bins);
@@ -1582,6 +1629,39 @@ module pmod_tb;
       if (sum != LENGTH)
         fail($sformatf("lane %0d: bin counts sum to %0d, frame length %0d", k, sum, LENGTH));
     end
+
+    // Lane 3 is parked 100 ps after lane 1's falling edge and then crosses
+    // it for 111 core cycles. Its lateness reads one lower for five or six
+    // filtered readings, fewer than TRACK_HOLD, so nothing may move.
+    period_ps = period_ns * 1000.0;
+    relative = lane_offset_ps[3] - lane_offset_ps[1] - lane_duty[1] * period_ps - 100.0;
+    relative -= period_ps * $floor(relative / period_ps);
+    lane_offset_ps[3] += period_ps - relative;
+    wait_core(400);
+    wait_aligned(2000);
+    steps = 0;
+    for (int k = 0; k < LANES; k++) begin
+      read_reg(LANE_STATUS + 4 * k, low);
+      steps += low[31:16];
+      if (k == 3)
+        lateness = low[4:0];
+    end
+
+    lane_offset_ps[3] -= 200.0;
+    wait_core(111);
+    lane_offset_ps[3] += 200.0;
+    for (int n = 0; n < 4; n++) begin
+      read_reg(LANE_STATUS + 12, low);
+      if (low[4:0] != lateness)
+        fail($sformatf("lane 3: lateness %0d accepted after a shorter change than TRACK_HOLD, %0d before", low[4:0], lateness));
+    end
+    wait_core(200);
+    for (int k = 0; k < LANES; k++) begin
+      read_reg(LANE_STATUS + 4 * k, low);
+      steps -= low[31:16];
+    end
+    if (steps != 0)
+      fail($sformatf("%0d steps after a lateness change shorter than TRACK_HOLD", -steps));
 
     check_flags();
     check_steps(0, 0);
