@@ -1037,11 +1037,14 @@ stream of code words at its slice with the model. The runs are selected with
      - ``core_rst_n`` alone in mid-traffic, with a different deskew on every
        lane at the first reset, then an access in the first accepted cycle.
        The run ends with a frame started by the first access after a reset
-       with no traffic, whose bins must all stay empty
+       with no traffic, whose bins must all stay empty. Eight resets fall 3 to
+       10 core edges after a MARKER write, and that marker must reach no slice
    * - reset_lane
      - each ``lane_rst_nK`` alone in mid-traffic, including resets of one and
        two cycles. STATUS ALIGNED is 0 during a long reset and returns after
-       each restart. Lane 0 is also reset for one edge as it comes up, and
+       each restart. With a deskew of about two before the restarts, every
+       later setting change shows as exactly one repeat or drop at the slice.
+       Lane 0 is also reset for one edge as it comes up, and
        restarted with ``SLICE_DELAY`` at 20 and no data word, when its bins
        must stay empty
    * - reset_apb
@@ -1063,7 +1066,9 @@ stream of code words at its slice with the model. The runs are selected with
    * - drift_ramp
      - one lane drifting three periods late and two others three early, bins
        enabled on every drifting lane, every word once apart from counted
-       steps, flags clear
+       steps, flags clear. Then lane 3 crosses lane 1's falling edge for fewer
+       filtered readings than TRACK_HOLD, and its lateness and every
+       STEP_COUNT must stay put
    * - amppm_sweep
      - AM-PM entries at -12 degrees on lane 0 and +1 degree on the others,
        constant-amplitude phase sweep over all quadrants, against floating

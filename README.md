@@ -70,7 +70,7 @@ four-state reset simulation. `make handoff` built every view from R1.
 | Lane placed instances | about 22,000 | 35,279 (the plan's derivation: about 37,000) | L12 |
 | Top placed instances | about 13,000 | 9,112 | T13 |
 | Marker spread at the slices | the smallest spread the lane phases allow plus 838 ps at SS (doc/plan.rst) | 81 markers over 27 seeds within it, least margin 359 ps | [runs/marker_alignment.txt](runs/marker_alignment.txt) |
-| Mutants | 26 of 30 and 14 of 20 | top 29 of 30, control 15 of 20; lane 26 of 30, control 15 of 20 | signoff mutants (L12, T13) |
+| Mutants | 26 of 30 and 14 of 20 | top 29 of 30, control 19 of 20; lane 29 of 30, control 19 of 20 (release 1.0: top 29 and 15, lane 26 and 15) | signoff mutants on the bench of M1 |
 | Line and branch coverage | 90% each | top 98.9% of lines, 97.8% of branches; lane 99.2%, 98.8% | signoff coverage (L12, T13) |
 
 Closed:
@@ -124,30 +124,34 @@ Open:
   phase measurement needs a delay line, and a line that covers a period at
   FF exceeds the 941 ps crossing bound at SS. It also needs a 45 to 55%
   lane clock duty cycle, which the requirements do not state.
-- The APB bridge's acknowledge-compare mutant survives. It only delays the
-  fall of the acknowledge by a core cycle, which the pclk side samples 5 ns
-  after the request drops, so no port shows it at the specified clocks (the
-  interface note, APB responses). The apb_errors, capture and reset_apb runs
-  hold every access to its exact completion edge.
 - The lane holds 35,279 placed instances against the first plan's 22,000;
   doc/plan.rst derives the corrected size (about 33,000 synthesized cells
   at 32 bins). The top holds 9,112 against about 13,000.
 - The SRAM clock pins arrive with the top registers rather than 60 ps ahead
   (339.9 to 412.5 ps at SS in T13), and hold buffers cover their 50 ps input
   hold. Two buffers from a higher tree net came no nearer (the run record).
-- Surviving mutants beside the APB one, within the bars but without a test
-  that catches them yet: in the top's control draw, the deskew busy flag
-  (`rtl/deskew.sv:35`), the deskew controller's hold counter
-  (`rtl/deskew_control.sv:121`, `:123`) and reload flag (`:229`), and the
-  lateness synchronizer's reset into the marker delay
-  (`rtl/lane_datapath.sv:99`); in the lane, the tag delay's read index and
-  fill count (`rtl/tag_delay.sv:50`, `:37`, `:34`), the table correction's
-  valid and marker delays (`rtl/table_correct.sv:52`, `:53`), the sector
-  decoder (`rtl/sector_decoder.sv:28`), the phase trim's residual
-  (`rtl/phase_trim.sv:148`), the restart control (`rtl/restart_control.sv:64`)
-  and the observation buffer's read enable (`rtl/elastic_buffer.sv:108`).
-  The lists are in `build/signoff/NAME/mutants/mutants.csv` of runs L12
-  and T13.
+- Four mutants survive within the bars (run M1). We found no operation
+  within the specification under which a port shows them, for the reasons
+  below, so no test of the bench can catch them.
+
+  - APB acknowledge compare (`rtl/apb_bridge.sv:123`): the bridge's
+    acknowledge falls one core cycle later once the request is gone, which
+    is still before the next pclk edge, the first to sample it. A probe of
+    40 random runs with about 2,000 accesses each and random resets of both
+    kinds, outside the bench, gave the same APB outputs on every pclk edge.
+  - Deskew busy flag held through a core reset (`rtl/deskew.sv:35`): the
+    controller's three-cycle load guard alone then spaces the loads, and a
+    lane takes a setting within four core edges, so every step is still one
+    repeat or drop. Only the spacing of back-to-back steps on lane 1 and the
+    time to ALIGNED change, for which the specification gives no cycle count.
+  - The table lookup's valid flag at stage 21 without its reset
+    (`rtl/table_correct.sv:52`): the flag leaves the pipeline within five
+    core cycles of the reset's release, while the restart handshake holds
+    the core side stopped for at least nine, so no word is written.
+  - The tag delay's fill count without its reset (`rtl/tag_delay.sv:34`):
+    the count also clears while the lane side is stopped, which it is from
+    the first reset edge, so it differs for one edge in which nothing is
+    written to the observation buffer.
 
 Release notes
 -------------
@@ -166,7 +170,10 @@ GDS, constraints and reports listed in
 [doc/integration.rst](doc/integration.rst). What stays open is the list
 above: the deskew step pair after a lane restart, the ECO stage's resizer
 crash, the marker alignment resolution, the surviving mutants that no port
-shows, the planned sizes and the SRAM clock advance.
+shows, the planned sizes and the SRAM clock advance. At the release, 15
+mutants survived within the bars. The checks added to the bench after it
+(run M1) catch ten of them, and sign-off's proof now shows that one more
+(the marker delay's reset in `rtl/table_correct.sv:53`) changes no output.
 
 RTL freeze
 ----------
