@@ -92,5 +92,7 @@ change after release 1.0.
 
 The M1 bench also passes on R1's synthesized and final netlists at both
 levels (``signoff run --only gatesim``: 24 of 24 items each). The rest of
-sign-off was not run again, because the bench does not enter any other
-check.
+sign-off was not run again. Of its other checks only power reads the bench,
+through the workload run's activity. The workload's stimulus is unchanged
+(the DFE driver's new valid pattern is all ones outside capture), and it
+still reports 6,000 cycles at 4.0002 codes per cycle.
