@@ -206,6 +206,24 @@ set_case_analysis 0 [get_ports {scan_en test_mode}]
 # extracted wires and with small margins, since a new or resized cell
 # reroutes the whole block and the new wires move slack by a few
 # picoseconds.
+
+# The resizer updates the global routes of every net that it touches, and
+# on a database read from disk, which holds none, it crashes (signal 11 in
+# GlobalRouter::addDirtyNet). So the block is routed globally in this session
+# before any repair, and the extracted wires are read again over the estimates.
+set setup_due [expr {[sta::worst_slack_cmd max] < $::env(ECO_SETUP_MARGIN_PS) * 1e-12}]
+unset_case_analysis [get_ports {scan_en test_mode}]
+set hold_due [expr {[sta::worst_slack_cmd min] < $::env(ECO_HOLD_MARGIN_PS) * 1e-12}]
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+if {$setup_due || $hold_due} {
+  set_global_routing_layer_adjustment $::env(MIN_LAYER)-$::env(MAX_LAYER) 0.25
+  global_route -congestion_iterations 50
+  estimate_parasitics -global_routing
+  foreach scene [sta::scenes] {
+    read_spef -corner $scene [file join $out 5_3_eco_named.spef]
+  }
+}
+
 unset_dont_use {*_ASAP7_75t_SL}
 repair_timing -setup -skip_pin_swap -setup_margin $::env(ECO_SETUP_MARGIN_PS)
 set_dont_use {*_ASAP7_75t_SL}

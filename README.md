@@ -112,10 +112,14 @@ Open:
 - A lane clock that loses three or more pulses in a row, which the clock
   specification does not allow, made lane 0 lose words without raising
   OVERFLOW in one probe of the bench. This was not examined further.
-- The ECO stage's timing repair crashes (signal 11 in the resizer) whenever
-  it has a setup move to make on a routed lane (run L10); its threshold
-  swaps run. A marker that the router itself reports still sends the block
-  through a second route; nets that sign-off alone faults can be named in
+- The ECO stage's timing repair crashed (signal 11 in the resizer) whenever
+  it had a move to make on a routed lane (run L10). Run E1 found the cause,
+  a router with no global routes in the session, and the stage now routes
+  the block globally before a repair. On R1's routed lane with a 20 ps
+  setup margin the repair then resized 18 instances. That path has not been
+  through `make signoff`, and a repair of hold alone was not exercised. A
+  marker that the router itself reports still sends the block through a
+  second route; nets that sign-off alone faults can be named in
   `flow/reroute_lane.txt` or `flow/reroute_top.txt` and are routed again
   alone.
 - Marker alignment: markers are within T - G + 838 ps at SS (G the largest
@@ -169,7 +173,7 @@ Every own check passed, and `make handoff` built the hand-off views, SPEF,
 GDS, constraints and reports listed in
 [doc/integration.rst](doc/integration.rst). What stays open is the list
 above: the deskew step pair after a lane restart, the ECO stage's resizer
-crash, the marker alignment resolution, the surviving mutants that no port
+crash (found and worked round after the release, run E1), the marker alignment resolution, the surviving mutants that no port
 shows, the planned sizes and the SRAM clock advance. At the release, 15
 mutants survived within the bars. The checks added to the bench after it
 (run M1) catch ten of them, and sign-off's proof now shows that one more
