@@ -48,8 +48,18 @@ Attempts
 The ECO stage now routes the block globally and reads the extracted wires
 again before the repair, and only when a setup or hold miss against its
 margins is due, so a block with nothing to repair (as in R1) takes the same
-steps as before. The run with the committed script resized the same 18
-instances and went on to the second route.
+steps as before. The run with the committed script, at eight threads, resized the same 18
+instances, and the stage then routed the block again (74 changed nets).
+The second detailed route ended with 0 violations after 42 minutes, and the
+swaps on its extracted wires found nothing to change::
+
+    [INFO DRT-0199]   Number of violations = 0.
+    eco: 0 threshold swaps for slew, 0 pins over their limit
+    eco: 0 threshold swaps for max paths
+    eco: 0 threshold swaps for min paths
+
+That database was not put through sign-off, since its only purpose was to
+exercise the repair path.
 
 Not checked
 -----------

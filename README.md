@@ -116,8 +116,8 @@ Open:
   it had a move to make on a routed lane (run L10). Run E1 found the cause,
   a router with no global routes in the session, and the stage now routes
   the block globally before a repair. On R1's routed lane with a 20 ps
-  setup margin the repair then resized 18 instances. That path has not been
-  through `make signoff`, and a repair of hold alone was not exercised. A
+  setup margin the repair then resized 18 instances and the second route
+  ended with 0 violations. That path has not been through sign-off, and a repair of hold alone was not exercised. A
   marker that the router itself reports still sends the block through a
   second route; nets that sign-off alone faults can be named in
   `flow/reroute_lane.txt` or `flow/reroute_top.txt` and are routed again
