@@ -769,7 +769,11 @@ return to the first after TRACK_HOLD readings. That is two steps in
 opposite directions, each counted.
 
 A restarted lane takes its reload before any manual load that waits for it,
-and the manual load then follows as a load of its own.
+and the manual load then follows as a load of its own once the reload has
+crossed. It can land before the first word of the restarted stream is
+read, and the stream then starts at the manual setting. Landing later, it
+changes the delay of the running stream by the difference of the two
+settings, as any manual load does.
 
 ``lane_rst_nK`` alone
 ~~~~~~~~~~~~~~~~~~~~~

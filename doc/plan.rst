@@ -1101,9 +1101,11 @@ stream of code words at its slice with the model. The runs are selected with
        Over each restart, every other lane shows no repeat followed by a drop
        or the reverse, and its repeats and drops match the change of its
        LANE_STATUS DESKEW in sign and size. Lane 0 is also reset for one
-       edge as it comes up, and
-       restarted with ``SLICE_DELAY`` at 20 and no data word, when its bins
-       must stay empty
+       edge as it comes up. A manual load written into lane 2 during its
+       reset, one below its setting of 5, must wait for the restart and
+       leave the slice with no change or one drop. Lane 0 is last restarted
+       with ``SLICE_DELAY`` at 20 and no data word, when its bins must stay
+       empty
    * - reset_apb
      - ``presetn`` alone with an access in flight, then an access in the
        first accepted cycle

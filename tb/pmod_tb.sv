@@ -253,6 +253,7 @@ module pmod_tb;
   int      data_words [LANES] = '{0, 0, 0, 0};
   int      repeats [LANES] = '{0, 0, 0, 0};
   int      drops [LANES] = '{0, 0, 0, 0};
+  int      manual_words [LANES] = '{0, 0, 0, 0};  // repeats and drops from manual loads, which are not counted
   int      resyncs [LANES] = '{0, 0, 0, 0};
   realtime watch_from = 1.0e12;
   realtime watched_anomaly [LANES] = '{0.0, 0.0, 0.0, 0.0};  // first repeat or drop after watch_from
@@ -693,7 +694,7 @@ module pmod_tb;
     logic [31:0] data;
     for (int k = 0; k < LANES; k++) begin
       read_reg(LANE_STATUS + 4 * k, data);
-      if (repeats[k] + drops[k] > data[31:16])
+      if (repeats[k] + drops[k] > data[31:16] + manual_words[k])
         fail($sformatf("lane %0d: %0d repeats and %0d drops but %0d counted steps", k, repeats[k], drops[k], data[31:16]));
       if (exact_limit && data[31:16] > limit)
         fail($sformatf("lane %0d: %0d counted steps, at most %0d allowed", k, data[31:16], limit));
@@ -1308,6 +1309,70 @@ module pmod_tb;
       wait_aligned(1500);
       wait_core(100);
     end
+
+    // A manual load written while lane 2 is in reset waits for its restart
+    // and follows the reload. The restarted stream starts at the reloaded
+    // setting or, when the manual load lands before its first word, at the
+    // manual one, so the slice shows no change or one drop. Lane 2 first
+    // takes a setting of 5 between two bursts of traffic, so that a stream
+    // started at the cleared setting shows as a jump.
+    write_reg(CONTROL, 32'd0);
+    sustain(0);
+    traffic = 0;
+    wait_core(120);
+    old_setting[2] = 5;
+    write_reg(LANE_CONFIG + 8, {21'd0, 3'(old_setting[2]), 2'd0, 6'(SLICE_LATENCY)});
+    wait_core(40);
+    expect_reg(LANE_STATUS + 8, 32'h0000_0700, 32'(old_setting[2]) << 8);
+    traffic = 1;
+    wait_core(120);
+    sustain(1);
+    new_setting = old_setting[2] - 1;
+    no_idle[2] = 0;
+    @(negedge lane_clk[2]);
+    repeats_from[2] = repeats[2];
+    drops_from[2] = drops[2];
+    fall = edge_count[2];
+    lane_rst_n[2] = 0;
+    data_from[2] = fall + 1;
+    data_until[2] = fall + 3;
+    idle_from[2] = fall + 3;
+    idle_until[2] = fall + 200 + 3;
+    arm_restart(2, next_sample + 1_000_000);
+    wait_core(20);
+    write_reg(LANE_CONFIG + 8, {21'd0, 3'(new_setting), 2'd0, 6'(SLICE_LATENCY)});
+    read_reg(STATUS, data);
+    if (data[2])
+      fail("lane 2 still running after the manual load was written during its reset");
+    read_reg(LANE_STATUS + 8, data);
+    if (data[10:8] != 3'(old_setting[2]))
+      fail($sformatf("lane 2: deskew %0d loaded during its reset", data[10:8]));
+    do
+      @(negedge lane_clk[2]);
+    while (edge_count[2] < fall + 200);
+    lane_rst_n[2] = 1;
+    rise = edge_count[2];
+    resync_min[2] = next_sample - 30;
+    while (edge_count[2] < rise + 60)
+      @(negedge lane_clk[2]);
+    if (resync_armed[2])
+      fail("lane 2: no data 60 edges after its reset with a manual load waiting");
+    no_idle[2] = 1;
+    wait_core(100);
+    read_reg(LANE_STATUS + 8, data);
+    added_repeats = repeats[2] - repeats_from[2];
+    added_drops = drops[2] - drops_from[2];
+    $display("%s: manual load during the reset of lane 2, deskew %0d to %0d, now %0d, %0d repeats, %0d drops",
+             test_name, old_setting[2], new_setting, data[10:8], added_repeats, added_drops);
+    if (data[10:8] != 3'(new_setting))
+      fail($sformatf("lane 2: deskew %0d after the restart, %0d written", data[10:8], new_setting));
+    if (!(added_repeats == 0 && added_drops == 0)
+        && !(added_repeats - added_drops == new_setting - old_setting[2] && added_repeats + added_drops == 1))
+      fail($sformatf("lane 2: %0d repeats and %0d drops for a reload and a manual load of %0d to %0d",
+                     added_repeats, added_drops, old_setting[2], new_setting));
+    manual_words[2] += added_repeats + added_drops;
+    write_reg(CONTROL, 32'd1);
+    wait_aligned(1500);
 
     // With SLICE_DELAY at 20, the first observations after a restart pair
     // with words launched before it. No data word is sent after the reset,

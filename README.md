@@ -115,6 +115,11 @@ Closed:
 - After a lane restart the running lanes step only toward the setting
   formed with all four lanes valid, and never a step and its inverse
   (`reset_lane`, which fails on release 1.0's RTL).
+- A manual load written while a lane is in reset waits for the restart and
+  follows the reload (`reset_lane`, added after release 1.1: the top's
+  bench, mutants and coverage on it give the same figures as R2). In the
+  bench it always landed before the first word of the restarted stream, so
+  a manual load that lands later is stated and not exercised.
 - The top outline on the marker alignment RTL: 258.12 x 203.31 um, within
   the outline goal. The SRAMs stand on the core's south edge, the DFE
   registers sit in the table-port columns, and the channel under the lanes
@@ -146,8 +151,7 @@ Open:
 - After any restart every accepted lateness is taken again, so a running
   lane within e of lane 1's falling edge can come back at its other value
   and step back after TRACK_HOLD readings (stated in the interface note;
-  no run parks a lane there across a restart). The order of a restarted
-  lane's reload and a waiting manual load is stated but not tested.
+  no run parks a lane there across a restart).
 - A lane clock that loses three or more pulses in a row, which the clock
   specification does not allow, made lane 0 lose words without raising
   OVERFLOW in one probe of the bench. This was not examined further.
