@@ -346,7 +346,7 @@ sound.
        between two placements, and the lane is reproduced exactly on this
        machine. A lane that differs, as on the failing rebuild, is not
        covered
-     - ``make top-clock-target`` (runs T16, T17, R2)
+     - ``make top-clock-target`` (runs T16, T17, R2, R3)
    * - 2
      - chain length and region delays are set on estimated wires; T14 saw
        55 um nets at twice their estimate, and an error of 15 ps between far

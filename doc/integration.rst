@@ -3,16 +3,16 @@ PMOD integration notes
 
 PMOD is delivered as one hard block, ``pmod``, with four hardened copies of
 ``pmod_lane`` (``u_lane0`` to ``u_lane3``) along its north edge and ten SRAMs
-in a band south of them. Its die is 258.12 x 203.31 um (run R2), and each
-lane's die is 62.00 x 153.63 um (run R2). The DFE upsampler feeds it from the
+in a band south of them. Its die is 258.12 x 203.31 um (run R3), and each
+lane's die is 62.00 x 153.63 um (run R3). The DFE upsampler feeds it from the
 south, the four phase-interpolator slices sit over its north edge, and the
 APB master is to the west. Integration places ``pmod`` as a macro from its
 abstract and timing views, and can also time it flat from the netlists and
 SPEF of both levels.
 
 Each figure names the run that gave it. Release 1.1 (commit 7486640) was
-built from a clean checkout in run R2, whose figures are those of the
-release. Release 1.0 was run R1. The runs are recorded in `the run index <../runs/index.rst>`_.
+built from a clean checkout of that commit in run R3, whose figures are
+those of the release. Release 1.0 was run R1. The runs are recorded in `the run index <../runs/index.rst>`_.
 What is seen at the ports and registers is specified in
 `the interface note <interface.rst>`_, and the floorplan, clocking and power
 plan in `the plan <plan.rst>`_.
@@ -52,23 +52,23 @@ BUFx12 at the pin drives an H-tree of BUFx12 in the channel under the lanes
 to each lane's pin, and a chain of BUFx4 ahead of one branch buffer for each
 gap of the SRAM band, below which the register tree of that gap is built.
 The chain is sized so that the top registers arrive with the lane
-registers. In run R2 at SS the top registers arrived on average 383.9 ps
-after the pin edge (360.4 to 397.1 ps), the lane pins after 163.5 to
-178.0 ps, and the latest register of top and lanes after 431.0 ps. The
-skew over top and lane registers was 70.6 ps against the 100 ps limit and
+registers. In run R3 at SS the top registers arrived on average 383.8 ps
+after the pin edge (360.4 to 397.2 ps), the lane pins after 163.3 to
+177.8 ps, and the latest register of top and lanes after 430.8 ps. The
+skew over top and lane registers was 70.3 ps against the 100 ps limit and
 the flow's design target of 75 ps. Integration should treat the ``core_clk``
 pin as a sink with about 384 ps of insertion at SS. The hand-off
 constraints carry the latency of the final database at each corner (see
 Hand-off files).
 
 The SRAM clock pins hang on the top's register tree and arrive from 362.8 to
-428.9 ps at SS (run R2). This is inside PMOD and needs nothing from
+428.8 ps at SS (run R3). This is inside PMOD and needs nothing from
 integration.
 
 Each lane clock passes one BUFx12 in the strip above its lane and then the
 lane's own tree of two levels. In run L12 the lane tree had 137.9 ps of
 insertion and 15.4 ps of skew from the lane's pin, with the six falling-edge
-flops counted from their edge, and 165.8 ps from PMOD's pin in run R2. The
+flops counted from their edge, and 165.8 ps from PMOD's pin in run R3. The
 top clock report
 in the hand-off gives each lane clock's insertion from PMOD's pin. The slice
 interface budgets count from the ``lane_clkK`` pin and include this
@@ -197,7 +197,7 @@ the ``lane_clkK`` pin edge. The 24 code word flops of a lane share one clock
 leaf at its north edge, so a slice never sees fields of two words. In run L12
 their launch skew was 4.1 ps against the limit of 25 ps. Each code bit leaves
 through a port buffer in the lane and another at the top. The slice code
-outputs had +9.7 ps of setup slack at SS in run R2, and the alignment tag
+outputs had +9.7 ps of setup slack at SS in run R3, and the alignment tag
 between lanes +10.1 ps against its 250 ps bound. At FF each observation input needs about 50 ps
 of delay for hold against the 0 ps minimum (a plan estimate), and PMOD's own
 hold repair adds it.
@@ -208,7 +208,7 @@ DFE and APB
 The DFE budget of 380 ps and the APB budgets of 2.5 ns count from PMOD's own
 registers, not from its pins. In the hand-off constraints each of these
 budgets is a number that already includes the clock latency from the pin to
-that register at the file's corner. In run R2 that latency was about 384 ps
+that register at the file's corner. In run R3 that latency was about 384 ps
 at SS for ``core_clk``. The DFE launching flops should therefore be clocked
 together with PMOD's registers, about that much after PMOD's ``core_clk``
 pin. A DFE clock that arrives later shortens the 380 ps by the difference,
@@ -259,7 +259,7 @@ Grid
   the lanes' M6 pins and the SRAMs' M4 pins. Every via stack that ends on M7
   uses a cut pitch of 78 nm.
 
-The supplies are ``VDD`` and ``VSS``. In run R2 PMOD drew 143.9 mW with its
+The supplies are ``VDD`` and ``VSS``. In run R3 PMOD drew 143.9 mW with its
 lanes at TT on the workload, of which each lane drew 20.8 mW. The SRAMs are taken at
 3.0 mW per 256x64 and 2.0 mW per 256x32, both estimates.
 
@@ -270,7 +270,7 @@ The bumps stand in rows across the die that alternate between VDD and VSS,
 about 24 um apart. Each rail's bumps sit on its own M9 straps, 43.2 um apart
 along a row and out to both die edges, and a 16 um pad feeds its strap at
 five points. Both rails have a row across the SRAM band, where the current
-density is highest. Run R2's grid has 35 VDD bumps in five rows and 24 VSS
+density is highest. Run R3's grid has 35 VDD bumps in five rows and 24 VSS
 bumps in four. The sites come from the top's grid by ``make bump-sources``,
 which writes them into ``signoff/pmod.bumps.toml``, so they follow the
 closing run's outline.
@@ -297,12 +297,12 @@ bumps is not included.
      - 0.5%
      - 0.39%
      - 0.42%
-     - R2
+     - R3
    * - top, from the bumps
      - 2.5%
      - 2.17%
      - 2.20%
-     - R2
+     - R3
    * - both levels
      - 3%
      - 2.56%
@@ -313,8 +313,8 @@ Hand-off files
 --------------
 
 ``make handoff`` gathers the files below in ``build/handoff`` from the final
-databases (for release 1.1, those of run R2, built from a clean checkout of
-commit 816ee59, whose build inputs equal release 1.1's) and fails when any of them is missing or empty. ``MANIFEST.txt``
+databases (for release 1.1, those of run R3, built from a clean checkout of
+commit 7486640) and fails when any of them is missing or empty. ``MANIFEST.txt``
 lists every file with its size, sha256, level and the run that wrote it,
 under the git commit of the build (marked ``-dirty`` when the tree had
 uncommitted changes). A run's log is ``build/LEVEL/logs/RUN.log``.

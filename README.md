@@ -13,7 +13,7 @@ SRAMs, the calibration sequencer, the deskew controller and an APB4 slave.
 It is built on ASAP7 as a hierarchy: four hardened `pmod_lane` partitions
 under the `pmod` top.
 
-![Routed top (run R2): four lanes along the north edge, the SRAM band and top logic to the south](runs/pmod_route.png)
+![Routed top (run R3): four lanes along the north edge, the SRAM band and top logic to the south](runs/pmod_route.png)
 
 The specification is in [doc/plan.rst](doc/plan.rst), the ports and registers
 in [doc/interface.rst](doc/interface.rst), the number formats in
@@ -24,30 +24,28 @@ in [doc/interface.rst](doc/interface.rst), the number formats in
 Status
 ------
 
-The design is **signed off** as release 1.1, commit 7486640, on the
-`signoff run --release` verdicts below. Run R2 ran `make signoff` once from a clean
-checkout of commit 816ee59, which differs from 7486640 only in
-`runs/signoff.csv` and in documents, so no stage input differs (record in
-[runs/r2_release.rst](runs/r2_release.rst)):
-
-- `SIGNOFF PASS pmod_lane: 28 passed; not applicable: frozen, macros,
-  antenna, rebuilt, levels, faults`
-- `SIGNOFF FAIL pmod (not signed off): 29 passed; failed: record`. The
-  record held a top power figure taken without the lanes' reports (60.74
-  against 143.9 mW). Commit 7486640 renews that figure from R2's build.
-
-On R2's build, with its checkout at 7486640, `signoff run --release` gave:
+The design is **signed off** as release 1.1, commit 7486640. Run R3 ran
+`make signoff` once from a clean checkout of that commit. It rebuilt both
+levels from RTL to GDS, ran sign-off and every own check, and exited 0
+(record in [runs/r3_release.rst](runs/r3_release.rst)):
 
 - `SIGNOFF PASS pmod_lane: 28 passed; not applicable: frozen, macros,
   antenna, rebuilt, levels, faults`
 - `SIGNOFF PASS pmod: 30 passed; not applicable: frozen, antenna, rebuilt,
   faults`
 
-Every own check of `make signoff` passed: flat timing in both modes at SS
-and FF, the clock reports of both levels and the top's 75 ps skew target,
-the Gray bus report, the floorplan checks, the scan shift simulations of
-both levels (5 and 23 chains) and the four-state reset simulation. A
-`make signoff` from a clean checkout of 7486640 itself has not been run.
+Every own check passed: flat timing in both modes at SS and FF, the clock
+reports of both levels and the top's 75 ps skew target, the Gray bus report,
+the floorplan checks, the scan shift simulations of both levels (5 and 23
+chains) and the four-state reset simulation. On R3's build `signoff run
+--release` then gave the same two verdicts, and `make handoff` built every
+view with its manifest at 7486640.
+
+The first release run of 1.1, R2, ran from a clean checkout of 816ee59 and
+failed the top's record check alone, because the power in
+`runs/signoff.csv` had been taken without the lanes' reports (60.74 against
+143.9 mW). Commit 7486640 renews that figure and changes no stage input
+([runs/r2_release.rst](runs/r2_release.rst)).
 
 Release 1.1 changes two things against release 1.0. The top's `core_clk`
 tree is built from the floorplan and held to a 75 ps design target on the
@@ -55,6 +53,11 @@ extracted routed top (runs T14 to T17), and the deskew controller no longer
 drops and repeats a word on the running lanes after a lane restart (the
 `reset_lane` run). The lane's RTL, scripts and layout are those of release
 1.0. `signoff/pending` is empty.
+
+The commits after 7486640 change the testbench and documents only. They
+add one case to `reset_lane` (a manual load written during a lane's reset),
+on which the top's bench, mutants and coverage give the figures of the
+table. The release runs above are on 7486640 without that case.
 
 Builds differ between machines of this kind, and between runs. A rebuild
 of release 1.0 on another machine agreed with R1 through the lane's
@@ -66,7 +69,11 @@ clock tree stage or later: one lane cell fewer and 61 um more lane wire,
 limit. The machine of R2 reproduced R1 exactly at release 1.0, but the
 lane's tree stage run twice there from one placed database gave two cells
 of 35,000 the other mirror orientation, so that stage is not exactly
-repeatable even on one machine (run record of T14 to T17). These margins
+repeatable even on one machine (run record of T14 to T17). R3, on R2's
+machine from the same inputs, reproduced the lane exactly and parted from
+R2 at the top's global route stage, where the mirror step gave three root
+buffers another orientation. Top setup moved by 0.7 ps there and the skew
+by 0.3 ps (run record of R3). These margins
 absorb such a difference: the 10 ps setup and 5 and 10 ps hold margins of
 the lane and top stages (the rebuild moved slack by less than 2 ps), and
 the 75 ps skew target, which leaves 25 ps for another build. The new tree
@@ -77,47 +84,47 @@ its own (doc/design_review.rst, last review).
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Codes per core cycle, four slices | at least 3.998 | 4.0002 | bench `test=workload` |
-| Lane setup, func and shift, SS | clean | +9.7 ps (`align_ref` input) | R2 |
-| Lane hold, func and shift, FF | clean | +2.2 ps | R2 |
-| Top setup, func and shift, SS | clean | func +9.3 ps (register file), slice code outputs +9.7 ps; shift +10.1 ps (alignment tag between lanes) | R2 |
-| Top hold, func and shift, FF | clean | +2.8 ps | R2 |
-| Flat timing over both levels, func | clean | setup +6.0 ps at SS; hold +8.6 ps at SS, +2.8 ps at FF | R2 |
-| Flat timing over both levels, shift | clean | setup +22.1 ps at SS; hold +8.6 ps at SS, +2.8 ps at FF | R2 |
-| `core_clk` skew, top and lanes | within 100 ps (flow target 75 ps) | 70.6 ps (68.0 ps on a second placement, T17) | R2 |
-| `core_clk` insertion | within 595 ps | 253.0 ps in the lane, 431.0 ps over both levels | R2 |
-| Lane clock skew | within 80 ps | 15.4 ps (six falling-edge flops counted from their edge) | R2 |
-| Code word launch skew | within 25 ps | 4.1 ps (one leaf) | R2 |
-| Gray pointer buses, delay and spread | 941 ps and 150 ps at SS and FF | 145.1 ps and 33.6 ps at SS, 62.0 ps and 14.8 ps at FF (worst bus) | R2 |
-| SLVT share of instances | at most 25% | 1.2% (lane), 1.3% (top) | R2 |
-| Static IR drop | 0.5% lane, 2.5% top | lane 0.39% (VDD), 0.42% (VSS); top 2.17% and 2.20% | R2 |
-| Lane utilization | 58% | 58.0% at the floorplan, 62.7% routed | R2 |
-| Top utilization | 52% | 52.9% over the core less the lane footprints, routed | R2 |
-| Lane die area | at most 10,482 um2 | 9,525.1 um2 (62.00 x 153.63 um) | R2 |
-| Top die area | at most 52,500 um2 | 52,478.4 um2 (258.12 x 203.31 um) | R2 |
-| Channels between lanes | at most 12 um | 2.0 um | R2 |
-| Lane placed instances | about 22,000 | 35,279 (the plan's derivation: about 37,000) | R2 |
-| Top placed instances | about 13,000 | 8,910 | R2 |
+| Lane setup, func and shift, SS | clean | +9.7 ps (`align_ref` input) | R3 |
+| Lane hold, func and shift, FF | clean | +2.2 ps | R3 |
+| Top setup, func and shift, SS | clean | func +8.6 ps (register file), slice code outputs +9.7 ps, shift +10.1 ps (alignment tag between lanes) | R3 |
+| Top hold, func and shift, FF | clean | +2.9 ps | R3 |
+| Flat timing over both levels, func | clean | setup +6.0 ps at SS, hold +8.6 ps at SS and +2.8 ps at FF | R3 |
+| Flat timing over both levels, shift | clean | setup +22.1 ps at SS, hold +8.6 ps at SS and +2.9 ps at FF | R3 |
+| `core_clk` skew, top and lanes | within 100 ps (flow target 75 ps) | 70.3 ps (70.6 ps in R2, 68.0 ps on a second placement in T17) | R3 |
+| `core_clk` insertion | within 595 ps | 253.0 ps in the lane, 430.8 ps over both levels | R3 |
+| Lane clock skew | within 80 ps | 15.4 ps (six falling-edge flops counted from their edge) | R3 |
+| Code word launch skew | within 25 ps | 4.1 ps (one leaf) | R3 |
+| Gray pointer buses, delay and spread | 941 ps and 150 ps at SS and FF | 145.1 ps and 33.6 ps at SS, 62.0 ps and 14.8 ps at FF (worst bus) | R3 |
+| SLVT share of instances | at most 25% | 1.2% (lane), 1.3% (top) | R3 |
+| Static IR drop | 0.5% lane, 2.5% top | lane 0.39% (VDD), 0.42% (VSS); top 2.17% and 2.20% | R3 |
+| Lane utilization | 58% | 58.0% at the floorplan, 62.7% routed | R3 |
+| Top utilization | 52% | 52.9% over the core less the lane footprints, routed | R3 |
+| Lane die area | at most 10,482 um2 | 9,525.1 um2 (62.00 x 153.63 um) | R3 |
+| Top die area | at most 52,500 um2 | 52,478.4 um2 (258.12 x 203.31 um) | R3 |
+| Channels between lanes | at most 12 um | 2.0 um | R3 |
+| Lane placed instances | about 22,000 | 35,279 (the plan's derivation: about 37,000) | R3 |
+| Top placed instances | about 13,000 | 8,910 | R3 |
 | Marker spread at the slices | the smallest spread the lane phases allow plus 838 ps at SS (doc/plan.rst) | 81 markers over 27 seeds within it, least margin 359 ps | [runs/marker_alignment.txt](runs/marker_alignment.txt) |
-| Mutants | 26 of 30 and 14 of 20 | top 29 of 30, control 19 of 20; lane 29 of 30, control 19 of 20 (release 1.0: top 29 and 15, lane 26 and 15) | R2 |
-| Line and branch coverage | 90% each | top 98.5% of lines, 97.3% of branches; lane 99.2%, 98.8% | R2 |
+| Mutants | 26 of 30 and 14 of 20 | top 29 of 30, control 19 of 20, lane 29 of 30, control 18 of 20 (R2: lane control 19 of 20, release 1.0: top 29 and 15, lane 26 and 15) | R3 |
+| Line and branch coverage | 90% each | top 98.5% of lines, 97.3% of branches; lane 99.2%, 98.8% | R3 |
 
 Closed:
 
 - Bit-accurate model, full RTL and a self-checking testbench of twelve runs,
-  all passing on RTL and on both levels' final netlists (R2).
+  all passing on RTL and on both levels' final netlists (R3).
 - The falling-edge `align_tag` flops of each lane see `lane_clk` with the
   lane's other registers: the tree stage takes out the buffers below their
   clock inverter and hangs it on the tree net that brings them to the mean.
 - The top's `core_clk` tree is designed from the floorplan: a tap and a
   branch for each gap of the SRAM band, an H-tree to the lane pins, and a
   75 ps design target on the extracted routed top that the flow enforces
-  (runs T14 to T17, R2).
+  (runs T14 to T17, R2, R3).
 - After a lane restart the running lanes step only toward the setting
   formed with all four lanes valid, and never a step and its inverse
   (`reset_lane`, which fails on release 1.0's RTL).
 - A manual load written while a lane is in reset waits for the restart and
   follows the reload (`reset_lane`, added after release 1.1: the top's
-  bench, mutants and coverage on it give the same figures as R2). In the
+  bench, mutants and coverage on it give the same figures as R3). In the
   bench it always landed before the first word of the restarted stream, so
   a manual load that lands later is stated and not exercised.
 - The top outline on the marker alignment RTL: 258.12 x 203.31 um, within
@@ -129,11 +136,11 @@ Closed:
   scan shift simulations pass.
 - Flat timing reads each corner in a session of its own, as sign-off does.
 - The ECO stage swaps threshold flavours for slew, setup and hold before it
-  adds any cell, and again after a second route; in R2 it swapped three
-  cells at each level and added, resized or moved none, so both kept their
-  first route.
+  adds any cell, and again after a second route. In R2 and R3 it swapped
+  three cells at each level and added, resized or moved none, so both kept
+  their first route.
 - Hand-off: `make handoff` built every view, netlist, SPEF, GDS, constraint
-  file and report from the final databases of R2, in its checkout at
+  file and report from the final databases of R3, in its clean checkout of
   commit 7486640, with its manifest at that commit.
 
 Open:
@@ -141,11 +148,14 @@ Open:
 - The `core_clk` tree is balanced on estimated wires. Routing put 14.7 ps
   between the west and east lane pins that the estimate did not see, and
   the top registers came out about 10 ps earlier than estimated, so R2
-  meets the 75 ps target by 4.4 ps. A repair from the extracted routed
+  and R3 meet the 75 ps target by 4.4 and 4.7 ps. A repair from the extracted routed
   arrivals is not written (design review, last round, finding 2).
 - The lane's tree stage is not exactly repeatable: run twice on one placed
   database it gave two cells the other mirror orientation. The rebuild of
   release 1.0 on another machine parted from R1 at that stage or later.
+  The top's global route stage is not exactly repeatable either: its
+  mirror step gave three root buffers another orientation in R3 than in
+  R2.
   No margin of the top covers a lane whose own `core_clk` spread differs
   from the 46.1 ps of L12.
 - After any restart every accepted lateness is taken again, so a running
@@ -160,7 +170,11 @@ Open:
   a router with no global routes in the session, and the stage now routes
   the block globally before a repair. On R1's routed lane with a 20 ps
   setup margin the repair then resized 18 instances and the second route
-  ended with 0 violations. That path has not been through sign-off, and a repair of hold alone was not exercised. A
+  ended with 0 violations. Run E2 took that path through sign-off on R2's
+  routed lane with margins of 20 and 6 ps: 18 cells resized and 58
+  threshold swaps, a second route with no violation, and SIGNOFF PASS at
+  the lane. A repair that inserts hold buffers on a routed database was not
+  exercised, because the swaps cleared every hold miss first. A
   marker that the router itself reports still sends the block through a
   second route; nets that sign-off alone faults can be named in
   `flow/reroute_lane.txt` or `flow/reroute_top.txt` and are routed again
@@ -175,11 +189,11 @@ Open:
   doc/plan.rst derives the corrected size (about 33,000 synthesized cells
   at 32 bins). The top holds 8,910 against about 13,000.
 - The SRAM clock pins arrive with the top registers rather than 60 ps ahead
-  (362.8 to 428.9 ps at SS in R2), and hold buffers cover their 50 ps input
+  (362.8 to 428.8 ps at SS in R3), and hold buffers cover their 50 ps input
   hold.
-- Four mutants survive within the bars (runs M1 and R2). We found no operation
-  within the specification under which a port shows them, for the reasons
-  below, so no test of the bench can catch them.
+- Five mutants survive within the bars (runs M1, R2 and R3). We found no
+  operation within the specification under which a port shows them, for the
+  reasons below, so no test of the bench can catch them.
 
   - APB acknowledge compare (`rtl/apb_bridge.sv:123`): the bridge's
     acknowledge falls one core cycle later once the request is gone, which
@@ -191,10 +205,13 @@ Open:
     lane takes a setting within four core edges, so every step is still one
     repeat or drop. Only the spacing of back-to-back steps on lane 1 and the
     time to ALIGNED change, for which the specification gives no cycle count.
-  - The table lookup's valid flag at stage 21 without its reset
-    (`rtl/table_correct.sv:52`): the flag leaves the pipeline within five
-    core cycles of the reset's release, while the restart handshake holds
-    the core side stopped for at least nine, so no word is written.
+  - The table lookup's valid and marker flags without their reset
+    (`rtl/table_correct.sv:52` and `:53`): the flags leave the pipeline
+    within five core cycles of the reset's release, while the restart
+    handshake holds the core side stopped for at least nine, so no word is
+    written. Sign-off set the marker flag's mutant aside by rule in R2 and
+    E2 and left it a survivor in both sign-off runs of R3, on the same RTL
+    and testbench.
   - The tag delay's fill count without its reset (`rtl/tag_delay.sv:34`):
     the count also clears while the lane side is stopped, which it is from
     the first reset edge, so it differs for one edge in which nothing is
@@ -203,7 +220,8 @@ Open:
 Release notes
 -------------
 
-Release 1.1 is commit 7486640, built in run R2. Against release 1.0:
+Release 1.1 is commit 7486640, signed off on run R3, a `make signoff` from
+a clean checkout of that commit. Against release 1.0:
 
 - The top's `core_clk` tree is built from the floorplan. Each gap of the
   SRAM band is a clock region with its own tap and branch from the root,
