@@ -73,8 +73,7 @@ repeatable even on one machine (run record of T14 to T17). R3, on R2's
 machine from the same inputs, reproduced the lane exactly and parted from
 R2 at the top's global route stage, where the mirror step gave three root
 buffers another orientation. Top setup moved by 0.7 ps there and the skew
-by 0.3 ps (run record of R3). These margins
-absorb such a difference: the 10 ps setup and 5 and 10 ps hold margins of
+by 0.3 ps (run record of R3). These margins absorb such a difference: the 10 ps setup and 5 and 10 ps hold margins of
 the lane and top stages (the rebuild moved slack by less than 2 ps), and
 the 75 ps skew target, which leaves 25 ps for another build. The new tree
 moved by 2.6 ps between two top placements (T16, T17). A lane whose own
@@ -148,15 +147,15 @@ Open:
 - The `core_clk` tree is balanced on estimated wires. Routing put 14.7 ps
   between the west and east lane pins that the estimate did not see, and
   the top registers came out about 10 ps earlier than estimated, so R2
-  and R3 meet the 75 ps target by 4.4 and 4.7 ps. A repair from the extracted routed
-  arrivals is not written (design review, last round, finding 2).
+  and R3 meet the 75 ps target by 4.4 and 4.7 ps. A repair from the
+  extracted routed arrivals is not written (design review, last round,
+  finding 2).
 - The lane's tree stage is not exactly repeatable: run twice on one placed
   database it gave two cells the other mirror orientation. The rebuild of
   release 1.0 on another machine parted from R1 at that stage or later.
-  The top's global route stage is not exactly repeatable either: its
+  The top's global route stage is not exactly repeatable either, since its
   mirror step gave three root buffers another orientation in R3 than in
-  R2.
-  No margin of the top covers a lane whose own `core_clk` spread differs
+  R2. No margin of the top covers a lane whose own `core_clk` spread differs
   from the 46.1 ps of L12.
 - After any restart every accepted lateness is taken again, so a running
   lane within e of lane 1's falling edge can come back at its other value
