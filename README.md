@@ -172,8 +172,12 @@ Open:
   ended with 0 violations. Run E2 took that path through sign-off on R2's
   routed lane with margins of 20 and 6 ps: 18 cells resized and 58
   threshold swaps, a second route with no violation, and SIGNOFF PASS at
-  the lane. A repair that inserts hold buffers on a routed database was not
-  exercised, because the swaps cleared every hold miss first. A
+  the lane, and run E3 on R3's routed top with margins of 20 and 10 ps
+  (99 cells resized, SIGNOFF PASS at the top). A repair that inserts hold
+  buffers on a routed database was not exercised, because the swaps
+  cleared every hold miss first. After a second route the stage only swaps
+  flavours, so E3's setup repair left the capture buffers' write data at
+  +1.8 ps of hold against its 10 ps margin. A
   marker that the router itself reports still sends the block through a
   second route; nets that sign-off alone faults can be named in
   `flow/reroute_lane.txt` or `flow/reroute_top.txt` and are routed again
