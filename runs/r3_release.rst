@@ -126,6 +126,17 @@ reset lost) was set aside by rule in R2 and stayed a survivor in R3::
 
     note: survivor 92 (control): rtl/table_correct.sv:53: 'marker_delay[stage] <= 1'b0' stuck at 0, in the logic of u_datapath.u_table_correct.marker_delay
 
+Against the README
+------------------
+
+The README's table now gives R3's figures, and each of them names R3.
+Against the table that named R2, the top's func setup changed from +9.3 to
++8.6 ps, its hold at FF from +2.8 to +2.9 ps, flat shift hold at FF from
++2.8 to +2.9 ps, the skew from 70.6 to 70.3 ps, the insertion over both
+levels from 431.0 to 430.8 ps and the lane's control mutants from 19 to 18
+of 20. Every other figure is unchanged, and the layout picture drawn from
+R3's final DEF is the same file as R2's.
+
 Stage times
 -----------
 
