@@ -42,7 +42,8 @@ CELL_LIBS := $(call corner_libs,SS)
 CELL_LIBS_FF := $(call corner_libs,FF)
 CELL_LIBS_TT := $(call corner_libs,TT)
 YOSYS_LIBS := $(foreach group,$(LIB_GROUPS),$(KIT)/asap7sc7p5t_$(subst %CORNER,SS,$(subst %VT,LVT,$(group))).lib) \
-  $(KIT)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib $(foreach macro,$(SRAM_MACROS),$(KIT)/$(macro).lib)
+  $(KIT)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib $(foreach macro,$(SRAM_MACROS),$(KIT)/$(macro).lib) \
+  $(KIT)/asap7sc7p5t_INVBUF_SLVT_SS_nldm_220122.lib
 export CELL_LEFS CELL_LIBS CELL_LIBS_FF CELL_LIBS_TT
 
 $(KIT)/%.lib: $(LIB_DIR)/%.lib.gz
@@ -368,9 +369,9 @@ FLAT_MODE ?= func
 final_spef = $(if $(filter 6_final,$(2)),$(1)_SS=$(3)/6_final.spef $(1)_FF=$(3)/6_final.spef)
 
 .PHONY: reset-xsim scan-sim-cases lane-scan-sim top-scan-sim
-.PHONY: reports lane-gray-report lane-clock-report top-clock-report flat-timing report-cases
+.PHONY: reports lane-gray-report lane-clock-report top-clock-report top-phase-report flat-timing report-cases
 
-reports: lane-gray-report top-clock-report flat-timing
+reports: lane-gray-report top-clock-report top-phase-report flat-timing
 
 lane-gray-report:
 	@mkdir -p $(LANE)/reports
@@ -393,6 +394,16 @@ top-clock-report: lane-clock-report
 	  MACRO_LIBS="$(SRAM_LIBS) $(LANE)/views/pmod_lane_slow.lib" LANE_CLOCK_REPORT=$(LANE)/reports/clock_report.txt \
 	  REPORT_FILE=$(TOP)/reports/clock_report.txt $(OPENROAD) scripts/clock_report.tcl)
 	@cat $(TOP)/reports/clock_report.txt
+
+# Phase detector line: the figures that the marker resolution rests on,
+# measured on the routed and extracted top. It fails where an assumption of
+# the plan's derivation does not hold.
+top-phase-report:
+	@mkdir -p $(TOP)/reports
+	$(call run_tool,top-phase-report,$(TOP),ODB_FILE=$(TOP)/$(REPORT_STAGE).odb SDC_FILE=$(TOP)/$(REPORT_STAGE).sdc \
+	  $(call final_spef,SPEF,$(REPORT_STAGE),$(TOP)) MACRO_LIBS="$(SRAM_LIBS) $(LANE)/views/pmod_lane_slow.lib" \
+	  MACRO_LIBS_FF="$(TOP_MACRO_LIBS_FF)" REPORT_FILE=$(TOP)/reports/phase_line_report.txt \
+	  $(OPENROAD) scripts/phase_line_report.tcl)
 
 flat-timing: flat-timing-ss flat-timing-ff
 
@@ -430,6 +441,10 @@ report-cases:
 	  TOP_SPEF=tests/cases/reports/flat_unmatched.spef LANE_SPEF=tests/cases/reports/flat_unmatched.spef \
 	  sta -no_init -no_splash -threads $(NUM_THREADS) -exit scripts/flat_timing.tcl > $(CI)/flat_unmatched.log 2>&1
 	grep -q "ERROR: top has .* drivers without parasitics" $(CI)/flat_unmatched.log
+	! ODB_FILE=$(TOP)/6_final.odb SDC_FILE=$(TOP)/6_final.sdc SPEF_SS=$(TOP)/6_final.spef SPEF_FF=$(TOP)/6_final.spef \
+	  MACRO_LIBS="$(SRAM_LIBS) $(LANE)/views/pmod_lane_slow.lib" MACRO_LIBS_FF="$(TOP_MACRO_LIBS_FF)" PERIOD_OFFSET=3 \
+	  REPORT_FILE=$(CI)/phase_offset.rpt $(OPENROAD) scripts/phase_line_report.tcl > $(CI)/phase_offset.log 2>&1
+	grep -q "from the decoder's offset 3" $(CI)/phase_offset.rpt
 
 # SIMULATION CHECKS
 # The four-state reset run and the scan shift run, each with bad inputs that

@@ -27,7 +27,7 @@ set_output_delay -clock lane_clk -min 0 [get_ports slice_code*]
 # The top side takes 60% of the period (565 ps) because it carries the table port and DFE fan-out wires.
 set core_reference [at_mean_arrival core_clk]
 set partition_inputs [get_ports {smp_* lut_lin_data* lut_am_data* bin_run bin_clear bin_addr* cfg_* sts_clear}]
-set partition_outputs [get_ports {lut_lin_addr* lut_am_addr* bin_data* sts_lateness* sts_running sts_overflow sts_underflow sts_deskew_busy}]
+set partition_outputs [get_ports {lut_lin_addr* lut_am_addr* bin_data* sts_running sts_overflow sts_underflow sts_deskew_busy}]
 set_input_delay {*}$core_reference -max 565 $partition_inputs
 set_input_delay {*}$core_reference -min 0 $partition_inputs
 set_output_delay {*}$core_reference -max 565 $partition_outputs

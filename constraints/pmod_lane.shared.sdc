@@ -28,19 +28,12 @@ set_false_path -hold -from [get_ports {core_rst_n lane_rst_n}]
 set_input_delay 0 -clock core_clk [get_ports core_rst_n]
 set_input_delay 0 -clock lane_clk [get_ports lane_rst_n]
 
-# ALIGNMENT TAG
-# align_ref carries the reference lane's tag on that lane's clock, into a two-flop sync_bit. The top bounds the whole
-# route between lanes to 250 ps, since it sets where the lateness flips. The lane keeps 70 ps of it from the pin to the
-# first stage, which takes the port buffer, the synchronizer's reset gate and its setup time (about 61 ps at SS), and
-# hold is left to the synchronizer. The input delay of 0 only gives the timer a launching clock.
-set_input_delay 0 -clock lane_clk [get_ports align_ref*]
-set_max_delay 70 -ignore_clock_latency -from [get_ports align_ref*]
-set_false_path -hold -from [get_ports align_ref*]
-# align_tag leaves on the falling edge toward the other lanes. The lane keeps 105 ps of the 250 ps route from its
-# flops to the pins, which leaves the top 75 ps between lanes. The output delay of 0 only names a capturing clock, and
-# the port keeps its hold check.
-set_output_delay 0 -clock lane_clk [get_ports align_tag*]
-set_max_delay 105 -ignore_clock_latency -from [get_clocks lane_clk] -to [get_ports align_tag*]
+# READ TAG
+# align_tag and align_toggle leave from the port bank's leaf toward the top's phase detector, which samples them on
+# core_clk. The lane keeps 260 ps of the 600 ps that the top allows from the lane clock pin, for the route across
+# the lane to its south edge. The output delay of 0 only names a capturing clock, and the ports keep their hold check.
+set_output_delay 0 -clock lane_clk [get_ports {align_tag* align_toggle}]
+set_max_delay 260 -ignore_clock_latency -from [get_clocks lane_clk] -to [get_ports {align_tag* align_toggle}]
 
 # SCAN PORT BUDGETS
 # Both modes give every scan port a budget against its chain clock, so that a chain end is never left unconstrained

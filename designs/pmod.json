@@ -27,6 +27,8 @@
     "rtl/table_port.sv",
     "rtl/dfe_input.sv",
     "rtl/calibration_sequencer.sv",
+    "rtl/delay_tap.sv",
+    "rtl/phase_detector.sv",
     "rtl/deskew_control.sv",
     "rtl/apb_slave.sv",
     "rtl/apb_bridge.sv",

@@ -397,8 +397,9 @@ words only (see APB responses). Every register in the table resets with
      - [17]
      - RO
      - 0
-     - ALIGNED. Every lane has an accepted lateness, every deskew setting
-       equals its wanted setting and no load is pending or crossing
+     - ALIGNED. Every lane has an accepted lateness that the newest kept
+       round repeats, every deskew setting equals its wanted setting and no
+       load is pending or crossing
    * - 0x010
      - FRAME_LENGTH
      - [23:0]
@@ -418,6 +419,26 @@ words only (see APB responses). Every register in the table resets with
      - RO
      - 0
      - Table commits counted as collisions, saturating at 0xFFFF
+   * - 0x01C
+     - LINE_STATUS
+     - [6:0]
+     - RO
+     - 0
+     - PERIOD. Core period in taps of the phase detector's line, from the
+       newest kept round
+   * -
+     -
+     - [9:8]
+     - RO
+     - 0
+     - WINDOW_LANE. Lane that starts the marker window in that round
+   * -
+     -
+     - [16]
+     - RO
+     - 0
+     - PHASE_VALID. A round has been kept since every lane last started
+       running. Falls in the cycle in which any RUNNING bit falls
    * - 0x020 + 4K
      - LANE_CONFIG K
      - [5:0]
@@ -436,7 +457,8 @@ words only (see APB responses). Every register in the table resets with
      - [4:0]
      - RO
      - 0
-     - LATENESS. Accepted filtered lateness of lane K against lane 1, plus 16
+     - LATENESS. Accepted filtered lateness of lane K against the window's
+       start lane, plus 16
    * -
      -
      - [10:8]
@@ -485,6 +507,15 @@ words only (see APB responses). Every register in the table resets with
      - WO
      -
      - Any write commits the staged word to the selected table word
+   * - 0x050 + 4K
+     - LANE_PHASE K
+     - [6:0]
+     - RO
+     - 0
+     - POSITION. Taps from the newest ``lane_clkK`` edge seen by the line to
+       tap 0 in the newest kept round, 0 to PERIOD - 1. A lane edge that
+       leads a ``core_clk`` edge by t reads about t / tau - 1, where tau is
+       the tap delay
    * - 0x800 to 0xFFF
      - CAPTURE
      - [31:0]
@@ -662,19 +693,23 @@ The deskew of lane K delays its slice stream by 0 to 7 lane cycles. A load
 that moves the setting from d to d+1 repeats one word at the slice, and one
 from d to d-1 drops one word. A lane takes one load at a time.
 
-Lane 1 is the reference for alignment. The lateness of lane K is the number
-of samples by which the word that lane K reads from its code buffer trails
-the word that lane 1 reads, taken at the edge of lane 1 that lies less than
-half a period (T/2 + e, see the plan's Marker alignment) from the edge of
-lane K. It is reported plus 16 and limited to 0 to 31, so lane 1 reads 16.
-A lane within e of lane 1's falling edge can read either of two values.
+The top's phase detector measures the latency of every lane's code stream
+against ``core_clk`` in taps of one delay line, and the period in the same
+taps. It calibrates and measures the four lanes in turn, 16 core cycles
+each, and keeps a round of 80 cycles when every lane ran throughout it and
+every measurement found an edge. Each kept round chooses the lane that starts
+the marker window, the lane that follows the largest gap between lane edges,
+and gives every lane a lateness: the number of whole lane cycles by which its
+stream trails the window's start, plus 16, limited to 0 to 31. The start lane
+reads 16. LINE_STATUS and LANE_PHASE K show the newest kept round.
 
 With TRACK_EN = 1 the deskew controller keeps the lateness minus the deskew
 equal across lanes:
 
 - It drops every accepted lateness when any lane stops running, and takes no
-  reading until all four lanes have run for 64 core cycles without a break.
-- It then reads the lateness of every lane on every core cycle. Every 16 core
+  reading until the detector has kept a round since then and all four lanes
+  have run for 64 core cycles more without a break.
+- It then reads the newest kept lateness of every lane on every core cycle. Every 16 core
   cycles it forms one filtered reading, the largest of the 16.
 - The first filtered reading that repeats once is accepted. After that, a
   filtered reading that differs from the accepted lateness must repeat for
@@ -701,18 +736,19 @@ MARKER_WINDOW is 1. No tracking or manual load is issued inside the window.
 A load that falls due waits and is issued after the window ends. A MARKER
 command inside the window issues another marker and starts the window again.
 
-For a MARKER command issued while STATUS ALIGNED is 1, with no lane
-stopping and the lane phases drifting by less than 50 ps before the markers
-reach the slices, the four markers appear at their slices in the same lane
-cycle:
+ALIGNED is 1 while every lane has an accepted lateness, the newest kept
+round gives the same four latenesses, every setting equals its wanted setting
+and no load is pending or crossing. Before a MARKER command, software must
+enable tracking and wait for ALIGNED. For a MARKER command issued while
+ALIGNED is 1, with no lane stopping and the lane phases drifting apart by less
+than 10 ps between the start of the newest kept round and the markers'
+arrival, the four markers appear at their slices in the same lane cycle:
 
 - Let G be the largest gap between neighbouring ``lane_clkK`` rising edges on
   the period circle (T = 941 ps). The four markers appear on lane clock edges
-  at most T - G + 838 ps apart, which is always less than one period.
-- When every lane edge lies within 103 ps of lane 1's edge, they appear at
-  most T - G apart.
+  at most T - G + 235 ps apart.
 
-The lane clocks must have a duty cycle of 45% to 55% at their pins.
+Nothing in the measurement depends on the duty cycle of any lane clock.
 
 Resets
 ------

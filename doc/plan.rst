@@ -116,7 +116,8 @@ with ``core_clk`` but drift with temperature, so every clock is treated as
 asynchronous to every other. We use no clock groups. Every crossing gets a
 ``set_max_delay -ignore_clock_latency`` of at most 941 ps and a
 ``set_false_path -hold``, and each one is listed with its reason in the
-constraints. Uncertainty is 30 ps for setup and 10 ps for hold.
+constraints. The phase detector's tapped line is the one exception (see
+Marker alignment). Uncertainty is 30 ps for setup and 10 ps for hold.
 
 In ``func`` both ``scan_en`` and ``test_mode`` are held at 0 by case analysis,
 in ``shift`` both at 1, with all six clocks at 10 ns.
@@ -378,210 +379,245 @@ The four slices must show the alignment marker in the same lane cycle. Each
 lane clock edge has a phase on the period circle, and deskew can only move a
 marker by whole lane cycles. Let G be the largest gap between neighbouring
 lane edges on the circle. No deskew setting can bring the four markers closer
-than T - G, and we define "the same lane cycle" as:
+than T - G, the smallest spread, and we define "the same lane cycle" as:
 
-- the four markers appear on lane edges at most T - G + R apart, where R is
-  the resolution of the phase measurement derived below (838 ps).
+- the four markers appear at their slices on lane edges at most T - G + R
+  apart, where R is the resolution derived below, at most T/4 (235 ps) at SS
+  and at FF.
 
-This bound exceeds a period unless the lanes are gathered closely. In plain
-terms, the markers are always within one period, and exactly T - G apart when
-every lane edge lies within 103 ps of lane 1's at SS (260 ps at FF).
+The deskew settings that reach T - G start the marker window at the lane
+that follows the largest gap. Finding that lane needs every lane's phase to
+a small fraction of a period, and its whole-cycle lateness measured in the
+same sample, so that the two parts cannot disagree.
 
-Why buffer levels are not enough
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Why a single cut is not enough
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The code buffer level (write pointer less synchronized read pointer) steps
-when a lane edge passes a fixed point of the ``core_clk`` cycle, the flip
-point of the read pointer synchronizer. Equalizing levels therefore puts every
-marker in one period window that starts at that point. Two lanes whose edges
-straddle it read levels one apart and end a period apart, so lanes 19 ps
-apart in phase show markers 922 ps apart.
+The code buffer level steps when a lane edge passes a fixed point of the
+``core_clk`` cycle. Equalizing levels puts every marker in one period window
+that starts at that point, and two lanes whose edges straddle it end a period
+apart. Release 1.1 moved the cut to half a period after lane 1's edge, which
+keeps lanes near lane 1 together, but two lanes near that cut still land a
+period apart (seed 2 of ``drift_marker`` in release 1.1: lanes 24 ps apart,
+markers 917 ps apart, smallest spread 443 ps). Any single cut fails for some
+phase set, because the largest gap can lie anywhere.
 
-A second view of the read pointer on the falling ``core_clk`` edge adds a
-cut half a period away, and one of the two cuts always lies in any gap longer
-than T/2. The two views cannot tell which one, though. Each lane is only
-known to lie in one half of the core cycle, and the integer part of a level
-carries no phase at all. Take three lanes 1, 2 and 3 ps after the rising-edge
-cut and one lane 1 ps before it, against the same pattern about the
-falling-edge cut. Both views read the same in both cases, yet each case needs
-the other cut, and the wrong one gives a spread of 939 ps. Cuts taken against
-``core_clk`` alone would need quarter periods, which only a delay line can
-give, and a line that holds its taps at both corners does not fit the 941 ps
-crossing bound.
+Phase detector
+~~~~~~~~~~~~~~
 
-Comparing lanes with one another
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+``u_phase_detector`` in the top measures each lane's read stream against
+``core_clk`` with one tapped delay line, shared by the four lanes so that
+they are compared on one scale.
 
-We compare every lane with lane 1, the reference, at the point half a period
-from lane 1's edge. Lane 1 is chosen because no lane is more than two lanes
-away from it.
+- Every lane registers, on the rising edge of its lane clock, the tag of the
+  word that it has just read from its code buffer. ``align_tag`` carries it
+  in Gray code and ``align_toggle`` carries its lowest bit, so
+  ``align_toggle`` changes on every lane edge. The seven flops sit on the
+  port bank's clock leaf. Nothing depends on the falling edge.
+- A multiplexer selects one of five toggles: the four lanes' and a
+  ``core_clk`` toggle for calibration. It drives a line of 144 inverters
+  (``INVxp67_ASAP7_75t_SL``, a cell that nothing else in the design uses).
+  Each inverter drives the next one and the first stage of its tap's
+  synchronizer, so every stage has the same load, and a rising and a falling
+  transition take the same time over two stages.
+- The 144 taps pass a two-flop ``sync_bit`` on ``core_clk``. Tap i shows the
+  toggle as it was i + 1 inverter delays before the sample edge.
+- The Gray tag of the selected lane passes a 6-bit multiplexer and a
+  ``sync_bit`` clocked on the same edge as the taps.
 
-- Every sample carries the same tag in all four lanes (see Observation path
-  and tagged loop).
-- On the falling edge of its lane clock, every lane registers the Gray code
-  of the tag of the word that it has just read from its code buffer and drives
-  it on ``align_tag``.
-- The top connects lane 1's ``align_tag`` to ``align_ref`` of all four lanes,
-  lane 1 included.
-- Each lane takes ``align_ref`` through a ``sync_bit`` on its own rising edge.
-  The synchronized tag left lane 1 two lane cycles earlier, so the lane adds 2
-  and subtracts the tag of its own word read at that edge. The difference is
-  the lane's lateness: how many samples it is behind lane 1 at the pair of
-  edges less than half a period apart.
-- The lateness, offset by 16 and limited to 0 to 31, crosses to ``core_clk``
-  in Gray code through a second ``sync_bit`` and leaves the lane as
-  ``sts_lateness``.
-- ``deskew_control`` filters the lateness as it did the level and sets each
-  lane's deskew to the largest accepted lateness less its own. Lane 1's own
-  lateness is 16.
+A round calibrates and then measures lanes 0 to 3, 16 core cycles each. The
+select changes at the start of a slot, and the one snapshot of the slot is
+decoded 12 cycles later, when the line and both synchronizers have long
+settled. With t the taps corrected for polarity:
 
-The sampled tag steps only when a lane edge passes lane 1's falling edge.
-Lanes close in phase with lane 1 are therefore never split, and every other
-lane is placed within half a period of lane 1. The whole-cycle and the
-half-cycle part of the measurement come from one sample at one cut, so there
-is no second flip point for them to disagree at, which is what defeats a fine
-phase measured beside a whole-cycle level.
+- v0 = t[0] is the lowest bit of the tag N that the lane read at the newest
+  edge seen by tap 0.
+- The position p is the first i >= 1 at which t[i] and t[i+1] both differ
+  from v0. A single tap that resolved against its neighbours is skipped.
+- N is the synchronized tag C when C and v0 agree in their lowest bit,
+  otherwise C + 1 when p < P/2 and C - 1 when p >= P/2.
+- The lane's latency is X = (W - N) P - p taps, where W is the ``core_clk``
+  tag count at the sample edge and P the period in taps. X is the time from
+  a sample's write into all four code buffers to its read by this lane, less
+  a constant common to the lanes. A position of P or more is taken as the
+  edge before, so positions lie in 0 to P - 1.
 
-The lateness depends only on which words the lanes read, so a deskew step
-does not change it. It is meaningless until both the lane and lane 1 have
-started reading. The lane updates it only on valid reads while its slice side
-runs, and holds it otherwise.
+Calibration selects the ``core_clk`` toggle. Its newest transition left one
+period before the sample edge, and its path D_C (clock-to-Q, multiplexer and
+wire) delays it further, so its position is p_c = P - 1 - D_C/tau. We take
+P = p_c + K with K = 6, because D_C is about 65 ps at SS and 33 ps at FF, 5.1
+and 4.6 taps. In RTL simulation D_C is 0, so P reads five taps high there.
 
-The controller keeps an accepted value and a valid bit per lane:
+Agreement of the two parts
+~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-- Every lane's value is dropped and its valid bit cleared whenever any lane
-  stops running, because a restart of lane 1 moves every lateness. Readings
-  start again once all four lanes have run for 64 core cycles.
-- The first value is accepted after two equal filtered readings in a row. A
-  lane near the cut can then settle on either value and keep it, instead of
-  never being accepted.
-- A new value must repeat for TRACK_HOLD filtered readings, at least two, so a
-  single reading taken while a restart crosses cannot move a lane.
-- No step is made until all four lanes are valid. STATUS ALIGNED is 1 while
-  all four are valid, every lane's setting equals its wanted setting and no
-  load is pending or crossing. The marker guarantee holds for a MARKER
-  command issued while ALIGNED is 1.
+The measurement has three cut points: tap 0, the tag synchronizer's first
+stage, and every tap boundary. Tap boundaries only quantize p. At the other
+two the whole-cycle part and the position must move together.
+
+- A lane edge at tap 0's cut. If tap 0 sees the new value, p is 1 and N is
+  the new tag. If tap 0 resolves to the old value, taps 1 and 2 see the old
+  value too, because they sample earlier, so p is the previous edge, near P,
+  and N is the old tag. X is the same in both cases. The line must span
+  P + 3 taps at FF for this.
+- A lane edge at the tag synchronizer's cut. The tag and the toggle come from
+  the same flops, and the bound below keeps the two cuts less than
+  T/2 - 3 tau apart. C is then N - 1 or N when p is near 0, N or N + 1 when
+  p is near P, and exactly N in between, so the lowest bit picks the right
+  one. The Gray code gives the old or the new tag while its bits settle.
+- A ``core_clk`` edge is no cut. W is counted on the edge that samples the
+  line.
+
+``model/alignment.py`` runs the detector at every phase on a 1 ps grid with
+taps that resolve either way at their cuts, and finds X continuous except
+for quantization.
+
+Choice of settings
+~~~~~~~~~~~~~~~~~~
+
+With the lane r that starts the window, lane k's offset in the window is
+o_k = (X_k - X_r) mod P and its lateness L_k = floor((X_k - X_r) / P). After
+the fourth lane's slot the detector tries each r in turn, one a cycle, takes
+the r with the smallest largest offset (the lowest index on a tie), which
+puts the window's cut in the largest measured gap, and reports every L_k plus
+16, limited to 0 to 31. Lane r reads 16.
+
+``deskew_control`` filters these latenesses as in release 1.1 and sets each
+lane's deskew to the largest accepted lateness less its own. Lane k then
+shows a marker at X_r + max(L) P + o_k, so the four markers lie within the
+largest offset of the chosen window.
+
+- A round is kept only when every lane ran throughout it, every snapshot
+  held an edge and P lies between 48 and 141. The controller takes no
+  reading until the detector has kept a round since all four lanes last
+  started.
+- STATUS ALIGNED also needs the latenesses of the newest kept round to equal
+  the accepted ones. A MARKER issued while ALIGNED is 1 therefore uses a
+  phase set at most two rounds old.
+
+The restart rules of release 1.1 stay: every accepted lateness is dropped
+when a lane stops, no step is made until all four are accepted again, and a
+step is made only toward settings formed from the four accepted values. A
+restart moves a lane by whole cycles only, so the chosen start lane stays.
+
+The choice has one decision point of its own, where the two largest gaps are
+equal. Both choices give the smallest spread within R. A phase set parked
+there with jitter can flip the choice from round to round, and the hold of
+TRACK_HOLD readings keeps such a flip from stepping unless it lasts that long.
+A slow drift through the point steps the lanes between the two cuts once.
 
 Resolution
 ~~~~~~~~~~
 
-The cut lies at T/2 + e after lane 1's edge, where e collects:
-
-- the duty cycle of ``lane_clk1``, which must be 45% to 55% at the pin. The
-  requirements do not state it, so it is an integration requirement still to
-  be confirmed for the slice dividers,
-- the pulse-width distortion of the top's BUFx12 and the two levels of the
-  lane tree,
-- the clock arrival at lane 1's ``align_tag`` flops less that at the first
-  stage of the other lane's synchronizer, both placed on the port bank's
-  leaf,
-- the clock inverter ahead of the falling-edge flops, which the constraint
-  below does not see because it ignores clock latency,
-- the path from lane 1's ``align_tag`` flop to the first stage, with its
-  clock-to-Q and setup, held to 250 ps at both corners by
-  ``set_max_delay -ignore_clock_latency``. The bits of the bus spread by at
-  most 50 ps, which only widens the band round the cut where a lane can read
-  either value.
-
-If every lane edge lies within T/2 - e of lane 1's on both sides, which is
-the case whenever G > T/2 + e, the cut falls in the largest gap and the spread
-is exactly T - G. Otherwise T - G is already at least T/2 - e, and because
-the markers always lie in one period window, the spread is below T - G + R
-with R = T/2 + e.
+Each lane's measured position carries an error, and its spread over the
+lanes is w. The markers lie within T - G_m + w of the measured largest gap
+G_m, and G_m is at least G - w, so the spread exceeds T - G by at most 2w.
+The period in taps, the line's own variation and drift add to the gap error
+directly. The compared path runs from the port bank's clock leaf through the
+``align_toggle`` flop, the lane's route to its south pin, the top's matched
+route and the multiplexer to tap 0. The ``core_clk`` path to the tap flops is
+common to all lanes and to the calibration.
 
 .. list-table::
    :header-rows: 1
-   :widths: 52 24 24
+   :widths: 58 21 21
 
    * - Term (ps)
      - SS
      - FF
-   * - half period
-     - 470.5
-     - 470.5
-   * - duty cycle 45% to 55%
-     - 47
-     - 47
-   * - pulse-width distortion of the lane clock path
-     - 15
-     - 8
-   * - clock arrival, port bank leaf (25) and OCV between two lanes
-     - 35
-     - 20
-   * - clock inverter of the falling-edge flops
-     - 20
+   * - tap delay tau, ``INVxp67_ASAP7_75t_SL`` with one flop load
+     - 12.7
+     - 7.25
+   * - quantization, one tap
+     - 12.7
+     - 7.25
+   * - tap sampling, clock arrival spread over the tap flops and aperture
      - 10
-   * - ``align_tag`` to first stage, bound by the constraint
-     - 250
-     - 125 (estimate)
-   * - e
-     - 367
-     - 210
-   * - R = T/2 + e
-     - 838
-     - 681
-   * - arc that always gets the smallest spread, T/2 - e
-     - 103
-     - 260
+     - 6
+   * - rising against falling toggle, launch and an odd tap count
+     - 5
+     - 3
+   * - spread between lanes of the compared paths
+     - 8
+     - 5
+   * - OCV, 5% early and late on a compared path of 255 ps (120 ps at FF)
+     - 25.5
+     - 12
+   * - OCV, 5% early and late on the lane clock from its pin to the leaf
+       (135 ps, 68 ps at FF), which the slice's edge does not share
+     - 13.5
+     - 6.8
+   * - w
+     - 74.7
+     - 40.3
+   * - 2w
+     - 149.4
+     - 80.6
+   * - period in taps, one tap of p_c and half a tap of K
+     - 19.1
+     - 10.9
+   * - OCV of the line, 5% of the two gaps compared (at most T together)
+     - 47
+     - 47
+   * - drift, 5 ps between lanes from the round's start to the markers,
+       on both gaps
+     - 10
+     - 10
+   * - R
+     - 225.5
+     - 148.5
 
-The SS path figure is the constraint itself, about 200 ps by estimate
-(clock-to-Q 65, two port buffers 40, 128 um of top route with one repeater
-65, lane wires 15, setup 15). At FF the same route is about half as long.
-The cut never moves ahead of T/2, because the path at FF (about 90 ps) is
-longer than the duty and clock terms together, so e is the larger side.
-The specification uses the SS figure, 838 ps. The testbench checks that
-bound and, more closely, the exact spread that the cut gives in simulation,
-where e is 0 and the cut lies at lane 1's falling edge. It varies the duty
-cycle of ``lane_clk1`` over 45% to 55% and places lanes round that edge.
+Each figure is an estimate until ``scripts/phase_line_report.tcl`` measures
+it on the routed, extracted top. It fails when:
 
-A single cut cannot do better than T/2 + e in the worst case, because lanes
-spread round the circle can put any cut between two lanes a few ps apart.
-Placing the cut in the largest gap for every phase set would need the gap
-lengths, which means time measured in steps of tens of ps. A tapped line
-gives that only if it holds a full period of taps at FF, and that line takes
-1,700 to 2,000 ps at SS against the 941 ps crossing bound. Lines in the clock
-path of the samplers would skew them by up to half a period against the
-80 ps lane clock target. We therefore keep the single cut, and the
-specification states what it guarantees.
+- the smallest tap delay at FF gives fewer than P + 3 taps in the line,
+- 1 + D_C / tau at either corner is more than half a tap from K,
+- the Gray tag and tap 0 cuts of a lane lie T/2 - 3 tau or more apart,
+- the compared paths spread by more than 8 ps at SS or 5 ps at FF,
+- the clock arrival over the tap flops spreads by more than 10 ps at SS or
+  6 ps at FF,
+- R recomputed from the measured figures exceeds 235 ps at either corner.
 
-A lane parked at the cut can meet a metastable first stage on every cycle.
-The synchronizer leaves it almost a full period to resolve, as every Gray
-pointer has, and an unresolved reading lasts one cycle, which the filter and
-the hold of at least two readings reject.
+Constraints and layout
+~~~~~~~~~~~~~~~~~~~~~~
 
-Cost and implementation
-~~~~~~~~~~~~~~~~~~~~~~~
+The line is a crossing from every lane clock and from ``core_clk`` to
+``core_clk``. Its last tap lies about 2.4 ns from a lane flop at SS, which
+no ``set_max_delay`` of 941 ps can bound. Each path to a tap gets
+``set_max_delay 3100 -ignore_clock_latency`` (144 taps of up to 15 ps with
+the 5% derate, plus the compared path) and ``set_false_path -hold``, which
+holds the line together without setting its delay. What matters is the span
+at FF and the match of the compared paths, which the script above checks.
+The ``align_toggle`` and ``align_tag`` paths from each lane clock pin to tap
+0 and to the tag synchronizer get ``set_max_delay 600``. Both start with the
+same lane clock insertion and flop, about 200 ps, so their cuts lie within
+400 ps of each other. Inside the lane, 260 ps of the 600 ps go to the route
+from the flops to the south pins.
 
-Each lane gains 33 flops (6 ``align_tag`` flops on the falling edge, 12 in
-the ``align_ref`` synchronizer, 5 for the Gray lateness and 10 in its
-synchronizer) and about 50 logic cells. The lane's tag counter and its level
-register are replaced by the ``smp_tag`` port register and the
-``sts_lateness`` register. The top gains the 6-bit tag counter, a 7-bit
-settle counter and the ALIGNED flag in ``deskew_control``. No delay line is
-used.
+The specification's longest ``set_max_delay`` is 941 ps, written for the Gray
+pointer buses and the other crossings. The line's bound exceeds it, so it is
+listed as a pending item with this reason.
 
-The layout flow must:
+No constraint can make four routes of different length match at both corners,
+because a minimum delay is met at FF and a maximum at SS. The top therefore
+builds the four ``align_toggle`` routes as one placed structure with the same
+cells and wire lengths. Each lane's pin lies over the west edge of its own
+table-port column, where a BUFx4 takes the route 64 um to the next column
+toward the middle, a second BUFx4 takes it 32 um on, and a BUFx2 ends it at
+the line's input under lane 2. Lanes 0 and 2 turn in column 1 and lanes 1 and
+3 in column 2, so the two inner lanes take the detour. The 144 inverters and
+their first-stage flops are placed by the flow in rows of 14 stages, in a
+serpentine, each inverter beside its flop, under the west part of lane 2.
+The route buffers and the inverters are kept from resizing and buffering.
 
-- place the six ``align_tag`` flops and the first stage of the ``align_ref``
-  synchronizer on the port bank's clock leaf, and the lane pins
-  ``align_tag`` and ``align_ref`` on the north edge beside the code word,
-- route lane 1's ``align_tag`` over the lanes on M7 with repeaters in the
-  port strip, with a bit-to-bit spread within 50 ps,
-- map the falling-edge flops (synthesis keeps DFFL cells out, so each becomes
-  a DFFHQN behind a clock inverter on the same leaf), and put them first in
-  the lane's ``lane_clk`` scan chain so that the chain shifts one bit a
-  cycle.
+Cost
+~~~~
 
-Constraints: at the top, ``set_max_delay 250 -ignore_clock_latency`` and
-``set_false_path -hold`` from ``lane_clk1`` to ``lane_clk0``, ``lane_clk2``
-and ``lane_clk3``. In the lane, 105 ps from the ``align_tag`` flops to their
-pins and 70 ps from the ``align_ref`` pins to the first stage, with
-``set_false_path -hold`` on the input, which leaves 75 ps for the top route.
-The input side holds the port buffer, the synchronizer's reset gate and the
-flop's setup time, about 61 ps at SS in run L10, so the 50 ps first given to
-it could not be met.
-Lane 1's own loop is a ``lane_clk1`` path of half a period and is timed as
-such.
+Each lane gains one flop (``align_toggle``) and loses the 27 flops and their
+logic of release 1.1's lateness measurement, which takes the lane from 153.63
+to 153.09 um. The top gains 144 inverters, 300 synchronizer flops, the
+multiplexers, the decoder and the round logic, 2,259 cells and 268 um2 after
+synthesis.
 
 Memories
 --------
@@ -985,9 +1021,6 @@ latches are needed, and no chain ends on the first stage of a synchronizer.
 
 The lane chains go straight to top ports, so the top has 23 chains. The scan
 ports are declared in the RTL with outputs tied low until they are stitched.
-The six falling-edge ``align_tag`` flops of a lane lead its ``lane_clk``
-chain. Placed anywhere else between rising-edge flops, such a flop would pass
-its neighbour's bit on in the same cycle and hold none of its own.
 
 The chains are stitched at the end of placement. The flops of each domain are
 ordered along strips 5.4 um tall from the south edge, alternately eastward
@@ -1060,7 +1093,7 @@ Targets
      - 3.998 at least
      - testbench, workload run
    * - markers at the four slices, drifting phases
-     - T - G + 838 ps
+     - T - G + 235 ps
      - testbench, drift_marker run
 
 Verification

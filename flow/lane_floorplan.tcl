@@ -58,20 +58,22 @@ place_edge_pins [bus slice_code 23 0] north $middle $pitch
 place_edge_pins {lane_clk lane_rst_n} north [expr {$middle - 3.5}] $pitch
 place_edge_pins [bus slice_obs 9 0] north [expr {$middle - 7.0}] $pitch
 place_edge_pins [bus slice_obs 19 10] north [expr {$middle + 5.0}] $pitch
-place_edge_pins [concat [bus align_tag 5 0] [bus align_ref 5 0]] north [expr {$middle + 8.0}] $pitch
 
 # South, west to east in the order of the top's band under the lane: bin
-# readout toward the capture buffers, configuration and status, the clock,
-# reset and scan pins in the middle, samples, then the table ports over the
-# table-port column. That column is centred 13.36 um from the lane's east edge
+# readout toward the capture buffers, configuration and status, the read tag
+# for the top's phase detector, the clock, reset and scan pins in the middle,
+# samples, then the table ports over the table-port column. That column is centred 13.36 um from the lane's east edge
 # (the AM table's 8.36 um and half of the 10 um column).
 place_edge_pins [concat [bus bin_data 63 0] [bus bin_addr 6 0] bin_run bin_clear] south 9.0 $pitch
 place_edge_pins [concat [bus cfg_slice_delay 5 0] [bus cfg_deskew 2 0] cfg_deskew_load \
-  [bus sts_lateness 4 0] sts_running sts_overflow sts_underflow sts_deskew_busy sts_clear] south 19.5 $pitch
+  sts_running sts_overflow sts_underflow sts_deskew_busy sts_clear] south 19.5 $pitch
 place_edge_pins [concat [bus scan_in 4 0] scan_en test_mode core_rst_n core_clk [bus scan_out 4 0]] south $middle $pitch
 place_edge_pins [concat [bus smp_data 23 0] smp_valid smp_marker [bus smp_tag 5 0]] south [expr {$middle + 5.5}] $pitch
 place_edge_pins [concat [bus lut_lin_addr 9 0] [bus lut_lin_data 15 0] [bus lut_am_addr 7 0] [bus lut_am_data 31 0]] \
   south [expr {$width - 13.36}] $pitch
+# The read tag leaves just west of the table ports, over the west edge of the
+# table-port column, where the top takes align_toggle into its matched route.
+place_edge_pins [concat [bus align_tag 5 0] align_toggle] south [expr {$width - 13.36 - 6.95}] $pitch
 
 # REGIONS
 # Data enters at the south and leaves at the north. The bands are sized from

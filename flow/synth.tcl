@@ -11,10 +11,13 @@ foreach group {SIMPLE INVBUF AO OA} {
 }
 set seq_lib [glob $kit/asap7sc7p5t_SEQ_LVT_SS_nldm_*.lib]
 set macro_libs [lmap macro $::env(MACROS) {string cat $kit/$macro.lib}]
+# The phase detector's line is built from SLVT inverters in the RTL. Their
+# view is read for the cell alone and is never given to the mapper.
+set line_lib [glob $kit/asap7sc7p5t_INVBUF_SLVT_SS_nldm_*.lib]
 
 proc read_cell_libraries {} {
-  global logic_libs seq_lib macro_libs
-  foreach lib [concat $logic_libs [list $seq_lib] $macro_libs] {
+  global logic_libs seq_lib macro_libs line_lib
+  foreach lib [concat $logic_libs [list $seq_lib] $macro_libs [list $line_lib]] {
     read_liberty -lib $lib
   }
 }
@@ -100,7 +103,7 @@ opt_clean -purge
 
 # AREA BY MODULE
 set stat_args {}
-foreach lib [concat $logic_libs [list $seq_lib] $macro_libs] {
+foreach lib [concat $logic_libs [list $seq_lib] $macro_libs [list $line_lib]] {
   lappend stat_args -liberty $lib
 }
 tee -q -o $out/stat_by_module.txt stat -top $design -hierarchy {*}$stat_args

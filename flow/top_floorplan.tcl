@@ -234,6 +234,8 @@ set ::env(MACRO_ROWS_HALO_X) 0
 set ::env(MACRO_ROWS_HALO_Y) 0
 source $platform/openRoad/tapcell.tcl
 
+source flow/phase_line.tcl
+
 # UTILIZATION
 # As in the lane, utilization counts over the core, here less the lane
 # footprints, so the die margin stays out of it.

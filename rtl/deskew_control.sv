@@ -11,6 +11,7 @@ module deskew_control (
   input  logic [3:0][2:0]  manual_deskew,
 
   input  logic [3:0][4:0]  lane_lateness,
+  input  logic             phase_valid,
   input  logic [3:0]       lane_running,
   input  logic [3:0]       lane_deskew_busy,
   output logic [3:0][2:0]  deskew,         // setting in use, held while a load crosses
@@ -29,8 +30,8 @@ module deskew_control (
   // is not trusted for a short guard time after each load
   localparam int LOAD_GUARD = 3;
 
-  // A restart of the reference lane moves every lane's lateness, and a lane reads
-  // nothing meaningful until it and the reference have started reading.
+  // A restart of any lane can move the window and so every lane's lateness,
+  // and a lane reads nothing meaningful until it has started reading.
   localparam int SETTLE_CYCLES = 64;
 
   logic [7:0]      hold_readings;
@@ -65,7 +66,7 @@ module deskew_control (
 
   // SETTLE
   always_ff @(posedge clk) begin
-    if (!rst_n || !(&lane_running)) begin
+    if (!rst_n || !(&lane_running) || !phase_valid) begin
       settle_count <= '0;
     end else if (!settled) begin
       settle_count <= settle_count + 7'd1;
@@ -252,11 +253,17 @@ module deskew_control (
   end
 
   // ALIGNED
+  // The newest round must agree with the accepted latenesses, so that a marker
+  // never goes out on a phase set that the detector no longer measures.
+  logic current;
+
+  assign current = (lane_lateness == filtered_lateness);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       aligned <= 1'b0;
     end else begin
-      aligned <= tracking && (&lane_idle);
+      aligned <= tracking && (&lane_idle) && current;
     end
   end
 

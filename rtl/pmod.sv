@@ -67,6 +67,7 @@ module pmod (
   logic [3:0]       smp_marker;
   logic [5:0]       smp_tag;
   logic [3:0][5:0]  align_tag;
+  logic [3:0]       align_toggle;
   logic [3:0][9:0]  lut_lin_addr;
   logic [3:0][15:0] lut_lin_data;
   logic [3:0][7:0]  lut_am_addr;
@@ -78,7 +79,11 @@ module pmod (
   logic [3:0][5:0]  cfg_slice_delay;
   logic [3:0][2:0]  cfg_deskew;
   logic [3:0]       cfg_deskew_load;
-  logic [3:0][4:0]  sts_lateness;
+  logic [3:0][4:0]  phase_lateness;
+  logic             phase_valid;
+  logic [1:0]       window_lane;
+  logic [7:0]       line_period;
+  logic [3:0][7:0]  line_position;
   logic [3:0]       sts_running;
   logic [3:0]       sts_overflow;
   logic [3:0]       sts_underflow;
@@ -143,14 +148,13 @@ module pmod (
   logic             access_error;
 
   // LANES
-  // Lane 1's read tag is the reference against which every lane, lane 1 included, measures its lateness
   pmod_lane u_lane0 (
     .lane_clk        (lane_clk0),
     .lane_rst_n      (lane_rst_n0),
     .slice_code      (slice0_code),
     .slice_obs       (slice0_obs),
     .align_tag       (align_tag[0]),
-    .align_ref       (align_tag[1]),
+    .align_toggle    (align_toggle[0]),
     .core_clk        (core_clk),
     .core_rst_n      (core_rst_n),
     .smp_data        (smp_data[0]),
@@ -168,7 +172,6 @@ module pmod (
     .cfg_slice_delay (cfg_slice_delay[0]),
     .cfg_deskew      (cfg_deskew[0]),
     .cfg_deskew_load (cfg_deskew_load[0]),
-    .sts_lateness    (sts_lateness[0]),
     .sts_running     (sts_running[0]),
     .sts_overflow    (sts_overflow[0]),
     .sts_underflow   (sts_underflow[0]),
@@ -186,7 +189,7 @@ module pmod (
     .slice_code      (slice1_code),
     .slice_obs       (slice1_obs),
     .align_tag       (align_tag[1]),
-    .align_ref       (align_tag[1]),
+    .align_toggle    (align_toggle[1]),
     .core_clk        (core_clk),
     .core_rst_n      (core_rst_n),
     .smp_data        (smp_data[1]),
@@ -204,7 +207,6 @@ module pmod (
     .cfg_slice_delay (cfg_slice_delay[1]),
     .cfg_deskew      (cfg_deskew[1]),
     .cfg_deskew_load (cfg_deskew_load[1]),
-    .sts_lateness    (sts_lateness[1]),
     .sts_running     (sts_running[1]),
     .sts_overflow    (sts_overflow[1]),
     .sts_underflow   (sts_underflow[1]),
@@ -222,7 +224,7 @@ module pmod (
     .slice_code      (slice2_code),
     .slice_obs       (slice2_obs),
     .align_tag       (align_tag[2]),
-    .align_ref       (align_tag[1]),
+    .align_toggle    (align_toggle[2]),
     .core_clk        (core_clk),
     .core_rst_n      (core_rst_n),
     .smp_data        (smp_data[2]),
@@ -240,7 +242,6 @@ module pmod (
     .cfg_slice_delay (cfg_slice_delay[2]),
     .cfg_deskew      (cfg_deskew[2]),
     .cfg_deskew_load (cfg_deskew_load[2]),
-    .sts_lateness    (sts_lateness[2]),
     .sts_running     (sts_running[2]),
     .sts_overflow    (sts_overflow[2]),
     .sts_underflow   (sts_underflow[2]),
@@ -258,7 +259,7 @@ module pmod (
     .slice_code      (slice3_code),
     .slice_obs       (slice3_obs),
     .align_tag       (align_tag[3]),
-    .align_ref       (align_tag[1]),
+    .align_toggle    (align_toggle[3]),
     .core_clk        (core_clk),
     .core_rst_n      (core_rst_n),
     .smp_data        (smp_data[3]),
@@ -276,7 +277,6 @@ module pmod (
     .cfg_slice_delay (cfg_slice_delay[3]),
     .cfg_deskew      (cfg_deskew[3]),
     .cfg_deskew_load (cfg_deskew_load[3]),
-    .sts_lateness    (sts_lateness[3]),
     .sts_running     (sts_running[3]),
     .sts_overflow    (sts_overflow[3]),
     .sts_underflow   (sts_underflow[3]),
@@ -410,6 +410,21 @@ module pmod (
     .back_pending    (back_pending)
   );
 
+  // PHASE DETECTOR
+  phase_detector u_phase_detector (
+    .clk          (core_clk),
+    .rst_n        (core_reset_n),
+    .lane_toggle  (align_toggle),
+    .lane_tag     (align_tag),
+    .count        (smp_tag),
+    .lane_running (sts_running),
+    .phase_valid  (phase_valid),
+    .lateness     (phase_lateness),
+    .window_lane  (window_lane),
+    .period       (line_period),
+    .position     (line_position)
+  );
+
   // DESKEW
   deskew_control u_deskew_control (
     .clk              (core_clk),
@@ -420,7 +435,8 @@ module pmod (
     .step_count_clear (sts_clear),
     .manual_load      (manual_load),
     .manual_deskew    (manual_deskew),
-    .lane_lateness    (sts_lateness),
+    .lane_lateness    (phase_lateness),
+    .phase_valid      (phase_valid),
     .lane_running     (sts_running),
     .lane_deskew_busy (sts_deskew_busy),
     .deskew           (cfg_deskew),
@@ -519,6 +535,10 @@ module pmod (
     .back_pending    (back_pending),
     .marker_window   (marker_window),
     .aligned         (aligned),
+    .phase_valid     (phase_valid),
+    .window_lane     (window_lane),
+    .line_period     (line_period),
+    .line_position   (line_position),
     .capture_word    (capture_word),
     .capture_data    (capture_data)
   );

@@ -8,7 +8,7 @@ module pmod_lane #(
   output logic [23:0] slice_code,
   input  logic [19:0] slice_obs,
   output logic [5:0]  align_tag,
-  input  logic [5:0]  align_ref,
+  output logic        align_toggle,
 
   // CORE SIDE
   input  logic        core_clk,
@@ -28,7 +28,6 @@ module pmod_lane #(
   input  logic [5:0]  cfg_slice_delay,
   input  logic [2:0]  cfg_deskew,
   input  logic        cfg_deskew_load,
-  output logic [4:0]  sts_lateness,
   output logic        sts_running,
   output logic        sts_overflow,
   output logic        sts_underflow,
@@ -156,7 +155,7 @@ module pmod_lane #(
   logic [30:0] code_entry_in;
   logic [30:0] code_entry_out;
   logic        code_entry_valid;
-  logic [4:0]  code_level;      // unused, the lateness is reported instead
+  logic [4:0]  code_level;      // unused, the top measures the phase instead
   logic        code_overflow;
   logic        code_underflow;
 
@@ -185,15 +184,12 @@ module pmod_lane #(
 
   // ALIGNMENT
   lane_alignment u_alignment (
-    .lane_clk   (lane_clk),
-    .lane_rst_n (lane_rst_n_sync),
-    .read_valid (code_entry_valid),
-    .read_tag   (code_entry_out[29:24]),
-    .align_tag  (align_tag),
-    .align_ref  (align_ref),
-    .core_clk   (core_clk),
-    .core_rst_n (core_rst_n_sync),
-    .lateness   (sts_lateness)
+    .lane_clk     (lane_clk),
+    .lane_rst_n   (lane_rst_n_sync),
+    .read_valid   (code_entry_valid),
+    .read_tag     (code_entry_out[29:24]),
+    .align_tag    (align_tag),
+    .align_toggle (align_toggle)
   );
 
   // DESKEW

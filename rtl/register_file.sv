@@ -43,6 +43,10 @@ module register_file (
   input  logic             back_pending,
   input  logic             marker_window,
   input  logic             aligned,
+  input  logic             phase_valid,
+  input  logic [1:0]       window_lane,
+  input  logic [7:0]       line_period,
+  input  logic [3:0][7:0]  line_position,
 
   output logic [7:0]       capture_word,
   input  logic [63:0]      capture_data
@@ -58,6 +62,7 @@ module register_file (
   localparam logic [8:0] ADDR_FRAME_LENGTH  = 9'h004;
   localparam logic [8:0] ADDR_TRACK_HOLD    = 9'h005;
   localparam logic [8:0] ADDR_COLLISIONS    = 9'h006;
+  localparam logic [8:0] ADDR_LINE_STATUS   = 9'h007;
   localparam logic [8:0] ADDR_LANE_CONFIG0  = 9'h008;
   localparam logic [8:0] ADDR_LANE_CONFIG1  = 9'h009;
   localparam logic [8:0] ADDR_LANE_CONFIG2  = 9'h00A;
@@ -70,6 +75,10 @@ module register_file (
   localparam logic [8:0] ADDR_TABLE_DATA_LO = 9'h011;
   localparam logic [8:0] ADDR_TABLE_DATA_HI = 9'h012;
   localparam logic [8:0] ADDR_TABLE_COMMIT  = 9'h013;
+  localparam logic [8:0] ADDR_LANE_PHASE0   = 9'h014;
+  localparam logic [8:0] ADDR_LANE_PHASE1   = 9'h015;
+  localparam logic [8:0] ADDR_LANE_PHASE2   = 9'h016;
+  localparam logic [8:0] ADDR_LANE_PHASE3   = 9'h017;
 
   function automatic logic [31:0] apply_strobe(
     input logic [31:0] old_value,
@@ -149,6 +158,14 @@ module register_file (
         ADDR_COLLISIONS: begin
           read_only  = 1'b1;
           read_value = {16'd0, collisions};
+        end
+        ADDR_LINE_STATUS: begin
+          read_only  = 1'b1;
+          read_value = {15'd0, phase_valid, 6'd0, window_lane, line_period};
+        end
+        ADDR_LANE_PHASE0, ADDR_LANE_PHASE1, ADDR_LANE_PHASE2, ADDR_LANE_PHASE3: begin
+          read_only  = 1'b1;
+          read_value = {24'd0, line_position[lane_index]};
         end
         ADDR_LANE_CONFIG0, ADDR_LANE_CONFIG1, ADDR_LANE_CONFIG2, ADDR_LANE_CONFIG3: begin
           read_value = {21'd0, lane_config[lane_index]};
@@ -253,7 +270,15 @@ module register_file (
           ADDR_TRACK_HOLD: begin
             track_hold <= track_hold_next[7:0];
           end
-          ADDR_LANE_CONFIG0, ADDR_LANE_CONFIG1, ADDR_LANE_CONFIG2, ADDR_LANE_CONFIG3: begin
+          ADDR_LINE_STATUS: begin
+          read_only  = 1'b1;
+          read_value = {15'd0, phase_valid, 6'd0, window_lane, line_period};
+        end
+        ADDR_LANE_PHASE0, ADDR_LANE_PHASE1, ADDR_LANE_PHASE2, ADDR_LANE_PHASE3: begin
+          read_only  = 1'b1;
+          read_value = {24'd0, line_position[lane_index]};
+        end
+        ADDR_LANE_CONFIG0, ADDR_LANE_CONFIG1, ADDR_LANE_CONFIG2, ADDR_LANE_CONFIG3: begin
             lane_config[lane_index] <= {lane_config_next[10:8], 2'd0, lane_config_next[5:0]};
             manual_load[lane_index] <= !track_enable;
           end

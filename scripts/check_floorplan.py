@@ -13,7 +13,7 @@ LEVELS = {
         "max_layer": "M6",
         "supply_layer": "M6",
         "chains": {0: "core_clk", 1: "core_clk", 2: "core_clk", 3: "core_clk", 4: "lane_clk"},
-        "north": [r"lane_clk", r"lane_rst_n", r"slice_code\[\d+\]", r"slice_obs\[\d+\]", r"align_tag\[\d+\]", r"align_ref\[\d+\]"],
+        "north": [r"lane_clk", r"lane_rst_n", r"slice_code\[\d+\]", r"slice_obs\[\d+\]"],
         "west": [],
     },
     "pmod": {

@@ -68,11 +68,21 @@ reason = "raw reset pins into the hardened lanes, each of which takes core_rst_n
 
 [[crossing]]
 scheme = "other"
-from = ["u_lane1.align_tag"]
-to = ["u_lane0.align_ref", "u_lane2.align_ref", "u_lane3.align_ref"]
-reason = "lane 1's Gray-coded alignment tag, launched on the falling edge of lane_clk1, into each other lane's two-flop sync_bit on its own lane clock; the tag steps by one code per lane cycle, the route is bounded to 250 ps by set_max_delay, the lane's own crossings check passes on align_ref, and the inside of a lane is not judged here"
+from = ["u_lane*.align_toggle", "u_lane*.align_tag", "u_phase_detector.core_toggle"]
+to = ["u_phase_detector.u_tap_sync*", "u_phase_detector.u_tag_sync*"]
+reason = "the phase detector's line and tag multiplexer: each lane's read tag toggle, or the core toggle, through one of five multiplexer inputs and the 128-inverter line into the first stages of the two-flop tap synchronizer, and the selected lane's Gray read tag into a two-flop sync_bit; a snapshot is taken only twelve cycles after the select changes, the tag steps by one code per lane cycle, and the bench checks the decoded positions, period and latenesses against the lane phases that it drives"
 
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "presetn"]
 reason = "raw reset pins, each into its own two-flop reset_sync at the top"
+
+# SIMULATION MODELS
+# The phase detector's line inverter is the only kit cell with a delay that its function needs.
+[sim]
+models = ["tb/tap_inverter.v"]
+delay_ps = { "INVxp67_ASAP7_75t_SL" = 12.7 }
+
+[[mutants.keep]]
+module = "delay_tap"
+reason = "the inverter's delay is the line's function"

@@ -59,11 +59,6 @@ from = ["u_core_restart.up*", "u_lane_restart.up*", "u_deskew.load_toggle*", "u_
 reason = "restart up flags, the deskew load toggle and its acknowledge, and the buffer event toggles and their acknowledge, each a level held until the other side answers"
 
 [[crossing]]
-scheme = "synchronizer"
-from = ["align_ref*", "u_alignment.lateness_gray*"]
-reason = "the reference lane's Gray read tag into the lane clock, and the Gray lateness into core_clk, each into a two-flop sync_bit. Both step by one as lanes drift, and a torn reading at a restart is rejected by the controller's hold"
-
-[[crossing]]
 scheme = "qualified"
 from = ["u_code_buffer.memory*", "u_obs_buffer.memory*"]
 reason = "buffer entries are read only after the synchronized write pointer shows them written"
@@ -82,3 +77,9 @@ reason = "SLICE_DELAY changes only by a register write while no frame runs, and 
 scheme = "reset"
 from = ["core_rst_n", "lane_rst_n"]
 reason = "raw reset pins, each into its own two-flop reset_sync"
+
+# SIMULATION MODELS
+# The phase detector's line inverter is the only kit cell with a delay that its function needs.
+[sim]
+models = ["tb/tap_inverter.v"]
+delay_ps = { "INVxp67_ASAP7_75t_SL" = 12.7 }

@@ -1,0 +1,149 @@
+# PHASE DETECTOR LINE
+# The four align_toggle routes and the tapped line are placed here as one
+# structure and kept from resizing and buffering, because the detector
+# compares the lanes by the delay of these paths.
+#
+# Each lane's align_toggle drops from its pin into the lane's own table-port
+# column (buffer a), runs 64 um to the next column toward the middle (buffer
+# b) and 32 um on to the line's input under lane 2 (buffer c). Lanes 0 and 2
+# turn in column 1, lanes 1 and 3 in column 2, so every route has the same
+# cells and the same wire lengths, and the lanes nearer the middle take the
+# detour.
+set line_master [$db findMaster INVxp67_ASAP7_75t_SL]
+set route_master [$db findMaster BUFx4_ASAP7_75t_L]
+set input_master [$db findMaster BUFx2_ASAP7_75t_L]
+set site_dbu [expr {round($site * $dbu)}]
+set row_dbu [expr {round($row * $dbu)}]
+
+proc to_dbu {value} {
+  global dbu
+  return [expr {round($value * $dbu)}]
+}
+
+# Free x of a row at or after x, clear of every placed cell in that row.
+proc free_x {row_box x width} {
+  global block site_dbu
+  set origin [$row_box xMin]
+  set x [expr {$origin + (($x - $origin + $site_dbu - 1) / $site_dbu) * $site_dbu}]
+  set moved 1
+  while {$moved} {
+    set moved 0
+    foreach inst [$block getInsts] {
+      if {![$inst isPlaced]} {
+        continue
+      }
+      set box [$inst getBBox]
+      if {[$box yMin] != [$row_box yMin] || [$box xMax] <= $x || [$box xMin] >= $x + $width} {
+        continue
+      }
+      set x [expr {$origin + (([$box xMax] - $origin + $site_dbu - 1) / $site_dbu) * $site_dbu}]
+      set moved 1
+    }
+  }
+  return $x
+}
+
+proc row_at {y} {
+  global block
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] <= $y && $y < [$box yMax]} {
+      return $row
+    }
+  }
+  error "phase line: no row at y [expr {$y}]"
+}
+
+proc place_fixed {inst x y {keep 1}} {
+  set row [row_at $y]
+  set box [$row getBBox]
+  set width [[$inst getMaster] getWidth]
+  set x [free_x $box $x $width]
+  if {$x + $width > [$box xMax]} {
+    error "phase line: [$inst getName] does not fit in row [$row getName]"
+  }
+  $inst setOrient [$row getOrient]
+  $inst setLocation $x [$box yMin]
+  $inst setPlacementStatus FIRM
+  if {$keep} {
+    $inst setDoNotTouch 1
+  }
+  return $x
+}
+
+# Splits net after its driver with a buffer, which then drives every load.
+proc insert_buffer {net master name} {
+  global block
+  set inst [odb::dbInst_create $block $master $name]
+  set output [odb::dbNet_create $block ${name}_y]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $output
+    }
+  }
+  [$inst findITerm A] connect $net
+  [$inst findITerm Y] connect $output
+  $net setDoNotTouch 1
+  $output setDoNotTouch 1
+  return $inst
+}
+
+# The route rows are the top three rows under the lanes' keep-out row.
+set route_top [expr {[to_dbu $lane_bottom] - 2 * $row_dbu}]
+set column_offset 44.5
+set line_input [expr {([lane_x 1] + [lane_x 2]) / 2.0 + $column_offset}]
+set turn {0 1 1 2 2 1 3 2}
+foreach lane {0 1 2 3} {
+  set net [[[$block findInst u_lane$lane] findITerm align_toggle] getNet]
+  if {$net eq "NULL"} {
+    error "phase line: u_lane$lane/align_toggle is not connected"
+  }
+  set buffer_a [insert_buffer $net $route_master phase_route${lane}_a]
+  set buffer_b [insert_buffer [[$buffer_a findITerm Y] getNet] $route_master phase_route${lane}_b]
+  set buffer_c [insert_buffer [[$buffer_b findITerm Y] getNet] $input_master phase_route${lane}_c]
+  set column [dict get $turn $lane]
+  # Buffer b shares its column with that column's own buffer a, one or two rows lower.
+  set level [expr {$lane < 2 ? 1 : 2}]
+  place_fixed $buffer_a [to_dbu [expr {[lane_x $lane] + $column_offset}]] $route_top
+  place_fixed $buffer_b [to_dbu [expr {[lane_x $column] + $column_offset}]] [expr {$route_top - $level * $row_dbu}]
+  place_fixed $buffer_c [to_dbu $line_input] [expr {$route_top - $lane * $row_dbu}]
+}
+
+# The line fills rows of 14 stages under the route rows, from lane 2's west
+# edge to the keep-out of its linearization table. The rows run in a
+# serpentine, so the last stage of a row sits over the first of the next, and
+# each inverter stands beside the first synchronizer flop of its tap. The
+# flops are left free of the keep flag so that scan stitching can still reach
+# them.
+set stages_per_row 14
+set line_rows [expr {(144 + $stages_per_row - 1) / $stages_per_row}]
+set line_x [to_dbu [expr {[lane_x 2] + 1.0}]]
+set line_top [expr {$route_top - 4 * $row_dbu}]
+for {set line_row 0} {$line_row < $line_rows} {incr line_row} {
+  set y [expr {$line_top - $line_row * $row_dbu}]
+  set x $line_x
+  for {set slot 0} {$slot < $stages_per_row} {incr slot} {
+    if {$line_row % 2 == 0} {
+      set index [expr {$line_row * $stages_per_row + $slot}]
+    } else {
+      set index [expr {$line_row * $stages_per_row + $stages_per_row - 1 - $slot}]
+    }
+    if {$index >= 144} {
+      set x [expr {$x + [$line_master getWidth] + [[$db findMaster SDFHx1_ASAP7_75t_L] getWidth]}]
+      continue
+    }
+    set inverter [$block findInst "u_phase_detector.g_line\[$index\].u_tap.u_inverter"]
+    set flop [$block findInst "u_phase_detector.u_tap_sync.stage1\[$index\]_reg"]
+    if {$inverter eq "NULL" || $flop eq "NULL"} {
+      error "phase line: stage $index not found"
+    }
+    set x [place_fixed $inverter $x $y]
+    set x [expr {$x + [[$inverter getMaster] getWidth]}]
+    set x [place_fixed $flop $x $y 0]
+    set x [expr {$x + [[$flop getMaster] getWidth]}]
+    [[$inverter findITerm Y] getNet] setDoNotTouch 1
+  }
+}
+puts [format "phase line: 12 route buffers, 144 stages in %d rows from x %.2f um, line input at x %.2f um" \
+  $line_rows [expr {$line_x / double($dbu)}] $line_input]

@@ -1,0 +1,334 @@
+// Latency of each lane's read stream in taps of one shared line, and the deskew window.
+module phase_detector #(
+  parameter int TAPS          = 144,
+  parameter int PERIOD_OFFSET = 6,     // tap 0's own stage and the core toggle's path, in taps
+  parameter int PERIOD_MIN    = 48,
+  parameter int PERIOD_MAX    = 141
+) (
+  input  logic            clk,
+  input  logic            rst_n,
+
+  input  logic [3:0]      lane_toggle,    // lane clock domains
+  input  logic [3:0][5:0] lane_tag,       // lane clock domains, Gray code
+  input  logic [5:0]      count,          // core cycle count, the tag written this cycle
+  input  logic [3:0]      lane_running,
+
+  output logic            phase_valid,    // a round has been kept since every lane last started
+  output logic [3:0][4:0] lateness,       // against the window start, plus 16
+  output logic [1:0]      window_lane,
+  output logic [7:0]      period,         // core period in taps
+  output logic [3:0][7:0] position
+);
+
+  localparam int SLOT_CYCLES = 16;
+  localparam int SNAPSHOT_CYCLE = 12;
+  localparam logic [2:0] CORE_SOURCE = 3'd4;
+
+  logic [7:0]      period_measured;
+  logic [3:0][7:0] lane_position;
+  logic [3:0][5:0] lane_behind;
+
+  // SOURCE AND SLOT
+  logic [2:0] source;
+  logic [3:0] slot_cycle;
+  logic       round_interrupted;
+  logic       round_failed;
+  logic       core_toggle;
+  logic       round_end;
+
+  assign round_end = (source == 3'd3) && (slot_cycle == 4'(SLOT_CYCLES - 1));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      core_toggle <= 1'b0;
+    end else begin
+      core_toggle <= ~core_toggle;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || !(&lane_running)) begin
+      source     <= CORE_SOURCE;
+      slot_cycle <= '0;
+    end else begin
+      slot_cycle <= slot_cycle + 4'd1;
+      if (slot_cycle == 4'(SLOT_CYCLES - 1)) begin
+        source <= (source == CORE_SOURCE) ? 3'd0 : (source == 3'd3) ? CORE_SOURCE : source + 3'd1;
+      end
+    end
+  end
+
+  // LINE
+  logic             line_input;
+  logic [TAPS:0]    stage;
+  logic [TAPS-1:0]  taps;
+  logic [5:0]       selected_tag;
+  logic [5:0]       tag_sync;
+  logic [5:0]       count_delay [2];
+
+  always_comb begin
+    case (source)
+      3'd0:    line_input = lane_toggle[0];
+      3'd1:    line_input = lane_toggle[1];
+      3'd2:    line_input = lane_toggle[2];
+      3'd3:    line_input = lane_toggle[3];
+      default: line_input = core_toggle;
+    endcase
+  end
+
+  assign selected_tag = lane_tag[source[1:0]];
+  assign stage[0] = line_input;
+
+  for (genvar i = 0; i < TAPS; i++) begin : g_line
+    delay_tap u_tap (
+      .a (stage[i]),
+      .y (stage[i+1])
+    );
+  end
+
+  sync_bit #(
+    .WIDTH (TAPS)
+  ) u_tap_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (stage[TAPS:1]),
+    .q     (taps)
+  );
+
+  sync_bit #(
+    .WIDTH (6)
+  ) u_tag_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (selected_tag),
+    .q     (tag_sync)
+  );
+
+  // The count that goes with a snapshot is the one of the edge that sampled it
+  always_ff @(posedge clk) begin
+    count_delay[0] <= count;
+    count_delay[1] <= count_delay[0];
+  end
+
+  // DECODE
+  // Tap i has passed i + 1 inverters. The edge is the first pair of taps that
+  // both differ from tap 0, so a single tap that resolved against its
+  // neighbours is passed over.
+  logic [TAPS-1:0] level;
+  logic [7:0]      edge_tap;
+  logic            edge_seen;
+
+  always_comb begin
+    for (int i = 0; i < TAPS; i++) begin
+      level[i] = taps[i] ^ ~i[0];
+    end
+    edge_tap  = '0;
+    edge_seen = 1'b0;
+    for (int i = TAPS - 2; i >= 1; i--) begin
+      if ((level[i] != level[0]) && (level[i+1] != level[0])) begin
+        edge_tap  = 8'(i);
+        edge_seen = 1'b1;
+      end
+    end
+  end
+
+  // SNAPSHOT
+  logic [7:0] found;
+  logic       found_valid;
+  logic       lowest;
+  logic [5:0] snapshot_tag;
+  logic [5:0] snapshot_count;
+  logic       snapshot_taken;
+
+  always_ff @(posedge clk) begin
+    snapshot_taken <= (slot_cycle == 4'(SNAPSHOT_CYCLE)) && (&lane_running);
+    if (slot_cycle == 4'(SNAPSHOT_CYCLE)) begin
+      found          <= edge_tap;
+      found_valid    <= edge_seen;
+      lowest         <= level[0];
+      snapshot_tag   <= tag_sync;
+      snapshot_count <= count_delay[1];
+    end
+  end
+
+  function automatic logic [5:0] gray_to_binary(input logic [5:0] gray);
+    logic [5:0] value;
+    value[5] = gray[5];
+    for (int i = 4; i >= 0; i--) begin
+      value[i] = value[i+1] ^ gray[i];
+    end
+    return value;
+  endfunction
+
+  // The tag and tap 0 are sampled at cuts less than half a period apart, so
+  // a tag whose lowest bit disagrees with tap 0 is one word off, toward the
+  // edge that the position shows to be nearer.
+  logic [5:0] sampled_tag;
+  logic [5:0] read_tag;
+  logic [7:0] half_period;
+  logic [5:0] behind;
+  logic [7:0] normal_position;
+  logic [5:0] normal_behind;
+
+  assign sampled_tag = gray_to_binary(snapshot_tag);
+  assign half_period = period_measured >> 1;
+
+  always_comb begin
+    if (sampled_tag[0] == lowest) begin
+      read_tag = sampled_tag;
+    end else if (found < half_period) begin
+      read_tag = sampled_tag + 6'd1;
+    end else begin
+      read_tag = sampled_tag - 6'd1;
+    end
+  end
+
+  assign behind = snapshot_count - read_tag;
+
+  // A position of a period or more belongs to the word after
+  always_comb begin
+    if (found >= period_measured) begin
+      normal_position = found - period_measured;
+      normal_behind   = behind - 6'd1;
+    end else begin
+      normal_position = found;
+      normal_behind   = behind;
+    end
+  end
+
+  // ROUND
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      period_measured   <= 8'(PERIOD_MIN);
+      round_interrupted <= 1'b1;
+      round_failed      <= 1'b0;
+    end else begin
+      if (!(&lane_running)) begin
+        round_interrupted <= 1'b1;
+      end else if (source == CORE_SOURCE && slot_cycle == '0) begin
+        round_interrupted <= 1'b0;
+        round_failed      <= 1'b0;
+      end
+
+      if (snapshot_taken) begin
+        if (!found_valid) begin
+          round_failed <= 1'b1;
+        end
+        if (source == CORE_SOURCE) begin
+          period_measured <= found + 8'(PERIOD_OFFSET);
+          if (found + 8'(PERIOD_OFFSET) < 8'(PERIOD_MIN) || found + 8'(PERIOD_OFFSET) > 8'(PERIOD_MAX)) begin
+            round_failed <= 1'b1;
+          end
+        end
+      end
+    end
+  end
+
+  // Positions are normalized in the cycle after the snapshot, once the round's period is known
+  logic normalize;
+
+  always_ff @(posedge clk) begin
+    normalize <= snapshot_taken && (source != CORE_SOURCE);
+    if (normalize) begin
+      lane_position[source[1:0]] <= normal_position;
+      lane_behind[source[1:0]]   <= normal_behind;
+    end
+  end
+
+  // CHOICE OF WINDOW
+  // One candidate start lane a cycle: the offset of every lane in the window
+  // that starts at the candidate, and the largest of them. The window with the
+  // smallest largest offset has its cut in the largest gap, and a tie keeps
+  // the lower lane.
+  logic [1:0] candidate;
+  logic       choosing;
+  logic [7:0] candidate_largest;
+  logic [7:0] best_largest;
+  logic [1:0] start;
+
+  always_comb begin
+    candidate_largest = '0;
+    for (int k = 0; k < 4; k++) begin
+      logic [7:0] offset;
+      if (lane_position[candidate] >= lane_position[k]) begin
+        offset = lane_position[candidate] - lane_position[k];
+      end else begin
+        offset = lane_position[candidate] + period_measured - lane_position[k];
+      end
+      if (offset > candidate_largest) begin
+        candidate_largest = offset;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      choosing  <= 1'b0;
+      candidate <= '0;
+    end else if (round_end) begin
+      choosing  <= 1'b1;
+      candidate <= '0;
+    end else if (choosing) begin
+      candidate <= candidate + 2'd1;
+      choosing  <= (candidate != 2'd3);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (choosing && (candidate == 2'd0 || candidate_largest < best_largest)) begin
+      best_largest <= candidate_largest;
+      start        <= candidate;
+    end
+  end
+
+  logic [3:0][4:0] round_lateness;
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      logic [5:0] trail;
+      trail = lane_behind[k] - lane_behind[start];
+      if (lane_position[k] > lane_position[start]) begin
+        trail = trail - 6'd1;
+      end
+      if ($signed(trail) > 6'sd15) begin
+        round_lateness[k] = 5'd31;
+      end else if ($signed(trail) < -6'sd16) begin
+        round_lateness[k] = 5'd0;
+      end else begin
+        round_lateness[k] = trail[4:0] + 5'd16;
+      end
+    end
+  end
+
+  // KEPT ROUND
+  // The choice ends five cycles into the next round's calibration slot, whose
+  // snapshot comes later.
+  logic round_finishing;
+  logic chosen;
+
+  always_ff @(posedge clk) begin
+    chosen          <= choosing && (candidate == 2'd3);
+    round_finishing <= chosen && (&lane_running);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      phase_valid <= 1'b0;
+      lateness    <= {4{5'd16}};
+      window_lane <= '0;
+      period      <= '0;
+      position    <= '0;
+    end else begin
+      if (!(&lane_running)) begin
+        phase_valid <= 1'b0;
+      end else if (round_finishing && !round_interrupted && !round_failed) begin
+        phase_valid <= 1'b1;
+        lateness    <= round_lateness;
+        window_lane <= start;
+        period      <= period_measured;
+        position    <= lane_position;
+      end
+    end
+  end
+
+endmodule
