@@ -67,6 +67,8 @@ TOP_SDC ?= constraints/pmod.func.sdc
 LANE_WIDTH = 62.0
 LANE_UTILIZATION = 0.58
 TOP_UTILIZATION = 0.52
+# The specification's outline goal for the top (um2)
+TOP_DIE_AREA_MAX = 52500
 # Routing
 LANE_MIN_LAYER = M2
 LANE_MAX_LAYER = M6
@@ -207,7 +209,8 @@ $(TOP)/floorplan.hash: $(TOP)/1_synth.v $(LANE_VIEWS) FORCE
 	  flow/scan_flops.tcl flow/top_floorplan.tcl,$(TOP_UTILIZATION))
 
 $(TOP)/2_1_floorplan.odb: $(TOP)/floorplan.hash
-	$(call run_tool,top-floorplan,$(TOP),$(TOP_ENV) UTILIZATION=$(TOP_UTILIZATION) $(OPENROAD) flow/top_floorplan.tcl)
+	$(call run_tool,top-floorplan,$(TOP),$(TOP_ENV) UTILIZATION=$(TOP_UTILIZATION) DIE_AREA_MAX=$(TOP_DIE_AREA_MAX) \
+	  $(OPENROAD) flow/top_floorplan.tcl)
 
 $(TOP)/pdn.hash: $(TOP)/2_1_floorplan.odb FORCE
 	$(call hash_inputs,$< flow/common.tcl flow/top_pdn.tcl,)

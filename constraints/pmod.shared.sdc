@@ -21,11 +21,16 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks pclk]
 
 # PHASE DETECTOR
 # A lane clock reaches core_clk only at the phase detector: each lane's align_toggle through the line multiplexer and
-# the 144-inverter line into the tap synchronizer, and its Gray align_tag into the tag synchronizer. The last tap lies
-# about 2.4 ns from a lane flop at SS by design, and the tap delays are measured against the core_clk period at run
-# time, so this bound only holds the line together. Hold is left to the synchronizers.
+# the 144-inverter line into the tap capture flops, and its Gray align_tag into the tag capture flops. The last tap
+# lies about 2.4 ns from a lane flop at SS by design, and the tap delays are measured against the core_clk period at
+# run time, so this bound only holds the line together. Hold is left to the capture flops. The flops are found by
+# their place in the line, since a one-flop sync_bit takes the name of its output.
 set lane_clocks [get_clocks {lane_clk0 lane_clk1 lane_clk2 lane_clk3}]
-set tap_flops [get_cells {u_phase_detector.u_tap_sync.stage1*}]
+set tap_flops [get_cells -filter "ref_name =~ *DF*" {u_phase_detector.u_tap_sync.*}]
+set tag_flops [get_cells -filter "ref_name =~ *DF*" {u_phase_detector.u_tag_sync.*}]
+set first_tap [get_pins -of_objects [get_nets -of_objects [get_pins {u_phase_detector.g_line\[0\].u_tap.u_inverter/Y}]] \
+  -filter "direction == input"]
+set tap0_flop [get_cells -filter "ref_name =~ *DF*" -of_objects $first_tap]
 set_max_delay 3100 -ignore_clock_latency -from $lane_clocks -to $tap_flops
 set_false_path -hold -from $lane_clocks -to [get_clocks core_clk]
 # The calibration toggle takes the same line in core_clk. A snapshot is taken twelve cycles after the select changes,
@@ -34,13 +39,12 @@ set_false_path -hold -from $lane_clocks -to [get_clocks core_clk]
 set core_toggle [get_cells u_phase_detector.core_toggle_reg]
 set_max_delay 3100 -ignore_clock_latency -from $core_toggle -to $tap_flops
 set_false_path -hold -from $core_toggle -to $tap_flops
-# Tap 0 and the tag synchronizer are the two cuts that the decoder must keep less than half a period less three taps
+# Tap 0 and the tag capture flops are the two cuts that the decoder must keep less than half a period less three taps
 # apart. Both start at the same lane flops, about 200 ps in from the lane clock pin, so 600 ps each keeps the cuts
 # within 400 ps.
-set cut_pins [get_pins {u_phase_detector.u_tap_sync.stage1\[0\]_reg/D u_phase_detector.u_tag_sync.stage1*/D}]
-set_max_delay 600 -ignore_clock_latency -from $lane_clocks -to $cut_pins
+set_max_delay 600 -ignore_clock_latency -from $lane_clocks -to [concat $tap0_flop $tag_flops]
 # The calibration toggle's path ahead of the line is part of the decoder's period offset, about five taps.
-set_max_delay 120 -ignore_clock_latency -from $core_toggle -to [get_pins {u_phase_detector.u_tap_sync.stage1\[0\]_reg/D}]
+set_max_delay 120 -ignore_clock_latency -from $core_toggle -to $tap0_flop
 
 # RESET PINS
 # Every raw reset pin is asynchronous and feeds only the first flop of a reset synchronizer, at the top or inside a

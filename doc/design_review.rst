@@ -153,10 +153,10 @@ the same way.
      - deskew by whole buffer levels can set two nearly in-phase lanes a
        cycle apart
      - changed
-     - lateness against lane 1 taken at half a period from its edge (review
-       of marker alignment below)
-     - drift_marker, which holds every marker to T - G + 838 ps and to the
-       spread of the simulated cut
+     - in release 1.1, lateness against lane 1 taken at half a period from
+       its edge (review of marker alignment below). In release 1.2, a phase
+       detector that finds the largest gap (review of the phase detector)
+     - drift_marker, which holds every marker to T - G + 235 ps
    * - 2
      - AM-PM applied before the unfold has the wrong sign in quadrants 2
        and 4
@@ -419,3 +419,99 @@ sound.
      - the lane side acknowledges every load, in reset too, so the busy flag
        falls as after any load; the interface note now says so
      - not covered by a dedicated run
+
+Review of the phase detector
+----------------------------
+
+The phase detector replaced the single cut of release 1.1 (second review,
+case 1). Its plan was reviewed in the same way before the RTL was changed, by
+a review that had only the requirements and the plan and worked phase sets at
+both corners with a model of the detector written from the plan's text. The
+review found the whole-cycle and sub-cycle parts in agreement at every cut
+point on a 1 ps grid over two periods, and lanes 19 ps apart across tap 0's
+cut, the tag cut or a core edge within T - G + 22 ps at SS.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 28 9 32 27
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - 1
+     - lanes at 0, 10, 470 and 480 with one lane a cycle early give a spread
+       of 941 ps, which the test bound of T - G + 838 ps passes, and the
+       marker runs still test lane 1's falling edge
+     - serious
+     - the bound is T - G + 235 ps, and the runs place lane pairs 19 ps apart
+       across tap 0's cut, a tap boundary, the tag cut and a core edge
+     - drift_marker at both tap delays, runs/marker_alignment.txt
+   * - 2
+     - the Scan section still put six falling-edge flops at the head of the
+       lane chain, and a falling-edge launch puts the tag cut 500 ps from tap
+       0's at a 55% duty cycle, so the decoded tag is two words off
+     - moderate
+     - every launch flop is on the rising edge, and the Scan text and the
+       lane flow's falling-edge steps are gone
+     - lane scan shift run, drift_marker with every lane's duty cycle varied
+   * - 3
+     - a minimum delay cannot match the four toggle routes, since the hold
+       false path overrides it and a window met at SS fails at FF
+     - serious
+     - the four routes are one placed structure with the same cells and
+       wire lengths, the two inner lanes taking the detour
+     - ``scripts/phase_line_report.tcl`` on the routed top (spread limit 8 ps
+       at SS, 5 ps at FF)
+   * - 4
+     - a 2.6 ns bound on the line fails for a legal 300 ps toggle path and
+       taps of 17 ps
+     - moderate
+     - the bound is 3.1 ns, and the span at FF is checked by the report, not
+       the bound
+     - ``signoff`` timing on the routed top, phase line report
+   * - 5
+     - R leaves out the lane clock from its pin to the port bank's leaf,
+       which differs between lanes by OCV, and with it R is 251 ps at SS
+     - moderate
+     - the term is in the table, and the line uses a faster SLVT inverter
+       (12.7 ps at SS), which gives R = 225.5 ps at SS
+     - phase line report, which forms R from the measured paths
+   * - 6
+     - the plan does not say which snapshot of a slot is used, and the first
+       ones after a select change hold the old source
+     - moderate
+     - one snapshot a slot, 12 cycles after the select changes
+     - drift_marker checks each lane's POSITION against its phase
+   * - 7
+     - at a tie of the two largest gaps the choice flips with jitter, and the
+       lanes between the two cuts can step and step back
+     - moderate
+     - both choices give the smallest spread within R. A flip steps only
+       when it holds for TRACK_HOLD filtered readings, and the plan states
+       the case. No hysteresis is added, because it would add to R
+     - not run at a tie yet (listed open)
+   * - 8
+     - the plan stated the tag's offset at the two ends of the position range
+       the wrong way round
+     - minor
+     - corrected. The decoding rule was right
+     - model sweep, drift_marker with pairs across the tag cut
+   * - 9
+     - a check of the calibration path to one tap allows 28 ps of period
+       error at SS
+     - minor
+     - the report fails at half a tap, and the period term is one and a half
+       taps
+     - phase line report
+   * - 10
+     - the Cost section and the outline still carried release 1.1's figures,
+       the align_tag buses are Gray crossings outside the Gray report, and
+       the lane had no output budget for them
+     - minor
+     - the Cost section gives the synthesized figures. The lane keeps 260 ps
+       of the 600 ps toggle and tag bound. The align_tag buses are not
+       pointer buses and need only the cut distance, which the phase line
+       report checks
+     - synthesis record, phase line report

@@ -421,17 +421,21 @@ words only (see APB responses). Every register in the table resets with
      - Table commits counted as collisions, saturating at 0xFFFF
    * - 0x01C
      - LINE_STATUS
-     - [6:0]
+     - [7:0]
      - RO
      - 0
      - PERIOD. Core period in taps of the phase detector's line, from the
-       newest kept round
+       newest calibration: the position of the calibration toggle's edge plus
+       6, for the one tap of the line's first stage and the five taps of the
+       toggle's own path. In RTL simulation that path has no delay, so
+       PERIOD reads five taps above the period there
    * -
      -
      - [9:8]
      - RO
      - 0
-     - WINDOW_LANE. Lane that starts the marker window in that round
+     - WINDOW_LANE. Lane that starts the marker window in the newest
+       round, kept or not
    * -
      -
      - [16]
@@ -509,11 +513,11 @@ words only (see APB responses). Every register in the table resets with
      - Any write commits the staged word to the selected table word
    * - 0x050 + 4K
      - LANE_PHASE K
-     - [6:0]
+     - [7:0]
      - RO
      - 0
      - POSITION. Taps from the newest ``lane_clkK`` edge seen by the line to
-       tap 0 in the newest kept round, 0 to PERIOD - 1. A lane edge that
+       tap 0 in lane K's newest measurement, 0 to PERIOD - 1. A lane edge that
        leads a ``core_clk`` edge by t reads about t / tau - 1, where tau is
        the tap delay
    * - 0x800 to 0xFFF
@@ -701,7 +705,8 @@ every measurement found an edge. Each kept round chooses the lane that starts
 the marker window, the lane that follows the largest gap between lane edges,
 and gives every lane a lateness: the number of whole lane cycles by which its
 stream trails the window's start, plus 16, limited to 0 to 31. The start lane
-reads 16. LINE_STATUS and LANE_PHASE K show the newest kept round.
+reads 16. LINE_STATUS and LANE_PHASE K show the newest measurements, and
+LANE_STATUS LATENESS the accepted latenesses.
 
 With TRACK_EN = 1 the deskew controller keeps the lateness minus the deskew
 equal across lanes:
@@ -741,7 +746,7 @@ round gives the same four latenesses, every setting equals its wanted setting
 and no load is pending or crossing. Before a MARKER command, software must
 enable tracking and wait for ALIGNED. For a MARKER command issued while
 ALIGNED is 1, with no lane stopping and the lane phases drifting apart by less
-than 10 ps between the start of the newest kept round and the markers'
+than 5 ps between the start of the newest kept round and the markers'
 arrival, the four markers appear at their slices in the same lane cycle:
 
 - Let G be the largest gap between neighbouring ``lane_clkK`` rising edges on

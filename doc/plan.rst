@@ -420,10 +420,14 @@ they are compared on one scale.
   Each inverter drives the next one and the first stage of its tap's
   synchronizer, so every stage has the same load, and a rising and a falling
   transition take the same time over two stages.
-- The 144 taps pass a two-flop ``sync_bit`` on ``core_clk``. Tap i shows the
-  toggle as it was i + 1 inverter delays before the sample edge.
-- The Gray tag of the selected lane passes a 6-bit multiplexer and a
-  ``sync_bit`` clocked on the same edge as the taps.
+- The 144 taps are captured by one flop each on ``core_clk``. Tap i shows
+  the toggle as it was i + 1 inverter delays before the sample edge.
+- The Gray tag of the selected lane passes a 6-bit multiplexer and is
+  captured on the same edge as the taps.
+- The decoder reads the capture flops, and the snapshot registers that take
+  its result are the second stage of both synchronizers. The decoder leaves
+  at least 400 ps of the cycle at SS for a capture flop to resolve. A second
+  flop on every tap would have taken the top over its outline.
 
 A round calibrates and then measures lanes 0 to 3, 16 core cycles each. The
 select changes at the start of a slot, and the one snapshot of the slot is
@@ -615,9 +619,12 @@ Cost
 
 Each lane gains one flop (``align_toggle``) and loses the 27 flops and their
 logic of release 1.1's lateness measurement, which takes the lane from 153.63
-to 153.09 um. The top gains 144 inverters, 300 synchronizer flops, the
-multiplexers, the decoder and the round logic, 2,259 cells and 268 um2 after
-synthesis.
+to 153.09 um. The top gains 144 inverters, 150 capture flops, the
+multiplexers, the decoder and the round logic. After synthesis the detector
+has 2,601 cells and 305 um2, the line included. With the lanes 0.54 um lower, the
+top's cells come to 1,246 um2 after the scan flops replace the plain ones,
+which at the outline goal of 52,500 um2 is 52.8% utilization against the
+planned 52%.
 
 Memories
 --------

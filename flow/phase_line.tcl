@@ -43,24 +43,24 @@ proc free_x {row_box x width} {
   return $x
 }
 
-proc row_at {y} {
+proc row_at {x y} {
   global block
   foreach row [$block getRows] {
     set box [$row getBBox]
-    if {[$box yMin] <= $y && $y < [$box yMax]} {
+    if {[$box yMin] <= $y && $y < [$box yMax] && [$box xMin] <= $x && $x < [$box xMax]} {
       return $row
     }
   }
-  error "phase line: no row at y [expr {$y}]"
+  error "phase line: no row at [expr {$x}], [expr {$y}]"
 }
 
 proc place_fixed {inst x y {keep 1}} {
-  set row [row_at $y]
+  set row [row_at $x $y]
   set box [$row getBBox]
   set width [[$inst getMaster] getWidth]
   set x [free_x $box $x $width]
   if {$x + $width > [$box xMax]} {
-    error "phase line: [$inst getName] does not fit in row [$row getName]"
+    error "phase line: [$inst getName] does not fit in row [$row getName] ([$box xMin] to [$box xMax], at $x)"
   }
   $inst setOrient [$row getOrient]
   $inst setLocation $x [$box yMin]
@@ -84,9 +84,21 @@ proc insert_buffer {net master name} {
   }
   [$inst findITerm A] connect $net
   [$inst findITerm Y] connect $output
-  $net setDoNotTouch 1
-  $output setDoNotTouch 1
   return $inst
+}
+
+# The capture flop of a tap is the one flop that the inverter drives.
+proc tap_flop {inverter} {
+  set flops {}
+  foreach iterm [[[$inverter findITerm Y] getNet] getITerms] {
+    if {[$iterm isInputSignal] && [string match *DF* [[[$iterm getInst] getMaster] getName]]} {
+      lappend flops [$iterm getInst]
+    }
+  }
+  if {[llength $flops] != 1} {
+    error "phase line: [$inverter getName] drives [llength $flops] flops"
+  }
+  return [lindex $flops 0]
 }
 
 # The route rows are the top three rows under the lanes' keep-out row.
@@ -102,6 +114,9 @@ foreach lane {0 1 2 3} {
   set buffer_a [insert_buffer $net $route_master phase_route${lane}_a]
   set buffer_b [insert_buffer [[$buffer_a findITerm Y] getNet] $route_master phase_route${lane}_b]
   set buffer_c [insert_buffer [[$buffer_b findITerm Y] getNet] $input_master phase_route${lane}_c]
+  foreach route_net [list $net [[$buffer_a findITerm Y] getNet] [[$buffer_b findITerm Y] getNet]] {
+    $route_net setDoNotTouch 1
+  }
   set column [dict get $turn $lane]
   # Buffer b shares its column with that column's own buffer a, one or two rows lower.
   set level [expr {$lane < 2 ? 1 : 2}]
@@ -133,11 +148,11 @@ for {set line_row 0} {$line_row < $line_rows} {incr line_row} {
       set x [expr {$x + [$line_master getWidth] + [[$db findMaster SDFHx1_ASAP7_75t_L] getWidth]}]
       continue
     }
-    set inverter [$block findInst "u_phase_detector.g_line\[$index\].u_tap.u_inverter"]
-    set flop [$block findInst "u_phase_detector.u_tap_sync.stage1\[$index\]_reg"]
-    if {$inverter eq "NULL" || $flop eq "NULL"} {
+    set inverter [$block findInst "u_phase_detector.g_line\\\[$index\\\].u_tap.u_inverter"]
+    if {$inverter eq "NULL"} {
       error "phase line: stage $index not found"
     }
+    set flop [tap_flop $inverter]
     set x [place_fixed $inverter $x $y]
     set x [expr {$x + [[$inverter getMaster] getWidth]}]
     set x [place_fixed $flop $x $y 0]

@@ -63,6 +63,14 @@ set planned_height [expr {($free_area + 4 * $lane_width * $lane_height) / ($widt
 set core_bottom [expr {ceil($edge / $row) * $row}]
 set minimum_height [expr {$lane_height + $north_strip + $lane_channel + $sram_height + $core_bottom}]
 set height [expr {ceil(max($planned_height, $minimum_height) / $row) * $row}]
+# The specification's outline goal caps the die. Below the cap the top runs a
+# little above its planned density, which the floorplan check allows.
+set capped_height [expr {floor($::env(DIE_AREA_MAX) / $width / $row) * $row}]
+if {$capped_height < $minimum_height} {
+  error [format "floorplan: the outline goal of %s um2 leaves %.2f um, the lanes and SRAMs need %.2f" \
+    $::env(DIE_AREA_MAX) $capped_height $minimum_height]
+}
+set height [expr {min($height, $capped_height)}]
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $width $height] \
   -core_area [list $edge $edge [expr {$width - $edge}] [expr {$height - 2 * $row}]]

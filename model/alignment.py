@@ -11,10 +11,10 @@ import random
 
 PERIOD_PS = 941.0
 RESOLUTION_PS = 235.0            # T/4, the bound of the plan's Resolution at SS and FF
-TAP_PS = {"SS": 17.0, "FF": 8.5}
-TAPS = 128
-PERIOD_OFFSET = 5                # K: tap 0's own stage plus the calibration path in taps
-PERIOD_LIMITS = (40, 125)
+TAP_PS = {"SS": 12.7, "FF": 7.25}
+TAPS = 144
+PERIOD_OFFSET = 6                # K: tap 0's own stage plus the calibration path in taps
+PERIOD_LIMITS = (48, 141)
 LATENESS_BIAS = 16
 DESKEW_MAX = 7
 TAG_MODULUS = 64

@@ -64,7 +64,7 @@ module phase_detector #(
   logic [TAPS-1:0]  taps;
   logic [5:0]       selected_tag;
   logic [5:0]       tag_sync;
-  logic [5:0]       count_delay [2];
+  logic [5:0]       count_delay;
 
   always_comb begin
     case (source)
@@ -86,8 +86,14 @@ module phase_detector #(
     );
   end
 
+  // The taps and the tag are captured on one edge and decoded into the
+  // snapshot registers, which are their second stage. The decoder leaves at
+  // least 400 ps of the cycle to resolve. Both are read only twelve cycles
+  // after the select changes, so they need no reset.
   sync_bit #(
-    .WIDTH (TAPS)
+    .WIDTH  (TAPS),
+    .RESET  (1'b0),
+    .STAGES (1)
   ) u_tap_sync (
     .clk   (clk),
     .rst_n (rst_n),
@@ -96,7 +102,9 @@ module phase_detector #(
   );
 
   sync_bit #(
-    .WIDTH (6)
+    .WIDTH  (6),
+    .RESET  (1'b0),
+    .STAGES (1)
   ) u_tag_sync (
     .clk   (clk),
     .rst_n (rst_n),
@@ -106,8 +114,7 @@ module phase_detector #(
 
   // The count that goes with a snapshot is the one of the edge that sampled it
   always_ff @(posedge clk) begin
-    count_delay[0] <= count;
-    count_delay[1] <= count_delay[0];
+    count_delay <= count;
   end
 
   // DECODE
@@ -115,6 +122,7 @@ module phase_detector #(
   // both differ from tap 0, so a single tap that resolved against its
   // neighbours is passed over.
   logic [TAPS-1:0] level;
+  logic [TAPS-1:0] differs;
   logic [7:0]      edge_tap;
   logic            edge_seen;
 
@@ -122,10 +130,11 @@ module phase_detector #(
     for (int i = 0; i < TAPS; i++) begin
       level[i] = taps[i] ^ ~i[0];
     end
+    differs = level ^ {TAPS{level[0]}};
     edge_tap  = '0;
     edge_seen = 1'b0;
     for (int i = TAPS - 2; i >= 1; i--) begin
-      if ((level[i] != level[0]) && (level[i+1] != level[0])) begin
+      if (differs[i] && differs[i+1]) begin
         edge_tap  = 8'(i);
         edge_seen = 1'b1;
       end
@@ -147,7 +156,7 @@ module phase_detector #(
       found_valid    <= edge_seen;
       lowest         <= level[0];
       snapshot_tag   <= tag_sync;
-      snapshot_count <= count_delay[1];
+      snapshot_count <= count_delay;
     end
   end
 
@@ -275,9 +284,13 @@ module phase_detector #(
   end
 
   always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      start <= '0;
+    end else if (choosing && (candidate == 2'd0 || candidate_largest < best_largest)) begin
+      start <= candidate;
+    end
     if (choosing && (candidate == 2'd0 || candidate_largest < best_largest)) begin
       best_largest <= candidate_largest;
-      start        <= candidate;
     end
   end
 
@@ -300,6 +313,12 @@ module phase_detector #(
     end
   end
 
+  // The status registers show the newest measurement of each lane, the newest
+  // calibration and the newest choice, kept or not.
+  assign window_lane = start;
+  assign period      = period_measured;
+  assign position    = lane_position;
+
   // KEPT ROUND
   // The choice ends five cycles into the next round's calibration slot, whose
   // snapshot comes later.
@@ -315,18 +334,12 @@ module phase_detector #(
     if (!rst_n) begin
       phase_valid <= 1'b0;
       lateness    <= {4{5'd16}};
-      window_lane <= '0;
-      period      <= '0;
-      position    <= '0;
     end else begin
       if (!(&lane_running)) begin
         phase_valid <= 1'b0;
       end else if (round_finishing && !round_interrupted && !round_failed) begin
         phase_valid <= 1'b1;
         lateness    <= round_lateness;
-        window_lane <= start;
-        period      <= period_measured;
-        position    <= lane_position;
       end
     end
   end

@@ -1,7 +1,9 @@
 // Two-flop synchronizer for a single bit or a Gray-coded bus.
 module sync_bit #(
   parameter int WIDTH = 1,
-  parameter logic [WIDTH-1:0] RESET_VALUE = '0
+  parameter logic [WIDTH-1:0] RESET_VALUE = '0,
+  parameter bit RESET = 1'b1,    // 0 for a bus that is read only once it has settled
+  parameter int STAGES = 2       // 1 where the register that reads q is the second stage
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -13,7 +15,7 @@ module sync_bit #(
   logic [WIDTH-1:0] stage2;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (RESET && !rst_n) begin
       stage1 <= RESET_VALUE;
       stage2 <= RESET_VALUE;
     end else begin
@@ -22,6 +24,6 @@ module sync_bit #(
     end
   end
 
-  assign q = stage2;
+  assign q = (STAGES == 1) ? stage1 : stage2;
 
 endmodule

@@ -64,7 +64,7 @@ proc exception_key {command args} {
 
 # MERGED EXCEPTIONS
 # write_sdc merges exceptions that differ only in their start points (the
-# reset pins' and align_ref's hold false paths). Such a line is written
+# reset pins' hold false paths). Such a line is written
 # again as its reasoned parts, when their points together are exactly its
 # own.
 proc exception_parts {key} {

@@ -68,9 +68,9 @@ reason = "raw reset pins into the hardened lanes, each of which takes core_rst_n
 
 [[crossing]]
 scheme = "other"
-from = ["u_lane*.align_toggle", "u_lane*.align_tag", "u_phase_detector.core_toggle"]
+from = ["u_lane*.align_toggle", "u_lane*.align_tag"]
 to = ["u_phase_detector.u_tap_sync*", "u_phase_detector.u_tag_sync*"]
-reason = "the phase detector's line and tag multiplexer: each lane's read tag toggle, or the core toggle, through one of five multiplexer inputs and the 128-inverter line into the first stages of the two-flop tap synchronizer, and the selected lane's Gray read tag into a two-flop sync_bit; a snapshot is taken only twelve cycles after the select changes, the tag steps by one code per lane cycle, and the bench checks the decoded positions, period and latenesses against the lane phases that it drives"
+reason = "the phase detector's line and tag multiplexer: each lane's read tag toggle through one of the five multiplexer inputs and the 144-inverter line into the first stages of the two-flop tap synchronizer, and the selected lane's Gray read tag into a two-flop sync_bit; a snapshot is taken only twelve cycles after the select changes, the tag steps by one code per lane cycle, and the bench checks the decoded positions, period and latenesses against the lane phases that it drives"
 
 [[crossing]]
 scheme = "reset"
