@@ -443,6 +443,12 @@ words only (see APB responses). Every register in the table resets with
      - 0
      - PHASE_VALID. A round has been kept since every lane last started
        running. Falls in the cycle in which any RUNNING bit falls
+   * -
+     -
+     - [31:24]
+     - RO
+     - 0
+     - ROUNDS. Kept rounds, counting up and wrapping at 256
    * - 0x020 + 4K
      - LANE_CONFIG K
      - [5:0]
@@ -699,13 +705,17 @@ from d to d-1 drops one word. A lane takes one load at a time.
 
 The top's phase detector measures the latency of every lane's code stream
 against ``core_clk`` in taps of one delay line, and the period in the same
-taps. It calibrates and measures the four lanes in turn, 16 core cycles
-each, and keeps a round of 80 cycles when every lane ran throughout it and
-every measurement found an edge. Each kept round chooses the lane that starts
+taps. A round calibrates and measures the four lanes in turn, 16 core cycles
+each, and is kept when every lane ran throughout it and every measurement
+found an edge. A round starts as soon as all four lanes run after any of
+them started, and then one every 1,024 core cycles. The line switches only
+during the four cycles before each measurement. Each kept round chooses the lane that starts
 the marker window, the lane that follows the largest gap between lane edges,
 and gives every lane a lateness: the number of whole lane cycles by which its
 stream trails the window's start, plus 16, limited to 0 to 31. The start lane
-reads 16. LINE_STATUS and LANE_PHASE K show the newest measurements, and
+reads 16. The first kept round after a start sets the latenesses that the
+controller reads, and after that a change is taken only when two kept rounds
+in a row agree. LINE_STATUS and LANE_PHASE K show the newest measurements, and
 LANE_STATUS LATENESS the accepted latenesses.
 
 With TRACK_EN = 1 the deskew controller keeps the lateness minus the deskew
@@ -743,8 +753,12 @@ command inside the window issues another marker and starts the window again.
 
 ALIGNED is 1 while every lane has an accepted lateness, the newest kept
 round gives the same four latenesses, every setting equals its wanted setting
-and no load is pending or crossing. Before a MARKER command, software must
-enable tracking and wait for ALIGNED. For a MARKER command issued while
+and no load is pending or crossing. The detector sees a change of phase only
+in its next round, so ALIGNED can stay 1 for up to 1,104 core cycles after a
+lane's phase moves. Before a MARKER command, software must enable tracking,
+wait until LINE_STATUS ROUNDS has advanced by two since the lane phases last
+moved by more than 5 ps (or since the last restart), and then wait for
+ALIGNED. For a MARKER command issued while
 ALIGNED is 1, with no lane stopping and the lane phases drifting apart by less
 than 5 ps between the start of the newest kept round and the markers'
 arrival, the four markers appear at their slices in the same lane cycle:

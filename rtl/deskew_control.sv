@@ -12,6 +12,7 @@ module deskew_control (
 
   input  logic [3:0][4:0]  lane_lateness,
   input  logic             phase_valid,
+  input  logic [3:0][4:0]  newest_lateness,
   input  logic [3:0]       lane_running,
   input  logic [3:0]       lane_deskew_busy,
   output logic [3:0][2:0]  deskew,         // setting in use, held while a load crosses
@@ -257,7 +258,7 @@ module deskew_control (
   // never goes out on a phase set that the detector no longer measures.
   logic current;
 
-  assign current = (lane_lateness == filtered_lateness);
+  assign current = (newest_lateness == filtered_lateness);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

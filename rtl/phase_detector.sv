@@ -3,7 +3,8 @@ module phase_detector #(
   parameter int TAPS          = 144,
   parameter int PERIOD_OFFSET = 6,     // tap 0's own stage and the core toggle's path, in taps
   parameter int PERIOD_MIN    = 48,
-  parameter int PERIOD_MAX    = 141
+  parameter int PERIOD_MAX    = 141,
+  parameter int ROUND_CYCLES  = 1024   // a round starts every ROUND_CYCLES while no lane restarts
 ) (
   input  logic            clk,
   input  logic            rst_n,
@@ -14,8 +15,10 @@ module phase_detector #(
   input  logic [3:0]      lane_running,
 
   output logic            phase_valid,    // a round has been kept since every lane last started
-  output logic [3:0][4:0] lateness,       // against the window start, plus 16
+  output logic [3:0][4:0] lateness,       // against the window start, plus 16, once two rounds agree
+  output logic [3:0][4:0] newest,         // the newest kept round's
   output logic [1:0]      window_lane,
+  output logic [7:0]      rounds,         // kept rounds, wrapping
   output logic [7:0]      period,         // core period in taps
   output logic [3:0][7:0] position
 );
@@ -46,15 +49,43 @@ module phase_detector #(
     end
   end
 
+  // A round measures for five slots and then waits out the rest of its
+  // period, so that the line switches only while it is read. A restart of
+  // any lane starts a round at once.
+  localparam int IDLE_CYCLES = ROUND_CYCLES - 5 * SLOT_CYCLES;
+
+  logic       idle;
+  logic [9:0] idle_count;
+  logic       line_enable;
+
   always_ff @(posedge clk) begin
     if (!rst_n || !(&lane_running)) begin
       source     <= CORE_SOURCE;
       slot_cycle <= '0;
+      idle       <= 1'b0;
+      idle_count <= '0;
+    end else if (idle) begin
+      idle_count <= idle_count - 10'd1;
+      idle       <= (idle_count != '0);
     end else begin
       slot_cycle <= slot_cycle + 4'd1;
       if (slot_cycle == 4'(SLOT_CYCLES - 1)) begin
         source <= (source == CORE_SOURCE) ? 3'd0 : (source == 3'd3) ? CORE_SOURCE : source + 3'd1;
       end
+      if (round_end) begin
+        idle       <= 1'b1;
+        idle_count <= 10'(IDLE_CYCLES - 1);
+      end
+    end
+  end
+
+  // The line carries its source for the four cycles up to the capture that
+  // the snapshot reads, longer than its 2.4 ns span, and a constant otherwise.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      line_enable <= 1'b0;
+    end else begin
+      line_enable <= !idle && (slot_cycle >= 4'(SNAPSHOT_CYCLE - 5)) && (slot_cycle <= 4'(SNAPSHOT_CYCLE - 2));
     end
   end
 
@@ -74,6 +105,7 @@ module phase_detector #(
       3'd3:    line_input = lane_toggle[3];
       default: line_input = core_toggle;
     endcase
+    line_input = line_input & line_enable;
   end
 
   assign selected_tag = lane_tag[source[1:0]];
@@ -150,8 +182,8 @@ module phase_detector #(
   logic       snapshot_taken;
 
   always_ff @(posedge clk) begin
-    snapshot_taken <= (slot_cycle == 4'(SNAPSHOT_CYCLE)) && (&lane_running);
-    if (slot_cycle == 4'(SNAPSHOT_CYCLE)) begin
+    snapshot_taken <= !idle && (slot_cycle == 4'(SNAPSHOT_CYCLE)) && (&lane_running);
+    if (!idle && slot_cycle == 4'(SNAPSHOT_CYCLE)) begin
       found          <= edge_tap;
       found_valid    <= edge_seen;
       lowest         <= level[0];
@@ -206,15 +238,24 @@ module phase_detector #(
   end
 
   // ROUND
+  // The round's verdict is taken at its last cycle, before the flags clear at
+  // the start of the next round.
+  logic round_good;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       period_measured   <= 8'(PERIOD_MIN);
       round_interrupted <= 1'b1;
       round_failed      <= 1'b0;
+      round_good        <= 1'b0;
     end else begin
+      if (round_end) begin
+        round_good <= !round_interrupted && !round_failed && (&lane_running);
+      end
+
       if (!(&lane_running)) begin
         round_interrupted <= 1'b1;
-      end else if (source == CORE_SOURCE && slot_cycle == '0) begin
+      end else if (!idle && source == CORE_SOURCE && slot_cycle == '0) begin
         round_interrupted <= 1'b0;
         round_failed      <= 1'b0;
       end
@@ -320,8 +361,7 @@ module phase_detector #(
   assign position    = lane_position;
 
   // KEPT ROUND
-  // The choice ends five cycles into the next round's calibration slot, whose
-  // snapshot comes later.
+  // The choice ends six cycles after the round, in its idle time.
   logic round_finishing;
   logic chosen;
 
@@ -332,14 +372,22 @@ module phase_detector #(
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      phase_valid <= 1'b0;
-      lateness    <= {4{5'd16}};
+      phase_valid     <= 1'b0;
+      lateness        <= {4{5'd16}};
+      newest <= {4{5'd16}};
+      rounds          <= '0;
     end else begin
       if (!(&lane_running)) begin
         phase_valid <= 1'b0;
-      end else if (round_finishing && !round_interrupted && !round_failed) begin
-        phase_valid <= 1'b1;
-        lateness    <= round_lateness;
+      end else if (round_finishing && round_good) begin
+        // A change is taken only when two rounds in a row agree, so that a
+        // round that flips the window at a tie of gaps cannot move a lane.
+        phase_valid      <= 1'b1;
+        newest <= round_lateness;
+        rounds           <= rounds + 8'd1;
+        if (!phase_valid || round_lateness == newest) begin
+          lateness <= round_lateness;
+        end
       end
     end
   end

@@ -80,8 +80,10 @@ module pmod (
   logic [3:0][2:0]  cfg_deskew;
   logic [3:0]       cfg_deskew_load;
   logic [3:0][4:0]  phase_lateness;
+  logic [3:0][4:0]  phase_newest;
   logic             phase_valid;
   logic [1:0]       window_lane;
+  logic [7:0]       phase_rounds;
   logic [7:0]       line_period;
   logic [3:0][7:0]  line_position;
   logic [3:0]       sts_running;
@@ -420,7 +422,9 @@ module pmod (
     .lane_running (sts_running),
     .phase_valid  (phase_valid),
     .lateness     (phase_lateness),
+    .newest       (phase_newest),
     .window_lane  (window_lane),
+    .rounds       (phase_rounds),
     .period       (line_period),
     .position     (line_position)
   );
@@ -437,6 +441,7 @@ module pmod (
     .manual_deskew    (manual_deskew),
     .lane_lateness    (phase_lateness),
     .phase_valid      (phase_valid),
+    .newest_lateness  (phase_newest),
     .lane_running     (sts_running),
     .lane_deskew_busy (sts_deskew_busy),
     .deskew           (cfg_deskew),
@@ -537,6 +542,7 @@ module pmod (
     .aligned         (aligned),
     .phase_valid     (phase_valid),
     .window_lane     (window_lane),
+    .phase_rounds    (phase_rounds),
     .line_period     (line_period),
     .line_position   (line_position),
     .capture_word    (capture_word),

@@ -45,6 +45,7 @@ module register_file (
   input  logic             aligned,
   input  logic             phase_valid,
   input  logic [1:0]       window_lane,
+  input  logic [7:0]       phase_rounds,
   input  logic [7:0]       line_period,
   input  logic [3:0][7:0]  line_position,
 
@@ -161,7 +162,7 @@ module register_file (
         end
         ADDR_LINE_STATUS: begin
           read_only  = 1'b1;
-          read_value = {15'd0, phase_valid, 6'd0, window_lane, line_period};
+          read_value = {phase_rounds, 7'd0, phase_valid, 6'd0, window_lane, line_period};
         end
         ADDR_LANE_PHASE0, ADDR_LANE_PHASE1, ADDR_LANE_PHASE2, ADDR_LANE_PHASE3: begin
           read_only  = 1'b1;
@@ -270,15 +271,7 @@ module register_file (
           ADDR_TRACK_HOLD: begin
             track_hold <= track_hold_next[7:0];
           end
-          ADDR_LINE_STATUS: begin
-          read_only  = 1'b1;
-          read_value = {15'd0, phase_valid, 6'd0, window_lane, line_period};
-        end
-        ADDR_LANE_PHASE0, ADDR_LANE_PHASE1, ADDR_LANE_PHASE2, ADDR_LANE_PHASE3: begin
-          read_only  = 1'b1;
-          read_value = {24'd0, line_position[lane_index]};
-        end
-        ADDR_LANE_CONFIG0, ADDR_LANE_CONFIG1, ADDR_LANE_CONFIG2, ADDR_LANE_CONFIG3: begin
+          ADDR_LANE_CONFIG0, ADDR_LANE_CONFIG1, ADDR_LANE_CONFIG2, ADDR_LANE_CONFIG3: begin
             lane_config[lane_index] <= {lane_config_next[10:8], 2'd0, lane_config_next[5:0]};
             manual_load[lane_index] <= !track_enable;
           end
