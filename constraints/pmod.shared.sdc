@@ -33,12 +33,13 @@ set first_tap [get_pins -of_objects [get_nets -of_objects [get_pins {u_phase_det
 set tap0_flop [get_cells -filter "ref_name =~ *DF*" -of_objects $first_tap]
 set_max_delay 3100 -ignore_clock_latency -from $lane_clocks -to $tap_flops
 set_false_path -hold -from $lane_clocks -to [get_clocks core_clk]
-# The calibration toggle takes the same line in core_clk. A snapshot is taken twelve cycles after the select changes,
-# and the decoder reads the toggle's edge as a position, so these paths have no cycle to meet. The bench checks the
-# period in taps that this calibration gives.
+# The calibration toggle, the select and the line enable reach the same line from core_clk. A snapshot is taken twelve
+# cycles after the select changes and four after the line is enabled, and the decoder reads the toggle's edge as a
+# position, so these paths have no cycle to meet. The bench checks the period in taps and every lane's position.
 set core_toggle [get_cells u_phase_detector.core_toggle_reg]
-set_max_delay 3100 -ignore_clock_latency -from $core_toggle -to $tap_flops
-set_false_path -hold -from $core_toggle -to $tap_flops
+set line_inputs [get_pins {u_phase_detector.g_line*.u_tap.u_inverter/A}]
+set_max_delay 3100 -ignore_clock_latency -from [get_clocks core_clk] -through $line_inputs -to $tap_flops
+set_false_path -hold -from [get_clocks core_clk] -through $line_inputs -to $tap_flops
 # Tap 0 and the tag capture flops are the two cuts that the decoder must keep less than half a period less three taps
 # apart. Both start at the same lane flops, about 200 ps in from the lane clock pin, so 600 ps each keeps the cuts
 # within 400 ps.

@@ -123,7 +123,7 @@
       "+test=boundary_park",
       "+test=drift_ramp",
       "+test=amppm_sweep",
-      "+test=marker_window"
+      "+test=drift_marker +tap_ps=7.25"
     ]
   },
   "spec": "doc/plan.rst",

@@ -128,9 +128,9 @@ foreach lane {0 1 2 3} {
 # The line fills rows of 14 stages under the route rows, from lane 2's west
 # edge to the keep-out of its linearization table. The rows run in a
 # serpentine, so the last stage of a row sits over the first of the next, and
-# each inverter stands beside the first synchronizer flop of its tap. The
-# flops are left free of the keep flag so that scan stitching can still reach
-# them.
+# each inverter stands beside the capture flop of its tap. The flops carry no
+# keep flag, so that scan stitching can link them into a chain, and the
+# constraints leave repair no reason to resize them.
 set stages_per_row 14
 set line_rows [expr {(144 + $stages_per_row - 1) / $stages_per_row}]
 set line_x [to_dbu [expr {[lane_x 2] + 1.0}]]

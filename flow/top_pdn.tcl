@@ -4,7 +4,19 @@ read_db $out/2_1_floorplan.odb
 # SUPPLIES
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+# The phase line's cells are kept from every change, which global_connect
+# honours too, so the keep flag is lifted while they are joined to the supplies.
+set kept {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[$inst isDoNotTouch]} {
+    lappend kept $inst
+    $inst setDoNotTouch 0
+  }
+}
 global_connect
+foreach inst $kept {
+  $inst setDoNotTouch 1
+}
 set_voltage_domain -power VDD -ground VSS
 
 # CORE GRID

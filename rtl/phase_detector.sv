@@ -152,25 +152,47 @@ module phase_detector #(
   // DECODE
   // Tap i has passed i + 1 inverters. The edge is the first pair of taps that
   // both differ from tap 0, so a single tap that resolved against its
-  // neighbours is passed over.
-  logic [TAPS-1:0] level;
-  logic [TAPS-1:0] differs;
-  logic [7:0]      edge_tap;
-  logic            edge_seen;
+  // neighbours is passed over. The first pair is found by a tree of eight
+  // levels, each level keeping the lower half that holds a pair.
+  localparam int LEVELS = 8;
+  localparam int LEAVES = 1 << LEVELS;
+
+  logic [TAPS-1:0]   level;
+  logic [TAPS-1:0]   differs;
+  logic [LEAVES-1:0] pair;
+  logic [7:0]        edge_tap;
+  logic              edge_seen;
 
   always_comb begin
     for (int i = 0; i < TAPS; i++) begin
       level[i] = taps[i] ^ ~i[0];
     end
     differs = level ^ {TAPS{level[0]}};
-    edge_tap  = '0;
-    edge_seen = 1'b0;
-    for (int i = TAPS - 2; i >= 1; i--) begin
-      if (differs[i] && differs[i+1]) begin
-        edge_tap  = 8'(i);
-        edge_seen = 1'b1;
+    pair = '0;
+    for (int i = 1; i < TAPS - 1; i++) begin
+      pair[i] = differs[i] & differs[i+1];
+    end
+  end
+
+  logic [LEVELS:0][LEAVES-1:0]      node_hit;
+  logic [LEVELS:0][LEAVES-1:0][7:0] node_index;
+
+  always_comb begin
+    node_hit   = '0;
+    node_index = '0;
+    node_hit[0] = pair;
+    for (int l = 1; l <= LEVELS; l++) begin
+      for (int n = 0; n < (LEAVES >> l); n++) begin
+        node_hit[l][n] = node_hit[l-1][2*n] | node_hit[l-1][2*n+1];
+        if (node_hit[l-1][2*n]) begin
+          node_index[l][n] = node_index[l-1][2*n];
+        end else begin
+          node_index[l][n] = node_index[l-1][2*n+1] | 8'(1 << (l - 1));
+        end
       end
     end
+    edge_tap  = node_index[LEVELS][0];
+    edge_seen = node_hit[LEVELS][0];
   end
 
   // SNAPSHOT
@@ -287,12 +309,16 @@ module phase_detector #(
 
   // CHOICE OF WINDOW
   // One candidate start lane a cycle: the offset of every lane in the window
-  // that starts at the candidate, and the largest of them. The window with the
+  // that starts at the candidate, and the largest of them, registered and
+  // compared with the best so far in the next cycle. The window with the
   // smallest largest offset has its cut in the largest gap, and a tie keeps
   // the lower lane.
   logic [1:0] candidate;
   logic       choosing;
   logic [7:0] candidate_largest;
+  logic [7:0] largest_held;
+  logic [1:0] candidate_held;
+  logic       compare;
   logic [7:0] best_largest;
   logic [1:0] start;
 
@@ -315,23 +341,32 @@ module phase_detector #(
     if (!rst_n) begin
       choosing  <= 1'b0;
       candidate <= '0;
-    end else if (round_end) begin
-      choosing  <= 1'b1;
-      candidate <= '0;
-    end else if (choosing) begin
-      candidate <= candidate + 2'd1;
-      choosing  <= (candidate != 2'd3);
+      compare   <= 1'b0;
+    end else begin
+      compare <= choosing;
+      if (round_end) begin
+        choosing  <= 1'b1;
+        candidate <= '0;
+      end else if (choosing) begin
+        candidate <= candidate + 2'd1;
+        choosing  <= (candidate != 2'd3);
+      end
     end
+  end
+
+  always_ff @(posedge clk) begin
+    largest_held   <= candidate_largest;
+    candidate_held <= candidate;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       start <= '0;
-    end else if (choosing && (candidate == 2'd0 || candidate_largest < best_largest)) begin
-      start <= candidate;
+    end else if (compare && (candidate_held == 2'd0 || largest_held < best_largest)) begin
+      start <= candidate_held;
     end
-    if (choosing && (candidate == 2'd0 || candidate_largest < best_largest)) begin
-      best_largest <= candidate_largest;
+    if (compare && (candidate_held == 2'd0 || largest_held < best_largest)) begin
+      best_largest <= largest_held;
     end
   end
 
@@ -361,12 +396,12 @@ module phase_detector #(
   assign position    = lane_position;
 
   // KEPT ROUND
-  // The choice ends six cycles after the round, in its idle time.
+  // The choice ends seven cycles after the round, in its idle time.
   logic round_finishing;
   logic chosen;
 
   always_ff @(posedge clk) begin
-    chosen          <= choosing && (candidate == 2'd3);
+    chosen          <= compare && (candidate_held == 2'd3);
     round_finishing <= chosen && (&lane_running);
   end
 

@@ -20,12 +20,14 @@ module pmod_tb;
   localparam logic [15:0] FRAME_LENGTH = 16'h010;
   localparam logic [15:0] TRACK_HOLD = 16'h014;
   localparam logic [15:0] COLLISIONS = 16'h018;
+  localparam logic [15:0] LINE_STATUS = 16'h01C;
   localparam logic [15:0] LANE_CONFIG = 16'h020;
   localparam logic [15:0] LANE_STATUS = 16'h030;
   localparam logic [15:0] TABLE_SELECT = 16'h040;
   localparam logic [15:0] TABLE_DATA_LO = 16'h044;
   localparam logic [15:0] TABLE_DATA_HI = 16'h048;
   localparam logic [15:0] TABLE_COMMIT = 16'h04C;
+  localparam logic [15:0] LANE_PHASE = 16'h050;
   localparam logic [15:0] CAPTURE = 16'h800;
   localparam logic [31:0] ID_VALUE = 32'h504D_0100;
 
@@ -609,7 +611,7 @@ module pmod_tb;
   endtask
 
   task automatic configure(input bit track, input int hold);
-    write_reg(TRACK_HOLD, hold);
+    set_hold(hold);
     for (int k = 0; k < LANES; k++)
       write_reg(LANE_CONFIG + 4 * k, SLICE_LATENCY);
     write_reg(CONTROL, {31'd0, track});
@@ -675,18 +677,91 @@ module pmod_tb;
     return (last - first) * 1000.0;
   endfunction
 
+  function automatic int cycles_since(input realtime start);
+    return int'(($realtime - start) / period_ns);
+  endfunction
+
+  // Two lanes of one phase can take turns at starting the window, and a
+  // round that moves the start to another lane moves every lateness. The
+  // wait therefore starts again on such a round, at most eight times.
   task automatic wait_aligned(input int cycles);
     logic [31:0] data;
-    int guard;
-    guard = 0;
+    logic [31:0] line;
+    realtime start;
+    int window;
+    int moves;
+    start = $realtime;
+    moves = 0;
+    read_reg(LINE_STATUS, line);
+    window = line[9:8];
     read_reg(STATUS, data);
-    while (!data[ALIGNED] && guard < cycles) begin
+    while (!data[ALIGNED] && cycles_since(start) < cycles) begin
       wait_core(20);
-      guard += 20;
+      read_reg(LINE_STATUS, line);
+      if (line[9:8] != 2'(window) && moves < 8) begin
+        window = line[9:8];
+        moves++;
+        start = $realtime;
+      end
       read_reg(STATUS, data);
     end
     if (!data[ALIGNED])
-      fail($sformatf("STATUS ALIGNED still 0 after %0d core cycles", cycles));
+      fail($sformatf("STATUS ALIGNED still 0 after %0d core cycles and %0d moves of the window lane", cycles,
+                     moves));
+  endtask
+
+  // PHASE DETECTOR ROUNDS
+  localparam int ROUND_CYCLES = 1024;
+  localparam int ROUND_SPAN = 80;         // calibration and four lanes of 16 cycles
+  localparam int READING_CYCLES = 16;
+  localparam int STEP_CYCLES = 16;
+  localparam int ROUND_LIMIT = 2 * ROUND_CYCLES + ROUND_SPAN + 64;
+  int track_hold = 64;
+
+  task automatic set_hold(input int hold);
+    write_reg(TRACK_HOLD, hold);
+    track_hold = hold;
+  endtask
+
+  // Two rounds counted from a phase move may include one that was already
+  // measuring when the phase moved, so a change can need a third round
+  // before the filter, the hold and up to seven steps per lane.
+  function automatic int aligned_cycles();
+    return ROUND_CYCLES + ROUND_SPAN + READING_CYCLES * ((track_hold < 2 ? 2 : track_hold) + 1)
+           + 7 * STEP_CYCLES + 64;
+  endfunction
+
+  task automatic read_rounds(output int rounds);
+    logic [31:0] data;
+    read_reg(LINE_STATUS, data);
+    rounds = data[31:24];
+  endtask
+
+  task automatic wait_rounds(input int from, input int count, output int rounds);
+    realtime start;
+    start = $realtime;
+    read_rounds(rounds);
+    while (((rounds - from) & 255) < count && cycles_since(start) < ROUND_LIMIT) begin
+      wait_core(8);
+      read_rounds(rounds);
+    end
+    if (((rounds - from) & 255) < count)
+      fail($sformatf("LINE_STATUS ROUNDS at %0d, %0d rounds after %0d expected within %0d core cycles", rounds,
+                     count, from, ROUND_LIMIT));
+  endtask
+
+  // Software's order ahead of a marker: two kept rounds since the phases
+  // last moved or a lane last restarted, then ALIGNED.
+  task automatic settle_from(input int from);
+    int rounds;
+    wait_rounds(from, 2, rounds);
+    wait_aligned(aligned_cycles());
+  endtask
+
+  task automatic settle();
+    int from;
+    read_rounds(from);
+    settle_from(from);
   endtask
 
   // FINAL CHECKS
@@ -755,15 +830,29 @@ module pmod_tb;
   endtask
 
   // MARKER ALIGNMENT UNDER DRIFT
-  localparam real RESOLUTION_PS = 838.0;   // T/2 + e at SS
-  bit drifting = 0;
-  int seed = 0;
+  localparam real RESOLUTION_PS = 235.0;   // T/4, above R at both corners
+  localparam real PAIR_PS = 19.0;
+  localparam real PENDING_DRIFT_PS = 0.02;  // per lane cycle while a marker is on its way
+  localparam real SLOW_DRIFT_PS = 0.002;    // most per lane cycle while the newest round counts
+  localparam real WANDER_DRIFT_PS = 0.15;
+  localparam int  ALIGNED_LAG = ROUND_CYCLES + ROUND_SPAN;
+  localparam int  CHECKED_MARKERS = 3;
+  localparam real PERIOD_EXCESS_TAPS = 5.0;  // calibration path without delay in simulation
+  real tap_ps = 12.7;
+  real line_tap_ps = 13.0;
+  int  seed = 0;
 
   // Phase of a lane edge on the period circle, 0 at the core edges.
   function automatic real edge_phase(input realtime t);
     real ps;
     ps = (t - core_start) * 1000.0;
     return ps - period_ns * 1000.0 * $floor(ps / (period_ns * 1000.0));
+  endfunction
+
+  function automatic real lane_phase(input int lane);
+    real period_ps;
+    period_ps = period_ns * 1000.0;
+    return lane_offset_ps[lane] - period_ps * $floor(lane_offset_ps[lane] / period_ps);
   endfunction
 
   // Period less the largest gap between neighbouring marker edges.
@@ -792,95 +881,295 @@ module pmod_tb;
     return period_ns * 1000.0 - largest;
   endfunction
 
-  // Spread that lane 1's falling edge gives as the cut: every lane takes the
-  // pairing with lane 1 that puts its edge less than the high time after
-  // lane 1's. A lane within margin of the cut may take either pairing, so the
-  // smallest and largest spreads are returned.
-  task automatic cut_spread(input int number, input real margin, output real least, output real most);
-    real duty_ps;
-    real relative [LANES];
-    real low;
-    real high;
-    int  ambiguous [$];
-    duty_ps = lane_duty[1] * period_ns * 1000.0;
-    for (int k = 0; k < LANES; k++) begin
-      relative[k] = edge_phase(marker_time[k][number]) - edge_phase(marker_time[1][number]);
-      if (relative[k] < 0.0)
-        relative[k] += period_ns * 1000.0;
-      if (relative[k] > duty_ps)
-        relative[k] -= period_ns * 1000.0;
-      if (k != 1 && (relative[k] - duty_ps > -margin || relative[k] + period_ns * 1000.0 - duty_ps < margin))
-        ambiguous.push_back(k);
-    end
-    least = 1.0e9;
-    most = 0.0;
-    for (int choice = 0; choice < (1 << ambiguous.size()); choice++) begin
-      real placed [LANES];
-      placed = relative;
-      for (int a = 0; a < ambiguous.size(); a++)
-        if (choice[a])
-          placed[ambiguous[a]] += (placed[ambiguous[a]] > 0.0) ? -period_ns * 1000.0 : period_ns * 1000.0;
-      low = placed[0];
-      high = placed[0];
-      for (int k = 1; k < LANES; k++) begin
-        if (placed[k] < low)
-          low = placed[k];
-        if (placed[k] > high)
-          high = placed[k];
-      end
-      if (high - low < least)
-        least = high - low;
-      if (high - low > most)
-        most = high - low;
-    end
+  // Seeds 0, 3, 6 ... put the four lanes within 30 ps of a core edge, two of
+  // them on either side of it. Seeds 1, 4 ... use random phases with random
+  // drift. Seeds 2, 5 ... put two lanes 19 ps apart on either side of one cut
+  // of the phase detector, taken in turn: tap 0, a tap boundary, the tag
+  // synchronizer and the core edge, with the other two lanes at least 150 ps
+  // away. The pair drifts through its cut while the marker window is open.
+  // Every lane clock has its own duty cycle from 40% to 60%.
+  string case_name;
+  int    pair [2];
+  real   pair_sign;
+
+  task automatic set_drift(input real most);
+    for (int k = 0; k < LANES; k++)
+      lane_drift_ps[k] = most * ($urandom_range(0, 2000) / 1000.0 - 1.0);
   endtask
 
-  // Seeds 0, 3, 6 ... put two lanes within 30 ps of each other on either side
-  // of a core edge and the other two within 30 ps of it, then drift the group
-  // through that edge inside each marker window. Seeds 1, 4 ... use random
-  // phases with random drift. Seeds 2, 5 ... put two lanes within 30 ps on
-  // either side of lane 1's falling edge and drift them through it inside
-  // each marker window. Lane 1's duty cycle is drawn from 45% to 55%.
-  int pair [2];
+  function automatic real circle_distance(input real a, input real b);
+    real distance;
+    distance = a - b;
+    distance -= period_ns * 1000.0 * $floor(distance / (period_ns * 1000.0));
+    return (distance > period_ns * 500.0) ? period_ns * 1000.0 - distance : distance;
+  endfunction
 
   task automatic place_lanes(input int scenario);
     real below;
     real above;
+    real cut;
+    real lead;
+    real phase;
+    int  kind;
+    int  boundary;
     pair[0] = $urandom_range(0, LANES - 1);
     pair[1] = (pair[0] + $urandom_range(1, LANES - 1)) % LANES;
-    below = real'($urandom_range(1, 28));
-    above = real'($urandom_range(1, 29 - int'(below)));
-    lane_duty[1] = real'($urandom_range(450, 550)) / 1000.0;
+    for (int k = 0; k < LANES; k++) begin
+      lane_duty[k] = real'($urandom_range(400, 600)) / 1000.0;
+      lane_jitter_ps[k] = 2.0;
+    end
+    pair_sign = 1.0;
+
     if (scenario == 0) begin
+      case_name = "group";
+      below = real'($urandom_range(1, 28));
+      above = real'($urandom_range(1, 29 - int'(below)));
       for (int k = 0; k < LANES; k++)
         lane_offset_ps[k] = real'($urandom_range(0, 60)) - 30.0;
       lane_offset_ps[pair[0]] = -below;
       lane_offset_ps[pair[1]] = above;
     end else if (scenario == 1) begin
-      random_phases(0.15);
-    end else begin
-      if (pair[0] == 1 || pair[1] == 1) begin
-        pair[0] = 0;
-        pair[1] = 2 + $urandom_range(0, 1);
-      end
+      case_name = "random";
       random_phases(0.0);
-      lane_offset_ps[pair[0]] = lane_offset_ps[1] + lane_duty[1] * period_ns * 1000.0 - below;
-      lane_offset_ps[pair[1]] = lane_offset_ps[1] + lane_duty[1] * period_ns * 1000.0 + above;
+    end else begin
+      kind = (seed / 3) % 4;
+      lead = real'($urandom_range(8, 24)) / 10.0;
+      case (kind)
+        0: begin
+          case_name = "tap0_cut";
+          cut = period_ns * 1000.0 - line_tap_ps;
+        end
+        1: begin
+          boundary = $urandom_range(1, int'(period_ns * 1000.0 / line_tap_ps) - 2);
+          case_name = $sformatf("tap_boundary_%0d", boundary);
+          cut = period_ns * 1000.0 - (boundary + 1) * line_tap_ps;
+        end
+        2: begin
+          case_name = "tag_cut";
+          cut = 0.0;
+        end
+        default: begin
+          // One lane sits exactly on the core edge and leaves it backwards.
+          case_name = "core_edge";
+          cut = 0.0;
+          lead = 0.0;
+          pair_sign = -1.0;
+        end
+      endcase
+      lane_offset_ps[pair[0]] = cut - lead;
+      lane_offset_ps[pair[1]] = cut - lead + PAIR_PS;
+      lane_jitter_ps[pair[0]] = 0.0;
+      lane_jitter_ps[pair[1]] = 0.0;
+      for (int k = 0; k < LANES; k++) begin
+        if (k == pair[0] || k == pair[1])
+          continue;
+        do
+          phase = real'($urandom_range(0, 940));
+        while (circle_distance(phase, lane_offset_ps[pair[0]]) < 150.0
+               || circle_distance(phase, lane_offset_ps[pair[1]]) < 150.0);
+        lane_offset_ps[k] = phase;
+      end
     end
-    for (int k = 0; k < LANES; k++)
-      lane_jitter_ps[k] = 2.0;
   endtask
 
-  task automatic run_drift_marker();
+  // What the detector reports once ALIGNED is 1
+  task automatic check_line(input int number);
+    logic [31:0] line;
+    logic [31:0] again;
+    logic [31:0] status;
+    logic [31:0] data;
+    real tap_period;
+    real expected;
+    real difference;
+    int  window;
+    int  position [LANES];
+    tap_period = period_ns * 1000.0 / line_tap_ps;
+
+    // Two lanes of one phase can take turns at starting the window, which
+    // moves every lateness at once. The start lane's lateness is therefore
+    // read with ALIGNED 1 just before it and between two reads of LINE_STATUS
+    // that agree on the start lane. An accepted lateness takes longer than
+    // that to change.
+    for (int attempt = 0; attempt < 8; attempt++) begin
+      read_reg(LINE_STATUS, line);
+      window = line[9:8];
+      read_reg(STATUS, status);
+      read_reg(LANE_STATUS + 4 * window, data);
+      read_reg(LINE_STATUS, again);
+      if (again[9:8] == 2'(window) && status[ALIGNED])
+        break;
+      if (attempt == 7)
+        fail($sformatf("marker %0d: the window lane moved on every try, %0d then %0d", number, window, again[9:8]));
+      wait_aligned(aligned_cycles());
+    end
+    if (!line[16])
+      fail($sformatf("marker %0d: LINE_STATUS %h, PHASE_VALID 0 while ALIGNED", number, line));
+    if (data[4:0] != 5'd16)
+      fail($sformatf("marker %0d: window lane %0d reads lateness %0d", number, window, data[4:0]));
+
+    expected = tap_period + PERIOD_EXCESS_TAPS;
+    if (real'(line[7:0]) - expected > 1.0 || expected - real'(line[7:0]) > 1.0)
+      fail($sformatf("marker %0d: PERIOD %0d taps, expected %0.1f for %0.0f ps taps", number, line[7:0], expected,
+                     line_tap_ps));
+
+    // A position is compared on the circle of T / tau taps, since an edge
+    // just ahead of tap 0's cut reads a whole period further out.
+    for (int k = 0; k < LANES; k++) begin
+      read_reg(LANE_PHASE + 4 * k, data);
+      position[k] = data[7:0];
+      expected = (period_ns * 1000.0 - lane_phase(k)) / line_tap_ps - 1.0;
+      difference = real'(position[k]) - expected;
+      difference -= tap_period * $floor(difference / tap_period + 0.5);
+      if (difference > 2.0 || difference < -2.0)
+        fail($sformatf("marker %0d: lane %0d POSITION %0d, expected %0.1f from its phase %0.0f ps", number, k,
+                       position[k], expected, lane_phase(k)));
+    end
+    $display("drift_marker: marker %0d window lane %0d period %0d positions %0d %0d %0d %0d", number, window,
+             line[7:0], position[0], position[1], position[2], position[3]);
+  endtask
+
+  task automatic pending_drift(input int scenario, input real sign);
+    for (int k = 0; k < LANES; k++)
+      if (scenario == 0 || (scenario == 2 && (k == pair[0] || k == pair[1])))
+        lane_drift_ps[k] = sign * PENDING_DRIFT_PS;
+      else if (scenario == 2)
+        lane_drift_ps[k] = 0.0;
+  endtask
+
+  task automatic check_marker(input int number, inout real worst);
     real spread;
     real least;
     real bound;
-    real worst;
-    real step;
-    real cut_least;
-    real cut_most;
-    real margin;
+    real apart;
+    string line;
+    spread = marker_spread(number);
+    least = smallest_spread(number);
+    bound = least + RESOLUTION_PS;
+    line = $sformatf("drift_marker: seed %0d marker %0d spread %0.0f ps smallest %0.0f ps bound %0.0f ps phases %0.0f %0.0f %0.0f %0.0f ps tap %0.1f ps case %s",
+                     seed, number, spread, least, bound, edge_phase(marker_time[0][number]),
+                     edge_phase(marker_time[1][number]), edge_phase(marker_time[2][number]),
+                     edge_phase(marker_time[3][number]), tap_ps, case_name);
+    $display("%s", line);
+    if (spread - least > worst)
+      worst = spread - least;
+    if (spread > bound + 0.5)
+      fail($sformatf("marker %0d: spread %0.0f ps, beyond %0.0f ps allowed by the phases", number, spread, bound));
+
+    if (seed % 3 == 2) begin
+      apart = (marker_time[pair[0]][number] - marker_time[pair[1]][number]) * 1000.0;
+      if (apart < 0.0)
+        apart = -apart;
+      if (apart >= period_ns * 500.0)
+        fail($sformatf("marker %0d: lanes %0d and %0d, 19 ps apart, show it %0.0f ps apart", number, pair[0],
+                       pair[1], apart));
+    end
+  endtask
+
+  // Lane 0 loses an edge just after a kept round. The next round drops
+  // ALIGNED and the one after it publishes the new latenesses. The marker
+  // goes out as soon as ROUNDS shows that second round, and a TRACK_HOLD of
+  // WINDOW_HOLD then puts the acceptance, and the step it makes due, inside
+  // the window that the second marker restarts. Jitter and drift stop first,
+  // so that no lane at a cut changes its reading from one round to the next.
+  localparam int WINDOW_HOLD = 8;
+  localparam int WINDOW_CYCLES = 96;
+
+  task automatic check_window();
+    realtime window_end;
+    realtime moved;
+    realtime started;
     logic [31:0] data;
+    logic [31:0] status;
+    int steps_before;
+    int steps_after;
+    int watched;
+    int lateness;
+    int rounds;
+    bit accepted;
+    for (int k = 0; k < LANES; k++) begin
+      lane_jitter_ps[k] = 0.0;
+      lane_drift_ps[k] = 0.0;
+    end
+    set_hold(WINDOW_HOLD);
+    settle();
+    steps_before = 0;
+    for (int k = 0; k < LANES; k++) begin
+      read_reg(LANE_STATUS + 4 * k, data);
+      steps_before += data[31:16];
+    end
+
+    // Lane 0's lateness moves unless it starts the window, and then every
+    // other lane's does.
+    read_reg(LINE_STATUS, data);
+    watched = (data[9:8] == 2'd0) ? 1 : 0;
+    read_reg(LANE_STATUS + 4 * watched, data);
+    lateness = data[4:0];
+
+    // lost edge right after a kept round
+    read_rounds(rounds);
+    wait_rounds(rounds, 1, rounds);
+    lane_offset_ps[0] += period_ns * 1000.0;
+    moved = $realtime;
+
+    // ALIGNED falls with the next round
+    do begin
+      started = $realtime;
+      read_reg(STATUS, status);
+    end while (status[ALIGNED] && started - moved <= (ALIGNED_LAG + 8) * period_ns);
+    if (status[ALIGNED])
+      fail($sformatf("ALIGNED still 1 in a read started %0.0f core cycles after lane 0 lost an edge",
+                     (started - moved) / period_ns));
+    else
+      $display("drift_marker: ALIGNED 0 %0d core cycles after lane 0 lost an edge", cycles_since(moved));
+
+    // marker once the second round is in
+    wait_rounds(rounds, 2, rounds);
+    read_reg(LANE_STATUS + 4 * watched, data);
+    if (data[4:0] != 5'(lateness))
+      fail($sformatf("lane %0d: lateness %0d accepted before the marker window opened, %0d before", watched,
+                     data[4:0], lateness));
+    watch_from = $realtime;
+    issue_marker();
+    expect_reg(STATUS, 32'h0001_0000, 32'h0001_0000);
+
+    // a second marker inside the window starts it again
+    wait_core(30);
+    window_end = $realtime + WINDOW_CYCLES * period_ns;
+    issue_marker();
+
+    // The new lateness must be accepted in a read that ends in the window.
+    accepted = 0;
+    while (!accepted && $realtime < window_end) begin
+      read_reg(LANE_STATUS + 4 * watched, data);
+      accepted = data[4:0] != 5'(lateness) && $realtime < window_end;
+    end
+    if (!accepted)
+      fail($sformatf("lane %0d: no new lateness accepted inside the marker window", watched));
+    else
+      $display("drift_marker: lane %0d lateness %0d to %0d accepted %0.0f core cycles before the window ends",
+               watched, lateness, data[4:0], (window_end - $realtime) / period_ns);
+
+    wait_markers(400);
+    wait_core(600);
+    expect_reg(STATUS, 32'h0001_0000, 32'h0);
+    wait_aligned(aligned_cycles());
+
+    steps_after = 0;
+    for (int k = 0; k < LANES; k++) begin
+      read_reg(LANE_STATUS + 4 * k, data);
+      steps_after += data[31:16];
+      if (watched_anomaly[k] != 0.0 && watched_anomaly[k] < window_end)
+        fail($sformatf("lane %0d: deskew step at %0.3f ns, inside the marker window ending after %0.3f ns",
+                       k, watched_anomaly[k], window_end));
+    end
+    if (steps_after == steps_before)
+      fail("the step that fell due inside the marker window was never made");
+    $display("drift_marker: %0d steps after the marker window", steps_after - steps_before);
+  endtask
+
+  task automatic run_drift_marker();
+    real worst;
+    real sign;
     int scenario;
     scenario = seed % 3;
     place_lanes(scenario);
@@ -888,66 +1177,41 @@ module pmod_tb;
     wait_data();
     sustain(1);
 
-    // Lane 1 loses two edges, so that every other lane reads at least one
-    // sample ahead of it and reports a lateness below 16.
+    // One lane loses two edges, so that the others read ahead of it and step.
     wait_core(200);
-    lane_offset_ps[1] += 2.0 * period_ns * 1000.0;
+    lane_offset_ps[$urandom_range(0, LANES - 1)] += 2.0 * period_ns * 1000.0;
+    if (scenario == 1)
+      set_drift(SLOW_DRIFT_PS);
 
-    if (scenario == 1) begin
-      drifting = 1;
-      fork
-        while (drifting) begin
-          wait_core(500);
-          for (int k = 0; k < LANES; k++)
-            lane_drift_ps[k] = 0.2 * ($urandom_range(0, 2000) / 1000.0 - 1.0);
-        end
-      join_none
-    end
-
+    // Random lanes wander fast between markers and slow down before the two
+    // rounds that a marker waits for, so that its newest kept round and its
+    // flight see less than 5 ps of relative drift.
     worst = 0.0;
-    for (int m = 0; m < 3; m++) begin
-      wait_core(1200);
-      wait_aligned(2000);
-      read_reg(LANE_STATUS + 4, data);
-      if (data[4:0] != 5'd16)
-        fail($sformatf("lane 1 reads lateness %0d against itself", data[4:0]));
+    for (int m = 0; m < CHECKED_MARKERS; m++) begin
+      if (scenario == 1 && m > 0) begin
+        set_drift(WANDER_DRIFT_PS);
+        wait_core(600);
+        set_drift(SLOW_DRIFT_PS);
+      end
+      settle();
+      check_line(m);
+      wait_aligned(aligned_cycles());
+
+      // through the cut, or back through it
+      sign = (m % 2 == 0) ? pair_sign : -pair_sign;
+      pending_drift(scenario, sign);
       issue_marker();
-
-      // drift through the edge, or back through it
-      margin = (scenario == 1) ? 8.0 + 300.0 * 0.2 : 8.0;
-      if (scenario != 1) begin
-        step = (m % 2 == 0) ? 0.6 : -0.6;
-        for (int k = 0; k < LANES; k++)
-          lane_drift_ps[k] = (scenario == 0 || k == pair[0] || k == pair[1]) ? step : 0.0;
-        wait_core(90);
-        for (int k = 0; k < LANES; k++)
-          lane_drift_ps[k] = 0.0;
-        margin += 60.0;
-      end
-
       wait_markers(400);
-      if (markers_seen[0] <= m || markers_seen[1] <= m || markers_seen[2] <= m || markers_seen[3] <= m) begin
+      pending_drift(scenario, 0.0);
+
+      if (markers_seen[0] <= m || markers_seen[1] <= m || markers_seen[2] <= m || markers_seen[3] <= m)
         fail($sformatf("marker %0d did not reach every slice", m));
-      end else begin
-        spread = marker_spread(m);
-        least = smallest_spread(m);
-        bound = least + RESOLUTION_PS;
-        cut_spread(m, margin, cut_least, cut_most);
-        $display("drift_marker: seed %0d marker %0d spread %0.0f ps smallest %0.0f ps bound %0.0f ps phases %0.0f %0.0f %0.0f %0.0f ps",
-                 seed, m, spread, least, bound, edge_phase(marker_time[0][m]), edge_phase(marker_time[1][m]),
-                 edge_phase(marker_time[2][m]), edge_phase(marker_time[3][m]));
-        if (spread - least > worst)
-          worst = spread - least;
-        if (spread > bound + 0.5)
-          fail($sformatf("marker %0d: spread %0.0f ps, beyond %0.0f ps allowed by the phases", m, spread, bound));
-        if (spread < cut_least - 0.5 || spread > cut_most + 0.5)
-          fail($sformatf("marker %0d: spread %0.0f ps, the cut at lane 1's falling edge gives %0.0f to %0.0f ps",
-                         m, spread, cut_least, cut_most));
-      end
+      else
+        check_marker(m, worst);
     end
-    drifting = 0;
     $display("drift_marker: largest spread above the smallest %0.0f ps", worst);
 
+    check_window();
     check_flags();
     check_steps(0, 0);
     finish_run();
@@ -1172,6 +1436,7 @@ module pmod_tb;
     int drops_from [LANES];
     int added_repeats;
     int added_drops;
+    int rounds;
     string broken;
     random_phases(0.0);
     bring_up("base", 1, 4);
@@ -1180,11 +1445,10 @@ module pmod_tb;
     wait_core(300);
 
     // Lane 3 loses two edges, so that the first restarts of the other lanes
-    // meet a deskew of about two. ALIGNED stays 1 until its new lateness has
-    // held, hence the wait ahead of it.
+    // meet a deskew of about two. ALIGNED stays 1 until a round sees the
+    // move, hence the two rounds ahead of it.
     lane_offset_ps[3] += 2.0 * period_ns * 1000.0;
-    wait_core(300);
-    wait_aligned(2000);
+    settle();
     for (int lane = 0; lane < LANES; lane++) begin
       read_reg(LANE_STATUS + 4 * lane, data);
       setting[lane] = data[10:8];
@@ -1219,6 +1483,9 @@ module pmod_tb;
         read_reg(STATUS, data);
         if (data[3:0] != (4'hF & ~(4'h1 << k)) || data[ALIGNED])
           fail($sformatf("STATUS %h during the reset of lane %0d", data, k));
+        read_reg(LINE_STATUS, data);
+        if (data[16])
+          fail($sformatf("LINE_STATUS %h: PHASE_VALID 1 during the reset of lane %0d", data, k));
       end
       do
         @(negedge lane_clk[k]);
@@ -1227,8 +1494,10 @@ module pmod_tb;
       rise = edge_count[k];
 
       // Words written before the lane side is back are lost, and the pipeline
-      // ahead of the code buffer holds at most 28 samples.
+      // ahead of the code buffer holds at most 28 samples. No round can be
+      // kept while lane k is stopped, so rounds count from this read.
       resync_min[k] = next_sample - 30;
+      read_rounds(rounds);
       while (edge_count[k] < rise + 60)
         @(negedge lane_clk[k]);
       if (resync_armed[k])
@@ -1237,7 +1506,7 @@ module pmod_tb;
         fail($sformatf("lane %0d: first data word on edge %0d after its reset", k, resync_edge[k] - rise));
       no_idle[k] = 1;
       expect_reg(STATUS, 32'h0000_000F, 32'h0000_000F);
-      wait_aligned(1500);
+      settle_from(rounds);
       wait_core(100);
 
       // A running lane may only step toward its new setting, one word per
@@ -1301,12 +1570,13 @@ module pmod_tb;
       rise = edge_count[0];
       idle_until[0] = rise + 3;
       resync_min[0] = next_sample - 30;
+      read_rounds(rounds);
       while (edge_count[0] < rise + 65)
         @(negedge lane_clk[0]);
       if (resync_armed[0] || resync_edge[0] > rise + 64)
         fail($sformatf("lane 0: no data within 64 edges of a reset taken as it came up after %0d edges", 40 + n));
       no_idle[0] = 1;
-      wait_aligned(1500);
+      settle_from(rounds);
       wait_core(100);
     end
 
@@ -1353,6 +1623,7 @@ module pmod_tb;
     lane_rst_n[2] = 1;
     rise = edge_count[2];
     resync_min[2] = next_sample - 30;
+    read_rounds(rounds);
     while (edge_count[2] < rise + 60)
       @(negedge lane_clk[2]);
     if (resync_armed[2])
@@ -1372,7 +1643,7 @@ module pmod_tb;
                      added_repeats, added_drops, old_setting[2], new_setting));
     manual_words[2] += added_repeats + added_drops;
     write_reg(CONTROL, 32'd1);
-    wait_aligned(1500);
+    settle_from(rounds);
 
     // With SLICE_DELAY at 20, the first observations after a restart pair
     // with words launched before it. No data word is sent after the reset,
@@ -1677,8 +1948,9 @@ module pmod_tb;
   // APB ERRORS
   task automatic run_apb_errors();
     longint rise_edge [LANES];
-    logic [15:0] unmapped [8] = '{16'h01C, 16'h050, 16'h07C, 16'h100, 16'h7FC, 16'h1000, 16'h1800, 16'hFFFC};
-    logic [15:0] read_only [8] = '{ID, STATUS, COLLISIONS, LANE_STATUS, LANE_STATUS + 16'd12, CAPTURE, 16'hFFC, 16'h804};
+    logic [15:0] unmapped [8] = '{16'h060, 16'h06C, 16'h07C, 16'h100, 16'h7FC, 16'h1000, 16'h1800, 16'hFFFC};
+    logic [15:0] read_only [10] = '{ID, STATUS, COLLISIONS, LINE_STATUS, LANE_STATUS, LANE_STATUS + 16'd12,
+                                    LANE_PHASE + 16'd8, CAPTURE, 16'hFFC, 16'h804};
     logic [79:0] lane1_word;
     int count;
     random_phases(0.0);
@@ -1707,8 +1979,9 @@ module pmod_tb;
     for (int n = 0; n < 8; n++) begin
       expect_error(0, unmapped[n], 32'h0, 4'h0);
       expect_error(1, unmapped[n], 32'hFFFF_FFFF, 4'hF);
-      expect_error(1, read_only[n], 32'hFFFF_FFFF, 4'hF);
     end
+    foreach (read_only[n])
+      expect_error(1, read_only[n], 32'hFFFF_FFFF, 4'hF);
     expect_reg(ID, 32'hFFFF_FFFF, ID_VALUE);
     expect_error(0, COMMAND, 32'h0, 4'h0);
     expect_error(0, TABLE_COMMIT, 32'h0, 4'h0);
@@ -1805,9 +2078,9 @@ module pmod_tb;
     real expected_mean;
     int ramp;
     real period_ps;
-    real relative;
-    logic [4:0] lateness;
+    logic [4:0] lateness [LANES];
     int steps;
+    int rounds;
     random_phases(0.0);
     bring_up("base", 1, 8);
     $readmemh("tests/cases/base_bins.hex", expected_bins);
@@ -1851,35 +2124,44 @@ module pmod_tb;
         fail($sformatf("lane %0d: bin counts sum to %0d, frame length %0d", k, sum, LENGTH));
     end
 
-    // Lane 3 is parked 100 ps after lane 1's falling edge and then crosses
-    // it for 111 core cycles. Its lateness reads one lower for five or six
-    // filtered readings, fewer than TRACK_HOLD, so nothing may move.
+    // Lane 3 loses an edge just after a kept round and gets it back two
+    // rounds later. The detector publishes the change with the second round
+    // and takes it back two rounds after that, so it lasts 2,048 core cycles,
+    // 128 filtered readings and one partly filled, fewer than a TRACK_HOLD
+    // of 160, and nothing may move. The edge comes back in three steps of a
+    // third of a period, so that no lane cycle is shorter than its high time.
     period_ps = period_ns * 1000.0;
-    relative = lane_offset_ps[3] - lane_offset_ps[1] - lane_duty[1] * period_ps - 100.0;
-    relative -= period_ps * $floor(relative / period_ps);
-    lane_offset_ps[3] += period_ps - relative;
-    wait_core(400);
-    wait_aligned(2000);
+    settle();
+    set_hold(160);
     steps = 0;
     for (int k = 0; k < LANES; k++) begin
       read_reg(LANE_STATUS + 4 * k, low);
       steps += low[31:16];
-      if (k == 3)
-        lateness = low[4:0];
+      lateness[k] = low[4:0];
     end
 
-    lane_offset_ps[3] -= 200.0;
-    wait_core(111);
-    lane_offset_ps[3] += 200.0;
-    for (int n = 0; n < 4; n++) begin
-      read_reg(LANE_STATUS + 12, low);
-      if (low[4:0] != lateness)
-        fail($sformatf("lane 3: lateness %0d accepted after a shorter change than TRACK_HOLD, %0d before", low[4:0], lateness));
+    read_rounds(rounds);
+    wait_rounds(rounds, 1, rounds);
+    lane_offset_ps[3] += period_ps;
+    wait_rounds(rounds, 2, rounds);
+    read_reg(STATUS, low);
+    if (low[ALIGNED])
+      fail("ALIGNED 1 with lane 3 an edge behind for two rounds");
+    for (int n = 0; n < 3; n++) begin
+      @(posedge lane_clk[3]);
+      lane_offset_ps[3] -= period_ps / 3.0;
     end
-    wait_core(200);
+    wait_rounds(rounds, 2, rounds);
+    wait_core(3 * READING_CYCLES);
+    read_reg(STATUS, low);
+    if (!low[ALIGNED])
+      fail("ALIGNED 0 once the rounds show lane 3 back in place");
     for (int k = 0; k < LANES; k++) begin
       read_reg(LANE_STATUS + 4 * k, low);
       steps -= low[31:16];
+      if (low[4:0] != lateness[k])
+        fail($sformatf("lane %0d: lateness %0d accepted after a shorter change than TRACK_HOLD, %0d before", k,
+                       low[4:0], lateness[k]));
     end
     if (steps != 0)
       fail($sformatf("%0d steps after a lateness change shorter than TRACK_HOLD", -steps));
@@ -1903,55 +2185,6 @@ module pmod_tb;
     finish_run();
   endtask
 
-  // MARKER WINDOW
-  task automatic run_marker_window();
-    realtime window_end;
-    logic [31:0] data;
-    int steps_before;
-    int steps_after;
-    random_phases(0.0);
-    bring_up("base", 1, 1);
-    wait_data();
-    sustain(1);
-    wait_core(800);
-    steps_before = 0;
-    for (int k = 0; k < LANES; k++) begin
-      read_reg(LANE_STATUS + 4 * k, data);
-      steps_before += data[31:16];
-    end
-
-    // Lane 0 loses one edge right after the marker, so its level rises and
-    // a step falls due inside the window.
-    watch_from = $realtime;
-    issue_marker();
-    lane_offset_ps[0] += period_ns * 1000.0;
-    expect_reg(STATUS, 32'h0001_0000, 32'h0001_0000);
-
-    // a second marker inside the window starts it again
-    wait_core(30);
-    window_end = $realtime + 96 * period_ns;
-    issue_marker();
-    wait_markers(400);
-    wait_core(600);
-    expect_reg(STATUS, 32'h0001_0000, 32'h0);
-
-    steps_after = 0;
-    for (int k = 0; k < LANES; k++) begin
-      read_reg(LANE_STATUS + 4 * k, data);
-      steps_after += data[31:16];
-      if (watched_anomaly[k] != 0.0 && watched_anomaly[k] < window_end)
-        fail($sformatf("lane %0d: deskew step at %0.3f ns, inside the marker window ending after %0.3f ns",
-                       k, watched_anomaly[k], window_end));
-    end
-    if (steps_after == steps_before)
-      fail("the step that fell due inside the marker window was never made");
-    $display("marker_window: %0d steps after the window", steps_after - steps_before);
-
-    check_flags();
-    check_steps(0, 0);
-    finish_run();
-  endtask
-
   task automatic run_test();
     case (test_name)
       "workload": run_workload();
@@ -1965,7 +2198,6 @@ module pmod_tb;
       "boundary_park": run_boundary_park();
       "drift_ramp": run_drift_ramp();
       "amppm_sweep": run_amppm_sweep();
-      "marker_window": run_marker_window();
       default: begin
         fail($sformatf("unknown test %s", test_name));
         finish_run();
@@ -1980,6 +2212,10 @@ module pmod_tb;
       period_ns = 0.941;
     if ($value$plusargs("seed=%d", seed))
       void'($urandom(seed));
+    if (!$value$plusargs("tap_ps=%f", tap_ps))
+      tap_ps = 12.7;
+    // The inverter's delay rounds to the 1 ps time precision, so 12.7 ps taps run at 13 ps.
+    line_tap_ps = $floor(tap_ps + 0.5);
     run_test();
   end
 
