@@ -513,13 +513,19 @@ $(TOP)/handoff/pmod_%.raw.sdc: $(TOP)/6_final.odb $(LANE_VIEWS) constraints/pmod
 # command's own bench build
 HANDOFF_BENCH := $(BUILD)/handoff_bench
 
-$(HANDOFF_BENCH)/marker_alignment.txt: $(TOP_FILES) tb/pmod_tb.sv tb/slice_model.sv designs/pmod.json
+# Both runs, at the plan's SS and FF tap delays, must pass.
+MARKER_RUNS := run.test=drift_marker run.test=drift_marker,tap_ps=7.25
+
+$(HANDOFF_BENCH)/marker_alignment.txt: $(TOP_FILES) tb/pmod_tb.sv tb/slice_model.sv tb/tap_inverter.v designs/pmod.json
 	@mkdir -p $(@D)
 	signoff run signoff/pmod.toml --only bench -j $(SIGNOFF_JOBS) --out $(HANDOFF_BENCH)/signoff > $(HANDOFF_BENCH)/signoff.log
-	{ echo "pmod_tb +test=drift_marker: four lane clocks at random drifting phases, markers at the slices"; \
-	  grep -h '^drift_marker:\|^BENCH' '$(HANDOFF_BENCH)/signoff/bench/run.test=drift_marker.log'; } > $@
-	grep -q '^drift_marker: largest spread above the smallest' $@
-	grep -q '^BENCH PASS' $@
+	{ echo "pmod_tb +test=drift_marker at 12.7 and 7.25 ps taps: four lane clocks at random drifting phases, markers at the slices"; \
+	  for run in $(MARKER_RUNS); do grep -h '^drift_marker:\|^BENCH' "$(HANDOFF_BENCH)/signoff/bench/$$run.log" || exit 1; done; } > $@
+	for run in $(MARKER_RUNS); do \
+	  grep -q '^BENCH PASS' "$(HANDOFF_BENCH)/signoff/bench/$$run.log" || exit 1; \
+	  ! grep -q 'BENCH FAIL' "$(HANDOFF_BENCH)/signoff/bench/$$run.log" || exit 1; \
+	done
+	test $$(grep -c '^drift_marker: largest spread above the smallest' $@) -eq 2
 
 # Each file of the hand-off as path:level:run. A run's log is
 # build/LEVEL/logs/RUN.log, and the bench's lies under build/handoff_bench.

@@ -41,11 +41,12 @@ set line_inputs [get_pins {u_phase_detector.g_line*.u_tap.u_inverter/A}]
 set_max_delay 3100 -ignore_clock_latency -from [get_clocks core_clk] -through $line_inputs -to $tap_flops
 set_false_path -hold -from [get_clocks core_clk] -through $line_inputs -to $tap_flops
 # Tap 0 and the tag capture flops are the two cuts that the decoder must keep less than half a period less three taps
-# apart. Both start at the same lane flops, about 200 ps in from the lane clock pin, so 600 ps each keeps the cuts
-# within 400 ps.
-set_max_delay 600 -ignore_clock_latency -from $lane_clocks -to [concat $tap0_flop $tag_flops]
-# The calibration toggle's path ahead of the line is part of the decoder's period offset, about five taps.
-set_max_delay 120 -ignore_clock_latency -from $core_toggle -to $tap0_flop
+# apart. Both start with the same lane clock-to-output arc, about 300 ps from the lane clock pin, so 700 ps each keeps
+# the cuts within 400 ps.
+set_max_delay 700 -ignore_clock_latency -from $lane_clocks -to [concat $tap0_flop $tag_flops]
+# The calibration toggle's path ahead of the line, its clock-to-Q and the multiplexer, is part of the decoder's period
+# offset, about nine taps. Its flop is placed at the line's input, and the bound keeps the path from growing.
+set_max_delay 200 -ignore_clock_latency -from $core_toggle -to $tap0_flop
 
 # RESET PINS
 # Every raw reset pin is asynchronous and feeds only the first flop of a reset synchronizer, at the top or inside a

@@ -482,16 +482,21 @@ cut, the tag cut or a core edge within T - G + 22 ps at SS.
      - the plan does not say which snapshot of a slot is used, and the first
        ones after a select change hold the old source
      - moderate
-     - one snapshot a slot, 12 cycles after the select changes
+     - one snapshot a slot, 12 cycles after the select changes. The line
+       carries its source only for the four cycles before that capture
      - drift_marker checks each lane's POSITION against its phase
    * - 7
      - at a tie of the two largest gaps the choice flips with jitter, and the
        lanes between the two cuts can step and step back
      - moderate
-     - both choices give the smallest spread within R. A flip steps only
-       when it holds for TRACK_HOLD filtered readings, and the plan states
-       the case. No hysteresis is added, because it would add to R
-     - not run at a tie yet (listed open)
+     - both choices give the smallest spread within R. A change is passed
+       to the controller only when two kept rounds agree and then holds for
+       TRACK_HOLD filtered readings. No hysteresis is added, because it would
+       add to R. ALIGNED is 0 while the newest round disagrees, with no
+       stated bound (open)
+     - drift_marker seeds 18 and 19 met such a tie, and the bench waits
+       again for ALIGNED when WINDOW_LANE moves. No run parks lanes at a tie
+       for long (open)
    * - 8
      - the plan stated the tag's offset at the two ends of the position range
        the wrong way round
@@ -511,7 +516,7 @@ cut, the tag cut or a core edge within T - G + 22 ps at SS.
        the lane had no output budget for them
      - minor
      - the Cost section gives the synthesized figures. The lane keeps 260 ps
-       of the 600 ps toggle and tag bound. The align_tag buses are not
+       of the 700 ps toggle and tag bound. The align_tag buses are not
        pointer buses and need only the cut distance, which the phase line
        report checks
      - synthesis record, phase line report

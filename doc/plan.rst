@@ -431,13 +431,20 @@ they are compared on one scale.
 
 A round calibrates and then measures lanes 0 to 3, 16 core cycles each. The
 select changes at the start of a slot, and the one snapshot of the slot is
-decoded 12 cycles later, when the line and both synchronizers have long
-settled. With t the taps corrected for polarity:
+decoded 12 cycles later. The line carries its source only for the four
+cycles before the capture that the snapshot reads, longer than its span of
+about 2.4 ns at SS, and a constant otherwise. A round starts at once when
+all four lanes run after any of them started, and then every 1,024 core
+cycles. The line therefore switches for 20 cycles in 1,024, which keeps its
+power small, and the testbench, which simulates every stage's delay, runs
+at a practical speed. With t the taps corrected for polarity:
 
 - v0 = t[0] is the lowest bit of the tag N that the lane read at the newest
   edge seen by tap 0.
 - The position p is the first i >= 1 at which t[i] and t[i+1] both differ
   from v0. A single tap that resolved against its neighbours is skipped.
+  The search is a tree of eight levels, each keeping the lower half that
+  holds such a pair.
 - N is the synchronized tag C when C and v0 agree in their lowest bit,
   otherwise C + 1 when p < P/2 and C - 1 when p >= P/2.
 - The lane's latency is X = (W - N) P - p taps, where W is the ``core_clk``
@@ -449,8 +456,10 @@ settled. With t the taps corrected for polarity:
 Calibration selects the ``core_clk`` toggle. Its newest transition left one
 period before the sample edge, and its path D_C (clock-to-Q, multiplexer and
 wire) delays it further, so its position is p_c = P - 1 - D_C/tau. We take
-P = p_c + K with K = 6, because D_C is about 65 ps at SS and 33 ps at FF, 5.1
-and 4.6 taps. In RTL simulation D_C is 0, so P reads five taps high there.
+P = p_c + K with K = 10, because D_C (the toggle's clock-to-Q and the
+multiplexer) came to about 113 ps at SS and 62 ps at FF at the top's first
+global route, 8.9 and 8.6 taps. In RTL simulation D_C is 0, so P reads nine
+taps high there.
 
 Agreement of the two parts
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -481,7 +490,8 @@ Choice of settings
 
 With the lane r that starts the window, lane k's offset in the window is
 o_k = (X_k - X_r) mod P and its lateness L_k = floor((X_k - X_r) / P). After
-the fourth lane's slot the detector tries each r in turn, one a cycle, takes
+the fourth lane's slot the detector tries each r in turn, one a cycle in a
+four-stage pipeline, takes
 the r with the smallest largest offset (the lowest index on a tie), which
 puts the window's cut in the largest measured gap, and reports every L_k plus
 16, limited to 0 to 31. Lane r reads 16.
@@ -492,12 +502,17 @@ shows a marker at X_r + max(L) P + o_k, so the four markers lie within the
 largest offset of the chosen window.
 
 - A round is kept only when every lane ran throughout it, every snapshot
-  held an edge and P lies between 48 and 141. The controller takes no
+  held an edge and P lies between 48 and 150. The controller takes no
   reading until the detector has kept a round since all four lanes last
   started.
+- The first kept round after a start sets the latenesses. After that a
+  change is passed to the controller only when two kept rounds in a row
+  agree, so that a single round that flips the window at a tie of gaps
+  cannot move a lane.
 - STATUS ALIGNED also needs the latenesses of the newest kept round to equal
-  the accepted ones. A MARKER issued while ALIGNED is 1 therefore uses a
-  phase set at most two rounds old.
+  the accepted ones. The detector sees a change of phase only in its next
+  round, so software waits for two new kept rounds (LINE_STATUS ROUNDS) after
+  the phases last moved, and then for ALIGNED, before a MARKER.
 
 The restart rules of release 1.1 stay: every accepted lateness is dropped
 when a lane stops, no step is made until all four are accepted again, and a
@@ -506,9 +521,12 @@ restart moves a lane by whole cycles only, so the chosen start lane stays.
 
 The choice has one decision point of its own, where the two largest gaps are
 equal. Both choices give the smallest spread within R. A phase set parked
-there with jitter can flip the choice from round to round, and the hold of
-TRACK_HOLD readings keeps such a flip from stepping unless it lasts that long.
-A slow drift through the point steps the lanes between the two cuts once.
+there with jitter can flip the choice from round to round. Such a flip is
+passed on only when two rounds in a row agree on it and then holds for
+TRACK_HOLD filtered readings, and while the newest round disagrees with the
+accepted latenesses ALIGNED is 0. No bound is stated on how long ALIGNED can
+stay 0 there, which is left open. A slow drift through the point steps the
+lanes between the two cuts once.
 
 Resolution
 ~~~~~~~~~~
@@ -593,10 +611,10 @@ the 5% derate, plus the compared path) and ``set_false_path -hold``, which
 holds the line together without setting its delay. What matters is the span
 at FF and the match of the compared paths, which the script above checks.
 The ``align_toggle`` and ``align_tag`` paths from each lane clock pin to tap
-0 and to the tag synchronizer get ``set_max_delay 600``. Both start with the
-same lane clock insertion and flop, about 200 ps, so their cuts lie within
-400 ps of each other. Inside the lane, 260 ps of the 600 ps go to the route
-from the flops to the south pins.
+0 and to the tag capture flops get ``set_max_delay 700``. Both start with the
+lane's own clock-to-output arc, about 300 ps, so their cuts lie within
+400 ps of each other. Inside the lane, 260 ps go to the route from the flops
+to the south pins.
 
 The specification's longest ``set_max_delay`` is 941 ps, written for the Gray
 pointer buses and the other crossings. The line's bound exceeds it, so it is

@@ -125,6 +125,15 @@ foreach lane {0 1 2 3} {
   place_fixed $buffer_c [to_dbu $line_input] [expr {$route_top - $lane * $row_dbu}]
 }
 
+# The calibration toggle's flop stands beside the route's last buffers, at
+# the line's input, so that its path ahead of the line stays the five taps
+# that the decoder adds.
+set toggle [$block findInst u_phase_detector.core_toggle_reg]
+if {$toggle eq "NULL"} {
+  error "phase line: no calibration toggle flop"
+}
+place_fixed $toggle [to_dbu [expr {$line_input + 1.0}]] $route_top 0
+
 # The line fills rows of 14 stages under the route rows, from lane 2's west
 # edge to the keep-out of its linearization table. The rows run in a
 # serpentine, so the last stage of a row sits over the first of the next, and

@@ -1,9 +1,9 @@
 // Latency of each lane's read stream in taps of one shared line, and the deskew window.
 module phase_detector #(
   parameter int TAPS          = 144,
-  parameter int PERIOD_OFFSET = 6,     // tap 0's own stage and the core toggle's path, in taps
+  parameter int PERIOD_OFFSET = 10,    // tap 0's own stage and the core toggle's path, in taps
   parameter int PERIOD_MIN    = 48,
-  parameter int PERIOD_MAX    = 141,
+  parameter int PERIOD_MAX    = 150,
   parameter int ROUND_CYCLES  = 1024   // a round starts every ROUND_CYCLES while no lane restarts
 ) (
   input  logic            clk,
@@ -310,7 +310,7 @@ module phase_detector #(
   // CHOICE OF WINDOW
   // One candidate start lane a cycle: the offset of every lane in the window
   // that starts at the candidate, and the largest of them, registered and
-  // compared with the best so far in the next cycle. The window with the
+  // compared with the best so far a cycle later. The window with the
   // smallest largest offset has its cut in the largest gap, and a tie keeps
   // the lower lane.
   logic [1:0] candidate;
@@ -322,28 +322,53 @@ module phase_detector #(
   logic [7:0] best_largest;
   logic [1:0] start;
 
-  always_comb begin
-    candidate_largest = '0;
+  // The candidate's position and the same plus a period, the four offsets,
+  // and their largest are registered in turn.
+  logic [7:0] candidate_position;
+  logic [7:0] candidate_wrapped;
+  logic       offsetting;
+  logic [1:0] candidate_offsetting;
+
+  always_ff @(posedge clk) begin
+    candidate_position   <= lane_position[candidate];
+    candidate_wrapped    <= lane_position[candidate] + period_measured;
+    candidate_offsetting <= candidate;
+  end
+
+  logic [3:0][7:0] offset_held;
+  logic            maximizing;
+  logic [1:0]      candidate_maximizing;
+
+  always_ff @(posedge clk) begin
     for (int k = 0; k < 4; k++) begin
-      logic [7:0] offset;
-      if (lane_position[candidate] >= lane_position[k]) begin
-        offset = lane_position[candidate] - lane_position[k];
+      if (candidate_position >= lane_position[k]) begin
+        offset_held[k] <= candidate_position - lane_position[k];
       end else begin
-        offset = lane_position[candidate] + period_measured - lane_position[k];
-      end
-      if (offset > candidate_largest) begin
-        candidate_largest = offset;
+        offset_held[k] <= candidate_wrapped - lane_position[k];
       end
     end
+    candidate_maximizing <= candidate_offsetting;
+  end
+
+  always_comb begin
+    logic [7:0] low_pair;
+    logic [7:0] high_pair;
+    low_pair = (offset_held[0] > offset_held[1]) ? offset_held[0] : offset_held[1];
+    high_pair = (offset_held[2] > offset_held[3]) ? offset_held[2] : offset_held[3];
+    candidate_largest = (low_pair > high_pair) ? low_pair : high_pair;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      choosing  <= 1'b0;
-      candidate <= '0;
-      compare   <= 1'b0;
+      choosing   <= 1'b0;
+      candidate  <= '0;
+      offsetting <= 1'b0;
+      maximizing <= 1'b0;
+      compare    <= 1'b0;
     end else begin
-      compare <= choosing;
+      offsetting <= choosing;
+      maximizing <= offsetting;
+      compare    <= maximizing;
       if (round_end) begin
         choosing  <= 1'b1;
         candidate <= '0;
@@ -356,7 +381,7 @@ module phase_detector #(
 
   always_ff @(posedge clk) begin
     largest_held   <= candidate_largest;
-    candidate_held <= candidate;
+    candidate_held <= candidate_maximizing;
   end
 
   always_ff @(posedge clk) begin
@@ -396,7 +421,7 @@ module phase_detector #(
   assign position    = lane_position;
 
   // KEPT ROUND
-  // The choice ends seven cycles after the round, in its idle time.
+  // The choice ends nine cycles after the round, in its idle time.
   logic round_finishing;
   logic chosen;
 

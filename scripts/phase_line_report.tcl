@@ -17,7 +17,7 @@ foreach file [concat $::env(CELL_LIBS) $::env(CELL_LIBS_FF) $::env(MACRO_LIBS) $
 # another value to see the check fail.
 set period_ps 941.0
 set taps 144
-set period_offset 6
+set period_offset 10
 if {[info exists ::env(PERIOD_OFFSET)]} {
   set period_offset $::env(PERIOD_OFFSET)
 }

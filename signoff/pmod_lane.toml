@@ -79,7 +79,7 @@ from = ["core_rst_n", "lane_rst_n"]
 reason = "raw reset pins, each into its own two-flop reset_sync"
 
 # SIMULATION MODELS
-# The phase detector's line inverter is the only kit cell with a delay that its function needs.
+# The bench holds the top's RTL around the lane, whose phase detector line needs its inverters' delay. The lane's own
+# netlist has no such cell.
 [sim]
 models = ["tb/tap_inverter.v"]
-delay_ps = { "INVxp67_ASAP7_75t_SL" = 12.7 }

@@ -837,7 +837,7 @@ module pmod_tb;
   localparam real WANDER_DRIFT_PS = 0.15;
   localparam int  ALIGNED_LAG = ROUND_CYCLES + ROUND_SPAN;
   localparam int  CHECKED_MARKERS = 3;
-  localparam real PERIOD_EXCESS_TAPS = 5.0;  // calibration path without delay in simulation
+  localparam real PERIOD_EXCESS_TAPS = 9.0;  // calibration path without delay in simulation
   real tap_ps = 12.7;
   real line_tap_ps = 13.0;
   int  seed = 0;
