@@ -30,7 +30,7 @@ set_input_delay 0 -clock lane_clk [get_ports lane_rst_n]
 
 # READ TAG
 # align_tag and align_toggle leave from the port bank's leaf toward the top's phase detector, which samples them on
-# core_clk. The lane keeps 260 ps of the 600 ps that the top allows from the lane clock pin, for the route across
+# core_clk. The lane keeps 260 ps of the 700 ps that the top allows from the lane clock pin, for the route across
 # the lane to its south edge. The output delay of 0 only names a capturing clock, and the ports keep their hold check.
 set_output_delay 0 -clock lane_clk [get_ports {align_tag* align_toggle}]
 set_max_delay 260 -ignore_clock_latency -from [get_clocks lane_clk] -to [get_ports {align_tag* align_toggle}]

@@ -385,6 +385,11 @@ Open items
 - The SRAMs have typical-only Liberty, so every figure on their paths,
   including their power, is an estimate.
 - The top has no typical timing model.
-- Marker alignment needs a lane clock duty cycle of 45 to 55%, which the
-  requirements do not state. Markers are within the smallest spread that
-  the lane phases allow plus 838 ps at SS (the plan, marker alignment).
+- Release 1.1's marker alignment needs a lane clock duty cycle of 45 to
+  55%, which the requirements do not state, and places markers within the
+  smallest spread that the lane phases allow plus 838 ps at SS. Release 1.2,
+  not yet signed off, needs nothing of the slices' clocks beyond the
+  requirements and places them within that spread plus 235 ps. Before a
+  MARKER, software waits for two new kept rounds in LINE_STATUS ROUNDS after
+  the lane phases last moved, and then for STATUS ALIGNED (interface note,
+  Deskew and marker).

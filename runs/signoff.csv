@@ -16,16 +16,16 @@ pmod,timed_endpoints,7816
 pmod,wire_length_um,116988
 pmod_lane,bench_codes_per_cycle,4.0002
 pmod_lane,bench_cycles,6000
-pmod_lane,cell_area_um2,5680.6
-pmod_lane,core_area_um2,9062.75
-pmod_lane,die_area_um2,9525.06
-pmod_lane,excepted_endpoints,448
-pmod_lane,exceptions,13
-pmod_lane,hold_slack_ns,0.002219
-pmod_lane,max_delays_ns,1.116
+pmod_lane,cell_area_um2,5659.97
+pmod_lane,core_area_um2,9030.44
+pmod_lane,die_area_um2,9491.58
+pmod_lane,excepted_endpoints,406
+pmod_lane,exceptions,11
+pmod_lane,hold_slack_ns,0.002574
+pmod_lane,max_delays_ns,1.201
 pmod_lane,period_ns,0.941
-pmod_lane,power_mw,20.7909
-pmod_lane,setup_slack_ns,0.009731
-pmod_lane,synth_cells,32747
-pmod_lane,timed_endpoints,30192
-pmod_lane,wire_length_um,161140
+pmod_lane,power_mw,20.7927
+pmod_lane,setup_slack_ns,0.023519
+pmod_lane,synth_cells,32588
+pmod_lane,timed_endpoints,30060
+pmod_lane,wire_length_um,160890

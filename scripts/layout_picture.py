@@ -31,6 +31,7 @@ groups = [
     ("calibration", r"^u_calibration_sequencer\b|^u_deskew_control\b", 0xc04040),
     ("apb", r"^u_apb_|^u_register_file\b", 0x40a040),
     ("dfe input", r"^u_dfe_input\b", 0x9040b0),
+    ("phase detector", r"^u_phase_detector\b|^phase_route", 0xe0c020),
     ("other", r".", 0xb0b0b0),
 ]
 

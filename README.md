@@ -24,6 +24,26 @@ in [doc/interface.rst](doc/interface.rst), the number formats in
 Status
 ------
 
+Release 1.2 is **in progress and not signed off**. It replaces release 1.1's
+marker alignment by a phase detector in the top: a line of 144 SLVT
+inverters sampled on `core_clk` measures every lane's read latency, and the
+marker window starts at the lane after the largest gap between lane edges
+(doc/plan.rst, Marker alignment). The plan's changes were reviewed before
+the RTL (doc/design_review.rst, review of the phase detector). On the RTL
+all twelve bench runs pass, and `drift_marker` holds every marker within
+T - G + 235 ps at tap delays of 12.7 ps and 7.25 ps (the plan's SS and FF
+figures). On release 1.1's RTL the same checks fail, with markers such as
+812 ps apart against a bound of 745 ps. The resolution R of 225.5 ps at SS
+and 148.5 ps at FF is still the plan's estimate, because the routed top has
+not yet been measured. The lane has been rebuilt on the new RTL (run L14),
+and `signoff run --record` on it gave SIGNOFF PASS pmod_lane (27 passed).
+The top (run T18) reached global routing with -1.8 ps of setup on the
+lanes' `slice_code[5]` outputs; its detailed route and final stage then
+completed with a `core_clk` skew of 49.4 ps against the 75 ps target, but
+its sign-off and the phase line report were not run
+([runs/l14_t18_phase_detector.rst](runs/l14_t18_phase_detector.rst)). The
+table below is release 1.1's, from run R3.
+
 The design is **signed off** as release 1.1, commit 7486640. Run R3 ran
 `make signoff` once from a clean checkout of that commit. It rebuilt both
 levels from RTL to GDS, ran sign-off and every own check, and exited 0
@@ -103,7 +123,7 @@ its own (doc/design_review.rst, last review).
 | Channels between lanes | at most 12 um | 2.0 um | R3 |
 | Lane placed instances | about 22,000 | 35,279 (the plan's derivation: about 37,000) | R3 |
 | Top placed instances | about 13,000 | 8,910 | R3 |
-| Marker spread at the slices | the smallest spread the lane phases allow plus 838 ps at SS (doc/plan.rst) | 81 markers over 27 seeds within it, least margin 359 ps | [runs/marker_alignment.txt](runs/marker_alignment.txt) |
+| Marker spread at the slices | release 1.1: the smallest spread the lane phases allow plus 838 ps at SS; release 1.2: plus 235 ps at SS and FF (doc/plan.rst) | release 1.1: 81 markers over 27 seeds within its bound, least margin 359 ps; release 1.2 RTL: 144 markers over 24 seeds at both tap delays within T - G + 235 ps, least margin 181 ps (table not yet regenerated on a release commit) | [runs/marker_alignment.txt](runs/marker_alignment.txt) (release 1.1) |
 | Mutants | 26 of 30 and 14 of 20 | top 29 of 30, control 19 of 20, lane 29 of 30, control 18 of 20 (R2: lane control 19 of 20, release 1.0: top 29 and 15, lane 26 and 15) | R3 |
 | Line and branch coverage | 90% each | top 98.5% of lines, 97.3% of branches; lane 99.2%, 98.8% | R3 |
 
@@ -157,7 +177,7 @@ Open:
   mirror step gave three root buffers another orientation in R3 than in
   R2. No margin of the top covers a lane whose own `core_clk` spread differs
   from the 46.1 ps of L12.
-- After any restart every accepted lateness is taken again, so a running
+- Release 1.1: after any restart every accepted lateness is taken again, so a running
   lane within e of lane 1's falling edge can come back at its other value
   and step back after TRACK_HOLD readings (stated in the interface note;
   no run parks a lane there across a restart).
@@ -182,12 +202,21 @@ Open:
   second route; nets that sign-off alone faults can be named in
   `flow/reroute_lane.txt` or `flow/reroute_top.txt` and are routed again
   alone.
-- Marker alignment: markers are within T - G + 838 ps at SS (G the largest
-  gap between lane edges), which is always within one period and exactly
-  T - G only while every lane lies within 103 ps of lane 1 at SS. A finer
-  phase measurement needs a delay line, and a line that covers a period at
-  FF exceeds the 941 ps crossing bound at SS. It also needs a 45 to 55%
-  lane clock duty cycle, which the requirements do not state.
+- Marker alignment, release 1.2: the top is to be routed, measured by
+  `scripts/phase_line_report.tcl` (tap delays, span at FF, the match of the
+  four compared routes, the calibration offset, and R from them) and put
+  through `signoff`, and then the release run. The line's bound of 3.1 ns
+  exceeds the specification's longest `set_max_delay` of 941 ps, which the
+  requirements state for the Gray pointer buses only; it stands in
+  `signoff/pending`, so the top can reach SIGNOFF OPEN but not PASS until
+  that limit is settled. The lanes' `slice_code[5]` outputs miss by 1.8 ps at
+  T18's global route, because L14's lane clock insertion grew by 8.6 ps.
+  The bench's twelve runs take about 42 to 52 s against the 40 s that
+  `signoff` asks for, because the simulation times every line stage. At a
+  tie of the two largest gaps ALIGNED can stay 0 for several rounds with no
+  stated bound, and no run parks lanes at such a tie for long. Release 1.1's
+  marker alignment, within T - G + 838 ps and relying on a 45 to 55% lane
+  clock duty cycle, is what release 1.1 guarantees.
 - The lane holds 35,279 placed instances against the first plan's 22,000;
   doc/plan.rst derives the corrected size (about 33,000 synthesized cells
   at 32 bins). The top holds 8,910 against about 13,000.
