@@ -114,6 +114,7 @@
     "plusargs": [
       "+test=workload",
       "+test=drift_marker",
+      "+test=line_sweep",
       "+test=reset_core",
       "+test=reset_lane",
       "+test=reset_apb",

@@ -53,7 +53,7 @@ First review
      - serious
      - level filtered as the largest of 16 readings, a new value held for
        TRACK_HOLD readings, no step inside the marker window
-     - boundary_park, marker_window
+     - boundary_park, drift_marker (step forced in the marker window)
    * - 5
      - ``core_rst_n`` alone leaves the lane side replaying stored words, then
        tearing them
@@ -185,7 +185,7 @@ the same way.
      - window of 96 core cycles, counted from issue through fan-out, 26 lane
        stages, a full buffer, synchronizers, the largest deskew and the port
        bank
-     - marker_window
+     - drift_marker (step forced in the marker window)
    * - 6
      - the loop delay changes its offset while older observations are still
        in flight
@@ -225,7 +225,7 @@ through the cases above again.
        register and adders. A marker reaches the port bank at most 55 core
        cycles after issue, inside the 96-cycle window. The tagged loop
        needs no offset change
-     - every bench run compares each word with the model, marker_window
+     - every bench run compares each word with the model, drift_marker
 
 Review of marker alignment
 --------------------------
@@ -484,7 +484,8 @@ cut, the tag cut or a core edge within T - G + 22 ps at SS.
      - moderate
      - one snapshot a slot, 12 cycles after the select changes. The line
        carries its source only for the four cycles before that capture
-     - drift_marker checks each lane's POSITION against its phase
+     - drift_marker checks each lane's POSITION against its phase, and
+       line_sweep reads every POSITION of the period exactly
    * - 7
      - at a tie of the two largest gaps the choice flips with jitter, and the
        lanes between the two cuts can step and step back

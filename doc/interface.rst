@@ -817,11 +817,11 @@ no earlier than the 96th core cycle after all four RUNNING bits are 1 again
 (64 cycles of settling and two filtered readings), and none is made inside
 a marker window.
 
-A running lane within e of lane 1's falling edge is an exception. Its
-accepted lateness is dropped with the others and taken again after two
-equal readings, so it can come back at the other of its two values and
-return to the first after TRACK_HOLD readings. That is two steps in
-opposite directions, each counted.
+Lane phases at a tie of the two largest gaps between lane edges are an
+exception. The accepted latenesses are dropped with the others and taken
+again from the detector, which can then start the marker window at the
+other lane of the tie and return to the first after TRACK_HOLD readings.
+A running lane then makes two steps in opposite directions, each counted.
 
 A restarted lane takes its reload before any manual load that waits for it,
 and the manual load then follows as a load of its own once the reload has
@@ -1031,26 +1031,20 @@ two levels.
      - S
      - tag stored with the word written into the code buffer, the same in
        every lane
-   * - ``sts_lateness``
-     - out
-     - 5
-     - ``core_clk``
-     - S
-     - lateness against the lane on ``align_ref``, plus 16, limited to 0 to
-       31, registered
    * - ``align_tag``
      - out
      - 6
      - ``lane_clk``
-     - N
+     - S
      - Gray code of the tag of the word read from the code buffer, launched
-       on the falling edge
-   * - ``align_ref``
-     - in
-     - 6
-     - async
-     - N
-     - ``align_tag`` of the reference lane
+       on the rising edge from a flop on the port bank's clock leaf
+   * - ``align_toggle``
+     - out
+     - 1
+     - ``lane_clk``
+     - S
+     - lowest bit of that tag, from a flop on the same leaf, for the top's
+       phase detector line
    * - ``sts_running``
      - out
      - 1
@@ -1095,7 +1089,8 @@ two levels.
      - chains 0 to 3 on ``core_clk``, chain 4 on ``lane_clk``
 
 The top drives every lane's ``smp_tag`` from one counter of core cycles and
-every lane's ``align_ref`` from ``align_tag`` of lane 1. It drives each lane's
+takes every lane's ``align_tag`` and ``align_toggle`` into its phase
+detector. It drives each lane's
 ``core_rst_n`` with its own ``core_rst_n`` pin and ``lane_rst_n`` with
 ``lane_rst_nK``. The lane synchronizes both itself, so
 the two levels release within one edge of each other. Every interface between

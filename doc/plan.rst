@@ -1141,10 +1141,16 @@ stream of code words at its slice with the model. The runs are selected with
        ``FIGURE codes_per_cycle`` and gives the activity for power
    * - drift_marker
      - by seed, a group straddling a core edge with two lanes within 30 ps,
-       random drifting phases, or two lanes straddling lane 1's falling edge,
-       each drifted through its edge in the marker window, with lane 1's duty
-       cycle at 45% to 55%. Every marker within T - G + 838 ps and at exactly
-       the spread of the simulated cut
+       random drifting phases, or two lanes 19 ps apart across one cut point
+       of the detector (tap 0's cut, a random tap boundary, the tag's cut or
+       a core edge), drifted through it while the marker window is open,
+       with every lane's duty cycle at 40% to 60%. Every marker within
+       T - G + 235 ps, each POSITION, PERIOD and window lane against the
+       driven phases, and a step request forced inside the marker window.
+       Run with taps of 12.7 ps (SS) and 7.25 ps (FF)
+   * - line_sweep
+     - lane edges held at the middle of each tap in turn, one round each,
+       every POSITION from 1 to the period in taps read exactly
    * - reset_core
      - ``core_rst_n`` alone in mid-traffic, with a different deskew on every
        lane at the first reset, then an access in the first accepted cycle.
@@ -1183,15 +1189,13 @@ stream of code words at its slice with the model. The runs are selected with
    * - drift_ramp
      - one lane drifting three periods late and two others three early, bins
        enabled on every drifting lane, every word once apart from counted
-       steps, flags clear. Then lane 3 crosses lane 1's falling edge for fewer
+       steps, flags clear. Then lane 3 loses an edge for two rounds, fewer
        filtered readings than TRACK_HOLD, and its lateness and every
        STEP_COUNT must stay put
    * - amppm_sweep
      - AM-PM entries at -12 degrees on lane 0 and +1 degree on the others,
        constant-amplitude phase sweep over all quadrants, against floating
        point. Two points of lane 0 end with a trimmed cosine just below -256
-   * - marker_window
-     - a step request forced inside the marker window
 
 Our own scripts cover what ``signoff`` does not measure. Each has a bad
 input under ``tests/cases`` on which it must fail:
@@ -1204,6 +1208,9 @@ input under ``tests/cases`` on which it must fail:
   (``scripts/flat_timing.tcl``), with ``make signoff``,
 - Gray pointer delay and spread from the routed lane at SS and FF
   (``scripts/gray_bus_report.tcl``), with ``make signoff``,
+- phase detector line: tap delays at SS and FF, line span against the
+  period, calibration offset and the spread of the compared paths, from the
+  routed top (``scripts/phase_line_report.tcl``), with ``make signoff``,
 - clock skew and insertion over top and lanes, lane clock skew, code word
   launch skew, SLVT share, utilization and channel widths
   (``scripts/clock_report.tcl``), with ``make signoff``,

@@ -75,7 +75,7 @@ proc clock_at {pin side} {
 set corners {ss max ff min}
 set tap_flops {}
 for {set index 0} {$index < $taps} {incr index} {
-  set flop [get_cells -quiet "u_phase_detector.u_tap_sync.stage1\\\[$index\\\]_reg"]
+  set flop [get_cells -quiet "u_phase_detector.u_tap_sync.q\\\[$index\\\]_reg"]
   if {$flop eq ""} {
     problem "tap $index: no first-stage flop"
     continue
@@ -141,7 +141,7 @@ foreach {corner side} $corners {
 # The compared path of lane k runs from the lane_clkK port, where the slice's
 # edge is taken, to tap 0; the tag path to the first tag synchronizer stage.
 set tap0 [lindex $tap_flops 0]
-set tag_flops [get_cells -quiet u_phase_detector.u_tag_sync.stage1*]
+set tag_flops [get_cells -quiet -filter "ref_name =~ *DF*" u_phase_detector.u_tag_sync.*]
 if {[llength $tag_flops] != 6} {
   problem "[llength $tag_flops] tag synchronizer flops found, 6 expected"
 }

@@ -1217,6 +1217,45 @@ module pmod_tb;
     finish_run();
   endtask
 
+  // LINE SWEEP
+  // Each lane edge is held still at the middle of one tap for a whole round,
+  // so its POSITION is exact. The four lanes walk through every tap that an
+  // edge inside the period can reach, four taps a round. An edge less than
+  // one tap ahead of core_clk has not passed the line's first stage, so the
+  // walk starts at tap 1.
+  task automatic run_line_sweep();
+    logic [31:0] data;
+    int rounds;
+    int tap [LANES];
+    int last_tap;
+    last_tap = int'($floor(period_ns * 1000.0 / line_tap_ps - 0.5));
+    for (int k = 0; k < LANES; k++)
+      lane_offset_ps[k] = period_ns * 1000.0 - (real'(k) + 1.5) * line_tap_ps;
+    bring_up("base", 0, 4);
+    wait_data();
+    read_rounds(rounds);
+    wait_rounds(rounds, 1, rounds);
+
+    // Each move follows the end of a round's measurements, so the next
+    // round measures the new phases only.
+    for (int first = 1; first <= last_tap; first += LANES) begin
+      for (int k = 0; k < LANES; k++) begin
+        tap[k] = (first + k > last_tap) ? last_tap : first + k;
+        lane_offset_ps[k] = period_ns * 1000.0 - (real'(tap[k]) + 0.5) * line_tap_ps;
+      end
+      wait_rounds(rounds, 1, rounds);
+      for (int k = 0; k < LANES; k++) begin
+        read_reg(LANE_PHASE + 4 * k, data);
+        if (data[7:0] != 8'(tap[k]))
+          fail($sformatf("line_sweep: lane %0d edge %0.1f ps ahead of core_clk reads POSITION %0d, expected %0d", k,
+                         (real'(tap[k]) + 0.5) * line_tap_ps, data[7:0], tap[k]));
+      end
+    end
+    $display("line_sweep: POSITION 1 to %0d read exactly on all four lanes", last_tap);
+    check_flags();
+    finish_run();
+  endtask
+
   // CORE RESET
   // Fraction of a core period from the last core edge to time t.
   function automatic real core_phase(input realtime t);
@@ -2189,6 +2228,7 @@ module pmod_tb;
     case (test_name)
       "workload": run_workload();
       "drift_marker": run_drift_marker();
+      "line_sweep": run_line_sweep();
       "reset_core": run_reset_core();
       "reset_lane": run_reset_lane();
       "reset_apb": run_reset_apb();

@@ -223,9 +223,14 @@ Open:
 - The SRAM clock pins arrive with the top registers rather than 60 ps ahead
   (362.8 to 428.8 ps at SS in R3), and hold buffers cover their 50 ps input
   hold.
-- Five mutants survive within the bars (runs M1, R2 and R3). We found no
-  operation within the specification under which a port shows them, for the
-  reasons below, so no test of the bench can catch them.
+- Six mutants survive within the bars (runs M1, R2 and R3, and the CI runs
+  of release 1.2). We found no operation within the specification under
+  which a port shows them, for the reasons below, so no test of the bench
+  can catch them. A seventh, the phase detector's pair at taps 22 and 23
+  stuck at 0 (`rtl/phase_detector.sv:188`), moved POSITION by one tap only
+  when a lane edge lay at that tap, within `drift_marker`'s two-tap
+  tolerance. The `line_sweep` run, which reads every POSITION exactly, was
+  added for it.
 
   - APB acknowledge compare (`rtl/apb_bridge.sv:123`): the bridge's
     acknowledge falls one core cycle later once the request is gone, which
@@ -244,6 +249,11 @@ Open:
     written. Sign-off set the marker flag's mutant aside by rule in R2 and
     E2 and left it a survivor in both sign-off runs of R3, on the same RTL
     and testbench.
+  - The deskew controller's reading filter without its reset
+    (`rtl/deskew_control.sv:95`): the filter also clears while `settled`
+    is 0, which it is from the first reset edge on, since the settle count
+    clears on that edge. The filter therefore starts one edge later, while
+    the controller is still held in reset.
   - The tag delay's fill count without its reset (`rtl/tag_delay.sv:34`):
     the count also clears while the lane side is stopped, which it is from
     the first reset edge, so it differs for one edge in which nothing is
