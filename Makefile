@@ -206,7 +206,7 @@ $(TOP)/1_synth.v: $(TOP)/synth.hash
 
 $(TOP)/floorplan.hash: $(TOP)/1_synth.v $(LANE_VIEWS) FORCE
 	$(call hash_inputs,$< $(LANE_VIEWS) flow/common.tcl \
-	  flow/scan_flops.tcl flow/top_floorplan.tcl,$(TOP_UTILIZATION))
+	  flow/scan_flops.tcl flow/top_floorplan.tcl flow/phase_line.tcl,$(TOP_UTILIZATION))
 
 $(TOP)/2_1_floorplan.odb: $(TOP)/floorplan.hash
 	$(call run_tool,top-floorplan,$(TOP),$(TOP_ENV) UTILIZATION=$(TOP_UTILIZATION) DIE_AREA_MAX=$(TOP_DIE_AREA_MAX) \

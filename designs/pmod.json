@@ -28,6 +28,7 @@
     "rtl/dfe_input.sv",
     "rtl/calibration_sequencer.sv",
     "rtl/delay_tap.sv",
+    "rtl/line_select.sv",
     "rtl/phase_detector.sv",
     "rtl/deskew_control.sv",
     "rtl/apb_slave.sv",
@@ -114,7 +115,6 @@
     "plusargs": [
       "+test=workload",
       "+test=drift_marker",
-      "+test=line_sweep",
       "+test=reset_core",
       "+test=reset_lane",
       "+test=reset_apb",

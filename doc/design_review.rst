@@ -485,7 +485,7 @@ cut, the tag cut or a core edge within T - G + 22 ps at SS.
      - one snapshot a slot, 12 cycles after the select changes. The line
        carries its source only for the four cycles before that capture
      - drift_marker checks each lane's POSITION against its phase, and
-       line_sweep reads every POSITION of the period exactly
+       boundary_park's line sweep reads every POSITION of the period exactly
    * - 7
      - at a tie of the two largest gaps the choice flips with jitter, and the
        lanes between the two cuts can step and step back

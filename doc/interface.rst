@@ -426,9 +426,9 @@ words only (see APB responses). Every register in the table resets with
      - 0
      - PERIOD. Core period in taps of the phase detector's line, from the
        newest calibration: the position of the calibration toggle's edge plus
-       10, for the one tap of the line's first stage and the nine taps of the
+       8, for the one tap of the line's first stage and the seven taps of the
        toggle's own path. In RTL simulation that path has no delay, so
-       PERIOD reads nine taps above the period there
+       PERIOD reads seven taps above the period there
    * -
      -
      - [9:8]

@@ -456,10 +456,10 @@ at a practical speed. With t the taps corrected for polarity:
 Calibration selects the ``core_clk`` toggle. Its newest transition left one
 period before the sample edge, and its path D_C (clock-to-Q, multiplexer and
 wire) delays it further, so its position is p_c = P - 1 - D_C/tau. We take
-P = p_c + K with K = 10, because D_C (the toggle's clock-to-Q and the
-multiplexer) came to about 113 ps at SS and 62 ps at FF at the top's first
-global route, 8.9 and 8.6 taps. In RTL simulation D_C is 0, so P reads nine
-taps high there.
+P = p_c + K with K = 8, because D_C (the toggle's clock-to-Q, its inverter
+and the selector, all SLVT) came to 7.69 taps at SS and 7.77 taps at FF at
+global route in run T19, with the placement's wire estimate. In RTL
+simulation D_C is 0, so P reads seven taps high there.
 
 Agreement of the two parts
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -624,13 +624,25 @@ No constraint can make four routes of different length match at both corners,
 because a minimum delay is met at FF and a maximum at SS. The top therefore
 builds the four ``align_toggle`` routes as one placed structure with the same
 cells and wire lengths. Each lane's pin lies over the west edge of its own
-table-port column, where a BUFx4 takes the route 64 um to the next column
-toward the middle, a second BUFx4 takes it 32 um on, and a BUFx2 ends it at
+table-port column, where a BUFx8 takes the route 64 um to the next column
+toward the middle, a second BUFx8 takes it 32 um on, and a BUFx4f ends it at
 the line's input under lane 2. Lanes 0 and 2 turn in column 1 and lanes 1 and
 3 in column 2, so the two inner lanes take the detour. The 144 inverters and
 their first-stage flops are placed by the flow in rows of 14 stages, in a
 serpentine, each inverter beside its flop, under the west part of lane 2.
 The route buffers and the inverters are kept from resizing and buffering.
+
+The line's input selector is written with kit cells (``line_select``) and
+placed with the route, because a synthesized multiplexer gave lane 3 one
+gate fewer and a path 17 ps shorter than the other lanes (run T19). Each
+source has its own NAND2 with the toggle on pin A and the one-hot enable on
+pin B. Lanes 0 and 1 meet in one AND2 and lanes 2 and 3 in another, and a
+NAND3 joins both pairs and the calibration toggle, so the lanes differ only
+by the pin order of two gates. The route buffers, the selector and the
+calibration path ahead of it (the toggle flop and its inverter) are SLVT.
+Every compared path carries 10% of its delay as OCV into R, and a
+calibration path of the same flavour as the line keeps its length in taps
+nearly the same at SS and FF, so that one whole number K serves both.
 
 Cost
 ~~~~
@@ -1148,9 +1160,6 @@ stream of code words at its slice with the model. The runs are selected with
        T - G + 235 ps, each POSITION, PERIOD and window lane against the
        driven phases, and a step request forced inside the marker window.
        Run with taps of 12.7 ps (SS) and 7.25 ps (FF)
-   * - line_sweep
-     - lane edges held at the middle of each tap in turn, one round each,
-       every POSITION from 1 to the period in taps read exactly
    * - reset_core
      - ``core_rst_n`` alone in mid-traffic, with a different deskew on every
        lane at the first reset, then an access in the first accepted cycle.
@@ -1185,7 +1194,9 @@ stream of code words at its slice with the model. The runs are selected with
      - every error case of the interface note
    * - boundary_park
      - lane edges parked within a few ps of core edges with jitter for 20,000
-       cycles, at most one counted step
+       cycles, at most one counted step. Then a line sweep: the lane edges
+       held at the middle of each tap in turn, one round each, and every
+       POSITION from 1 to the period in taps read exactly
    * - drift_ramp
      - one lane drifting three periods late and two others three early, bins
        enabled on every drifting lane, every word once apart from counted

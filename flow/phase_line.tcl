@@ -9,9 +9,11 @@
 # turn in column 1, lanes 1 and 3 in column 2, so every route has the same
 # cells and the same wire lengths, and the lanes nearer the middle take the
 # detour.
+# Every lane's compared path carries 10% of its delay as OCV into the
+# resolution, so the route and the selector are built of SLVT cells.
 set line_master [$db findMaster INVxp67_ASAP7_75t_SL]
-set route_master [$db findMaster BUFx4_ASAP7_75t_L]
-set input_master [$db findMaster BUFx2_ASAP7_75t_L]
+set route_master [$db findMaster BUFx8_ASAP7_75t_SL]
+set input_master [$db findMaster BUFx4f_ASAP7_75t_SL]
 set site_dbu [expr {round($site * $dbu)}]
 set row_dbu [expr {round($row * $dbu)}]
 
@@ -125,6 +127,34 @@ foreach lane {0 1 2 3} {
   place_fixed $buffer_c [to_dbu $line_input] [expr {$route_top - $lane * $row_dbu}]
 }
 
+# The selector's cells follow the route buffers: each lane's gate beside its
+# buffer c, each pair gate in the row of its second or first lane, and the
+# output gate beside the low pair, so that both pairs reach it over one row.
+proc select_cell {name} {
+  global block
+  set inst [$block findInst u_phase_detector.u_select.$name]
+  if {$inst eq "NULL"} {
+    error "phase line: selector cell $name not found"
+  }
+  return $inst
+}
+set select_x [to_dbu $line_input]
+foreach {name master} {u_gate0 NAND2x1 u_gate1 NAND2x1 u_gate2 NAND2x1 u_gate3 NAND2x1 u_core_gate NAND2x1
+    u_low_pair AND2x2 u_high_pair AND2x2 u_output NAND3x2} {
+  [select_cell $name] swapMaster [$db findMaster ${master}_ASAP7_75t_SL]
+}
+foreach lane {0 1 2 3} {
+  place_fixed [select_cell u_gate$lane] $select_x [expr {$route_top - $lane * $row_dbu}]
+}
+place_fixed [select_cell u_low_pair] $select_x [expr {$route_top - $row_dbu}]
+place_fixed [select_cell u_high_pair] $select_x [expr {$route_top - 2 * $row_dbu}]
+place_fixed [select_cell u_output] $select_x [expr {$route_top - $row_dbu}]
+foreach name {u_gate0 u_gate1 u_gate2 u_gate3 u_low_pair u_high_pair u_output} {
+  set inst [select_cell $name]
+  [[$inst findITerm Y] getNet] setDoNotTouch 1
+  [[$inst findITerm A] getNet] setDoNotTouch 1
+}
+
 # The calibration toggle's flop stands beside the route's last buffers, at
 # the line's input, so that its path ahead of the line stays the five taps
 # that the decoder adds.
@@ -133,6 +163,22 @@ if {$toggle eq "NULL"} {
   error "phase line: no calibration toggle flop"
 }
 place_fixed $toggle [to_dbu [expr {$line_input + 1.0}]] $route_top 0
+
+# The decoder adds the calibration path as a whole number of taps at every
+# corner, so that path is built of SLVT cells like the line, and its length
+# in taps changes little from SS to FF.
+$toggle swapMaster [$db findMaster SDFHx1_ASAP7_75t_SL]
+set toggle_net [[select_cell u_core_gate] findITerm A]
+set toggle_net [$toggle_net getNet]
+foreach iterm [$toggle_net getITerms] {
+  set driver [$iterm getInst]
+  if {[$iterm isOutputSignal] && [string match INV* [[$driver getMaster] getName]]} {
+    regsub {_ASAP7_75t_(L|R|SL)$} [[$driver getMaster] getName] {} base
+    $driver swapMaster [$db findMaster ${base}_ASAP7_75t_SL]
+    $driver setDoNotTouch 1
+  }
+}
+place_fixed [select_cell u_core_gate] [to_dbu [expr {$line_input + 1.0}]] $route_top
 
 # The line fills rows of 14 stages under the route rows, from lane 2's west
 # edge to the keep-out of its linearization table. The rows run in a
@@ -169,5 +215,5 @@ for {set line_row 0} {$line_row < $line_rows} {incr line_row} {
     [[$inverter findITerm Y] getNet] setDoNotTouch 1
   }
 }
-puts [format "phase line: 12 route buffers, 144 stages in %d rows from x %.2f um, line input at x %.2f um" \
+puts [format "phase line: 12 route buffers, 8 selector cells, 144 stages in %d rows from x %.2f um, line input at x %.2f um" \
   $line_rows [expr {$line_x / double($dbu)}] $line_input]

@@ -14,8 +14,10 @@ set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
 # LANE CLOCK BUFFERS
 # Each lane clock runs from its north pin straight down into its lane through
-# one buffer in the strip above the lane.
-set clock_buffer [$db findMaster BUFx12_ASAP7_75t_L]
+# one buffer in the strip above the lane. The buffer is SLVT, because the
+# slice code outputs have no margin in their 299 ps (run T19: -1.5 ps with
+# BUFx12 LVT), while the observation inputs on the same clock keep 129 ps.
+set clock_buffer [$db findMaster BUFx12f_ASAP7_75t_SL]
 foreach lane {0 1 2 3} {
   set port [$block findBTerm lane_clk$lane]
   set port_net [$port getNet]

@@ -1,7 +1,7 @@
 // Latency of each lane's read stream in taps of one shared line, and the deskew window.
 module phase_detector #(
   parameter int TAPS          = 144,
-  parameter int PERIOD_OFFSET = 10,    // tap 0's own stage and the core toggle's path, in taps
+  parameter int PERIOD_OFFSET = 8,     // tap 0's own stage and the core toggle's path, in taps
   parameter int PERIOD_MIN    = 48,
   parameter int PERIOD_MAX    = 150,
   parameter int ROUND_CYCLES  = 1024   // a round starts every ROUND_CYCLES while no lane restarts
@@ -56,7 +56,6 @@ module phase_detector #(
 
   logic       idle;
   logic [9:0] idle_count;
-  logic       line_enable;
 
   always_ff @(posedge clk) begin
     if (!rst_n || !(&lane_running)) begin
@@ -81,11 +80,16 @@ module phase_detector #(
 
   // The line carries its source for the four cycles up to the capture that
   // the snapshot reads, longer than its 2.4 ns span, and a constant otherwise.
+  logic [4:0] source_enable;
+  logic       line_window;
+
+  assign line_window = !idle && (slot_cycle >= 4'(SNAPSHOT_CYCLE - 5)) && (slot_cycle <= 4'(SNAPSHOT_CYCLE - 2));
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      line_enable <= 1'b0;
+      source_enable <= '0;
     end else begin
-      line_enable <= !idle && (slot_cycle >= 4'(SNAPSHOT_CYCLE - 5)) && (slot_cycle <= 4'(SNAPSHOT_CYCLE - 2));
+      source_enable <= line_window ? 5'(1 << source) : '0;
     end
   end
 
@@ -97,16 +101,12 @@ module phase_detector #(
   logic [5:0]       tag_sync;
   logic [5:0]       count_delay;
 
-  always_comb begin
-    case (source)
-      3'd0:    line_input = lane_toggle[0];
-      3'd1:    line_input = lane_toggle[1];
-      3'd2:    line_input = lane_toggle[2];
-      3'd3:    line_input = lane_toggle[3];
-      default: line_input = core_toggle;
-    endcase
-    line_input = line_input & line_enable;
-  end
+  line_select u_select (
+    .lane_toggle (lane_toggle),
+    .core_toggle (core_toggle),
+    .enable      (source_enable),
+    .y           (line_input)
+  );
 
   assign selected_tag = lane_tag[source[1:0]];
   assign stage[0] = line_input;
@@ -174,26 +174,23 @@ module phase_detector #(
     end
   end
 
-  logic [LEVELS:0][LEAVES-1:0]      node_hit;
-  logic [LEVELS:0][LEAVES-1:0][7:0] node_index;
+  logic       node_hit   [LEVELS+1][LEAVES];
+  logic [7:0] node_index [LEVELS+1][LEAVES];
 
-  always_comb begin
-    node_hit   = '0;
-    node_index = '0;
-    node_hit[0] = pair;
-    for (int l = 1; l <= LEVELS; l++) begin
-      for (int n = 0; n < (LEAVES >> l); n++) begin
-        node_hit[l][n] = node_hit[l-1][2*n] | node_hit[l-1][2*n+1];
-        if (node_hit[l-1][2*n]) begin
-          node_index[l][n] = node_index[l-1][2*n];
-        end else begin
-          node_index[l][n] = node_index[l-1][2*n+1] | 8'(1 << (l - 1));
-        end
-      end
-    end
-    edge_tap  = node_index[LEVELS][0];
-    edge_seen = node_hit[LEVELS][0];
+  for (genvar n = 0; n < LEAVES; n++) begin : g_leaf
+    assign node_hit[0][n]   = pair[n];
+    assign node_index[0][n] = '0;
   end
+
+  for (genvar l = 1; l <= LEVELS; l++) begin : g_level
+    for (genvar n = 0; n < (LEAVES >> l); n++) begin : g_node
+      assign node_hit[l][n]   = node_hit[l-1][2*n] | node_hit[l-1][2*n+1];
+      assign node_index[l][n] = node_hit[l-1][2*n] ? node_index[l-1][2*n] : (node_index[l-1][2*n+1] | 8'(1 << (l - 1)));
+    end
+  end
+
+  assign edge_tap  = node_index[LEVELS][0];
+  assign edge_seen = node_hit[LEVELS][0];
 
   // SNAPSHOT
   logic [7:0] found;

@@ -17,7 +17,7 @@ foreach file [concat $::env(CELL_LIBS) $::env(CELL_LIBS_FF) $::env(MACRO_LIBS) $
 # another value to see the check fail.
 set period_ps 941.0
 set taps 144
-set period_offset 10
+set period_offset 8
 if {[info exists ::env(PERIOD_OFFSET)]} {
   set period_offset $::env(PERIOD_OFFSET)
 }
@@ -51,9 +51,12 @@ proc problem {text} {
   puts "phase line: $text"
 }
 
-# One path's data arrival in ps, from a named startpoint to a data pin.
-proc data_arrival {from to corner side edge} {
-  with_output_to_variable text [list report_checks -from $from -${edge}_to $to -path_delay $side \
+# One path's data arrival in ps, from a named startpoint to a data pin, at
+# the corner's own delays. The line's paths carry set_max_delay
+# -ignore_clock_latency and no hold check, so their arrival starts at the
+# launching clock pin and only the late path exists.
+proc data_arrival {from to corner edge} {
+  with_output_to_variable text [list report_checks -from $from -${edge}_to $to -path_delay max \
     -corner $corner -unconstrained -format full -digits 3]
   if {[regexp {(-?[\d.]+)\s+data arrival time} $text -> value]} {
     return $value
@@ -90,26 +93,31 @@ if {$core_toggle eq "" || [llength $tap_flops] != $taps} {
 set core_clock_pin [$core_toggle find_pin CLK]
 
 # Tap times from the calibration toggle, the mean of a rising and a falling
-# launch, against the clock at each tap's own flop.
+# launch, against the clock at each tap's own flop. The toggle's own clock
+# arrival is added, because the path report starts at its clock pin. A
+# launch of one direction reaches odd taps with the other edge, so the
+# rising against falling difference is taken per launch direction.
 foreach {corner side} $corners {
   set times {}
   set clocks {}
   set asymmetry 0.0
+  set launch [clock_at $core_clock_pin $side]
   foreach flop $tap_flops {
     set data_pin [$flop find_pin D]
     set clock [clock_at [$flop find_pin CLK] $side]
-    set rise [data_arrival $core_clock_pin $data_pin $corner $side rise]
-    set fall [data_arrival $core_clock_pin $data_pin $corner $side fall]
-    if {$clock eq "" || $rise eq "" || $fall eq ""} {
-      problem "[get_full_name $flop]: no $side path at $corner"
+    set rise [data_arrival $core_clock_pin $data_pin $corner rise]
+    set fall [data_arrival $core_clock_pin $data_pin $corner fall]
+    if {$launch eq "" || $clock eq "" || $rise eq "" || $fall eq ""} {
+      problem "[get_full_name $flop]: no path at $corner"
       continue
     }
     lappend clocks $clock
-    lappend times [expr {($rise + $fall) / 2.0 - $clock}]
+    lappend times [expr {($rise + $fall) / 2.0 + $launch - $clock}]
+    set difference [expr {[llength $times] % 2 ? $rise - $fall : $fall - $rise}]
     if {[llength $times] == 1} {
-      set first_difference [expr {$rise - $fall}]
+      set first_difference $difference
     }
-    set asymmetry [expr {max($asymmetry, abs(($rise - $fall) - $first_difference))}]
+    set asymmetry [expr {max($asymmetry, abs($difference - $first_difference))}]
   }
   if {[llength $times] != $taps} {
     continue
@@ -153,8 +161,8 @@ foreach lane {0 1 2 3} {
   }
   foreach {corner side} $corners {
     set tap_clock [clock_at [$tap0 find_pin CLK] $side]
-    set rise [data_arrival $lane_pin [$tap0 find_pin D] $corner $side rise]
-    set fall [data_arrival $lane_pin [$tap0 find_pin D] $corner $side fall]
+    set rise [data_arrival $lane_pin [$tap0 find_pin D] $corner rise]
+    set fall [data_arrival $lane_pin [$tap0 find_pin D] $corner fall]
     if {$rise eq "" || $fall eq "" || $tap_clock eq ""} {
       problem "lane $lane: no $side path to tap 0 at $corner"
       continue
@@ -166,7 +174,7 @@ foreach lane {0 1 2 3} {
     foreach flop $tag_flops {
       set tag_clock [clock_at [$flop find_pin CLK] $side]
       foreach edge {rise fall} {
-        set value [data_arrival $lane_pin [$flop find_pin D] $corner $side $edge]
+        set value [data_arrival $lane_pin [$flop find_pin D] $corner $edge]
         if {$value eq "" || $tag_clock eq ""} {
           problem "lane $lane: no $side path to [get_full_name $flop] at $corner"
           continue
@@ -263,7 +271,11 @@ foreach {label key} {"mean tap delay tau" tau "shortest stage (pair mean)" short
     "calibration path to tap 0, in taps (1 + D_C / tau)" offset "rising against falling, largest drift" asymmetry} {
   set row [format "%-44s" $label]
   foreach corner {ss ff} {
-    append row [expr {[dict exists $line $corner $key] ? [format " %10.2f" [dict get $line $corner $key]] : [format " %10s" -]}]
+    if {[dict exists $line $corner $key]} {
+      append row [format " %10.2f" [dict get $line $corner $key]]
+    } else {
+      append row [format " %10s" -]
+    }
   }
   puts $report $row
 }
@@ -288,7 +300,11 @@ foreach {label key} {"quantization, one tap" tau "tap sampling, clock spread and
     "OCV of the line, 5% of T" line "drift" drift "R = 2w + period + line + drift" resolution} {
   set row [format "%-52s" $label]
   foreach corner {ss ff} {
-    append row [expr {[dict exists $terms $corner] ? [format " %10.1f" [dict get $terms $corner $key]] : [format " %10s" -]}]
+    if {[dict exists $terms $corner]} {
+      append row [format " %10.1f" [dict get $terms $corner $key]]
+    } else {
+      append row [format " %10s" -]
+    }
   }
   puts $report $row
 }

@@ -6,6 +6,7 @@ import re
 import subprocess
 import sys
 import time
+import tomllib
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
@@ -17,7 +18,7 @@ ROOT = Path(__file__).resolve().parent.parent
 CONTROL_PATTERNS = {
     "state machines": r"state$",
     "valid, marker, enable and command bits": r"valid|marker|enable|load|skip|hit|forward|wipe|issue|last|done"
-                                              r"|^access$|commit|command|release|_write$|mapped|only$|staging|page$",
+                                              r"|^access$|commit|command|release|_write$|mapped|only$|staging|page$|taken$|^compare$",
     "pointers, counters and levels": r"count|gray|fill|level|written|(read|write|front)_index$|write_tag$"
                                      r"|copy_(lane|word)$|lane_base$|(read|capture)_word$|bin_addr$|capture\d?_addr$",
     "restart and handshake flags": r"(^|_)up(_sync)?$|run|started|clear|request|acknowledge|toggle|ack|seen"
@@ -30,8 +31,11 @@ CONTROL_PATTERNS = {
 
 # The direction bit of an APB request is held in the bridge without a reset
 # and is qualified by the request, so it is payload like the address. The
-# register file's next values merge that payload with the strobes.
-PAYLOAD_PATTERN = r"^(held|access)_write$|_next$"
+# register file's next values merge that payload with the strobes. The phase
+# detector's snapshot registers and window choice pipeline have no reset: a
+# round writes each before it reads it, under snapshot_taken and compare,
+# which are checked.
+PAYLOAD_PATTERN = r"^(held|access)_write$|_next$|^found_valid$|^snapshot_count$|^candidate_(position|wrapped|largest)$"
 
 # Left unchecked, and unknown until data arrives:
 # - SRAM read data and every datapath register after it (stage 14 onwards of
@@ -71,6 +75,9 @@ def kit_models(out_dir, macros):
     target = out_dir / "asap7sc7p5t_SEQ_LVT.v"
     target.write_text(re.sub(r"_ASAP7_75t_R\b", "_ASAP7_75t_L", seq.read_text()))
     models.append(target)
+    # The phase detector's cells, as the sign-off description models them
+    signoff = tomllib.loads(Path("signoff/pmod.toml").read_text())
+    models += [Path(name) for name in signoff.get("sim", {}).get("models", [])]
     return models
 
 

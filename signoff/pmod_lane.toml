@@ -82,4 +82,4 @@ reason = "raw reset pins, each into its own two-flop reset_sync"
 # The bench holds the top's RTL around the lane, whose phase detector line needs its inverters' delay. The lane's own
 # netlist has no such cell.
 [sim]
-models = ["tb/tap_inverter.v"]
+models = ["tb/tap_inverter.v", "tb/select_cells.v"]

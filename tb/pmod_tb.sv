@@ -837,7 +837,7 @@ module pmod_tb;
   localparam real WANDER_DRIFT_PS = 0.15;
   localparam int  ALIGNED_LAG = ROUND_CYCLES + ROUND_SPAN;
   localparam int  CHECKED_MARKERS = 3;
-  localparam real PERIOD_EXCESS_TAPS = 9.0;  // calibration path without delay in simulation
+  localparam real PERIOD_EXCESS_TAPS = 7.0;  // calibration path without delay in simulation
   real tap_ps = 12.7;
   real line_tap_ps = 13.0;
   int  seed = 0;
@@ -1220,19 +1220,20 @@ module pmod_tb;
   // LINE SWEEP
   // Each lane edge is held still at the middle of one tap for a whole round,
   // so its POSITION is exact. The four lanes walk through every tap that an
-  // edge inside the period can reach, four taps a round. An edge less than
-  // one tap ahead of core_clk has not passed the line's first stage, so the
-  // walk starts at tap 1.
-  task automatic run_line_sweep();
+  // edge inside the period can reach, four taps a round, moving back from
+  // the core edge by 52 ps a round. An edge less than one tap ahead of
+  // core_clk has not passed the line's first stage, so the walk starts at
+  // tap 1.
+  task automatic sweep_line();
     logic [31:0] data;
     int rounds;
     int tap [LANES];
     int last_tap;
     last_tap = int'($floor(period_ns * 1000.0 / line_tap_ps - 0.5));
-    for (int k = 0; k < LANES; k++)
-      lane_offset_ps[k] = period_ns * 1000.0 - (real'(k) + 1.5) * line_tap_ps;
-    bring_up("base", 0, 4);
-    wait_data();
+    for (int k = 0; k < LANES; k++) begin
+      lane_jitter_ps[k] = 0.0;
+      lane_drift_ps[k] = 0.0;
+    end
     read_rounds(rounds);
     wait_rounds(rounds, 1, rounds);
 
@@ -1241,19 +1242,17 @@ module pmod_tb;
     for (int first = 1; first <= last_tap; first += LANES) begin
       for (int k = 0; k < LANES; k++) begin
         tap[k] = (first + k > last_tap) ? last_tap : first + k;
-        lane_offset_ps[k] = period_ns * 1000.0 - (real'(tap[k]) + 0.5) * line_tap_ps;
+        lane_offset_ps[k] = -(real'(tap[k]) + 0.5) * line_tap_ps;
       end
       wait_rounds(rounds, 1, rounds);
       for (int k = 0; k < LANES; k++) begin
         read_reg(LANE_PHASE + 4 * k, data);
         if (data[7:0] != 8'(tap[k]))
-          fail($sformatf("line_sweep: lane %0d edge %0.1f ps ahead of core_clk reads POSITION %0d, expected %0d", k,
+          fail($sformatf("line sweep: lane %0d edge %0.1f ps ahead of core_clk reads POSITION %0d, expected %0d", k,
                          (real'(tap[k]) + 0.5) * line_tap_ps, data[7:0], tap[k]));
       end
     end
-    $display("line_sweep: POSITION 1 to %0d read exactly on all four lanes", last_tap);
-    check_flags();
-    finish_run();
+    $display("%s: line sweep read POSITION 1 to %0d exactly on all four lanes", test_name, last_tap);
   endtask
 
   // CORE RESET
@@ -2105,6 +2104,7 @@ module pmod_tb;
     wait_core(20_000);
     check_flags();
     check_steps(1, 1);
+    sweep_line();
     finish_run();
   endtask
 
@@ -2228,7 +2228,6 @@ module pmod_tb;
     case (test_name)
       "workload": run_workload();
       "drift_marker": run_drift_marker();
-      "line_sweep": run_line_sweep();
       "reset_core": run_reset_core();
       "reset_lane": run_reset_lane();
       "reset_apb": run_reset_apb();

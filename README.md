@@ -227,10 +227,10 @@ Open:
   of release 1.2). We found no operation within the specification under
   which a port shows them, for the reasons below, so no test of the bench
   can catch them. A seventh, the phase detector's pair at taps 22 and 23
-  stuck at 0 (`rtl/phase_detector.sv:188`), moved POSITION by one tap only
+  stuck at 0 (the first-pair search in `rtl/phase_detector.sv`), moved POSITION by one tap only
   when a lane edge lay at that tap, within `drift_marker`'s two-tap
-  tolerance. The `line_sweep` run, which reads every POSITION exactly, was
-  added for it.
+  tolerance. A line sweep at the end of the `boundary_park` run, which
+  reads every POSITION exactly, was added for it.
 
   - APB acknowledge compare (`rtl/apb_bridge.sv:123`): the bridge's
     acknowledge falls one core cycle later once the request is gone, which
