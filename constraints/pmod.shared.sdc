@@ -33,13 +33,13 @@ set first_tap [get_pins -of_objects [get_nets -of_objects [get_pins {u_phase_det
 set tap0_flop [get_cells -filter "ref_name =~ *DF*" -of_objects $first_tap]
 set_max_delay 3100 -ignore_clock_latency -from $lane_clocks -to $tap_flops
 set_false_path -hold -from $lane_clocks -to [get_clocks core_clk]
-# The calibration toggle, the select and the line enable reach the same line from core_clk. A snapshot is taken twelve
-# cycles after the select changes and four after the line is enabled, and the decoder reads the toggle's edge as a
-# position, so these paths have no cycle to meet. The bench checks the period in taps and every lane's position.
+# The calibration toggle and the selector's enables reach the same line from core_clk. A snapshot is taken four cycles
+# after the line is enabled, and the decoder reads the toggle's edge as a position, so these paths have no cycle to
+# meet. The bench checks the period in taps and every lane's position. Their hold checks stay: the shortest, to tap 0,
+# passes a clock-to-Q and three gates.
 set core_toggle [get_cells u_phase_detector.core_toggle_reg]
-set line_inputs [get_pins {u_phase_detector.g_line*.u_tap.u_inverter/A}]
-set_max_delay 3100 -ignore_clock_latency -from [get_clocks core_clk] -through $line_inputs -to $tap_flops
-set_false_path -hold -from [get_clocks core_clk] -through $line_inputs -to $tap_flops
+set line_sources [get_cells {u_phase_detector.core_toggle_reg u_phase_detector.source_enable*}]
+set_max_delay 3100 -ignore_clock_latency -from $line_sources -to $tap_flops
 # Tap 0 and the tag capture flops are the two cuts that the decoder must keep less than half a period less three taps
 # apart. Both start with the same lane clock-to-output arc, about 300 ps from the lane clock pin, so 700 ps each keeps
 # the cuts within 400 ps.

@@ -389,7 +389,9 @@ Open items
   55%, which the requirements do not state, and places markers within the
   smallest spread that the lane phases allow plus 838 ps at SS. Release 1.2,
   not yet signed off, needs nothing of the slices' clocks beyond the
-  requirements and places them within that spread plus 235 ps. Before a
+  requirements and is specified to place them within that spread plus
+  235 ps, which its routed top of run T20 meets at FF and misses at SS
+  (245 ps). Before a
   MARKER, software waits for two new kept rounds in LINE_STATUS ROUNDS after
   the lane phases last moved, and then for STATUS ALIGNED (interface note,
   Deskew and marker).

@@ -767,6 +767,10 @@ arrival, the four markers appear at their slices in the same lane cycle:
   the period circle (T = 941 ps). The four markers appear on lane clock edges
   at most T - G + 235 ps apart.
 
+This is the specified bound. The routed top of run T20 holds it at FF but
+not yet at SS, where its measured resolution is 245 ps (plan, Marker
+alignment, Resolution).
+
 Nothing in the measurement depends on the duty cycle of any lane clock.
 
 Resets

@@ -600,6 +600,14 @@ it on the routed, extracted top. It fails when:
   6 ps at FF,
 - R recomputed from the measured figures exceeds 235 ps at either corner.
 
+On the routed top of run T20 the report gave R = 245.1 ps at SS and
+166.7 ps at FF, so the bound is not met at SS yet. The tap is 15.1 ps at SS,
+the compared path 472 ps from the lane pin, the compared paths spread by
+6.4 ps after detailed routing, and the rising against falling term is
+11.0 ps. A decoder that averages a rising and a falling launch of every
+lane, and routes that still match after detailed routing, are the planned
+remedies.
+
 Constraints and layout
 ~~~~~~~~~~~~~~~~~~~~~~
 
@@ -607,8 +615,10 @@ The line is a crossing from every lane clock and from ``core_clk`` to
 ``core_clk``. Its last tap lies about 2.4 ns from a lane flop at SS, which
 no ``set_max_delay`` of 941 ps can bound. Each path to a tap gets
 ``set_max_delay 3100 -ignore_clock_latency`` (144 taps of up to 15 ps with
-the 5% derate, plus the compared path) and ``set_false_path -hold``, which
-holds the line together without setting its delay. What matters is the span
+the 5% derate, plus the compared path), and the paths from the lane clocks
+also ``set_false_path -hold``, which holds the line together without setting
+its delay. The ``core_clk`` paths from the calibration toggle and the
+selector's enables keep their hold checks. What matters is the span
 at FF and the match of the compared paths, which the script above checks.
 The ``align_toggle`` and ``align_tag`` paths from each lane clock pin to tap
 0 and to the tag capture flops get ``set_max_delay 700``. Both start with the

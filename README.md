@@ -13,7 +13,7 @@ SRAMs, the calibration sequencer, the deskew controller and an APB4 slave.
 It is built on ASAP7 as a hierarchy: four hardened `pmod_lane` partitions
 under the `pmod` top.
 
-![Routed top (run R3): four lanes along the north edge, the SRAM band and top logic to the south](runs/pmod_route.png)
+![Routed top (run T20): four lanes along the north edge, the SRAM band and top logic to the south, the phase detector in yellow under lane 2](runs/pmod_route.png)
 
 The specification is in [doc/plan.rst](doc/plan.rst), the ports and registers
 in [doc/interface.rst](doc/interface.rst), the number formats in
@@ -32,17 +32,40 @@ marker window starts at the lane after the largest gap between lane edges
 the RTL (doc/design_review.rst, review of the phase detector). On the RTL
 all twelve bench runs pass, and `drift_marker` holds every marker within
 T - G + 235 ps at tap delays of 12.7 ps and 7.25 ps (the plan's SS and FF
-figures). On release 1.1's RTL the same checks fail, with markers such as
-812 ps apart against a bound of 745 ps. The resolution R of 225.5 ps at SS
-and 148.5 ps at FF is still the plan's estimate, because the routed top has
-not yet been measured. The lane has been rebuilt on the new RTL (run L14),
-and `signoff run --record` on it gave SIGNOFF PASS pmod_lane (27 passed).
-The top (run T18) reached global routing with -1.8 ps of setup on the
-lanes' `slice_code[5]` outputs; its detailed route and final stage then
-completed with a `core_clk` skew of 49.4 ps against the 75 ps target, but
-its sign-off and the phase line report were not run
-([runs/l14_t18_phase_detector.rst](runs/l14_t18_phase_detector.rst)). The
-table below is release 1.1's, from run R3.
+figures; [runs/marker_alignment.txt](runs/marker_alignment.txt)). On
+release 1.1's RTL the same checks fail, with markers such as 812 ps apart
+against a bound of 745 ps.
+
+The layout does not yet meet the bound. On the routed and extracted top of
+run T20, `scripts/phase_line_report.tcl` measured R = 245.1 ps at SS, above
+the 235 ps that the requirement allows, and 166.7 ps at FF. The line is
+slower than planned (15.1 ps a tap at SS against 12.7 ps), the compared
+path is longer (472 ps from the lane pin), the four matched routes differ
+by 6.4 ps after detailed routing, and a lane's rising and falling launches
+differ by up to 7.7 ps ([runs/l15_t19_t20_line_selector.rst](runs/l15_t19_t20_line_selector.rst)).
+
+Run T20 is the newest routed top, on lane L15, which reproduced L14. It
+was built from commit 331b36d with a 45 ps hold margin on the DFE inputs,
+since taken out, and its sign-off read the constraints of the commit
+that records it, in which the calibration paths' exceptions are written
+from their flops. On it `signoff` gave SIGNOFF PASS pmod_lane
+(28 passed) and, at the top, slack, routing, LVS, DRC, exceptions, bench,
+gatesim, mutants and coverage passing, with three items left:
+
+- the VSS drop of 2.88% against 2.5% (T20 carried 382 DFE hold buffers
+  that were taken out again after it; T19 without them gave 2.50%),
+- the line's `set_max_delay` of 3.1 ns against the specification's longest
+  of 941 ps, open in `signoff/pending`,
+- the `levels` check, which ran before the lane's run had ended and was run
+  again (see the run record).
+
+Own checks on T20: the clock reports, the Gray bus report, both scan shift
+simulations, the four-state reset simulation, the lane floorplan check,
+flat timing at SS and the reports' bad inputs pass. The phase line report
+(R = 245.1 ps at SS), flat timing at FF (hold -0.4 ps at one scan input of
+lane 3) and the top floorplan check (utilization 0.541 against 0.52) fail.
+Each miss stands in `signoff/pending` with its figure. No release run of
+1.2 was made. The table below is release 1.1's, from run R3.
 
 The design is **signed off** as release 1.1, commit 7486640. Run R3 ran
 `make signoff` once from a clean checkout of that commit. It rebuilt both
@@ -123,7 +146,7 @@ its own (doc/design_review.rst, last review).
 | Channels between lanes | at most 12 um | 2.0 um | R3 |
 | Lane placed instances | about 22,000 | 35,279 (the plan's derivation: about 37,000) | R3 |
 | Top placed instances | about 13,000 | 8,910 | R3 |
-| Marker spread at the slices | release 1.1: the smallest spread the lane phases allow plus 838 ps at SS; release 1.2: plus 235 ps at SS and FF (doc/plan.rst) | release 1.1: 81 markers over 27 seeds within its bound, least margin 359 ps; release 1.2 RTL: 144 markers over 24 seeds at both tap delays within T - G + 235 ps, least margin 181 ps (table not yet regenerated on a release commit) | [runs/marker_alignment.txt](runs/marker_alignment.txt) (release 1.1) |
+| Marker spread at the slices | release 1.1: the smallest spread the lane phases allow plus 838 ps at SS; release 1.2: plus 235 ps at SS and FF (doc/plan.rst) | release 1.1: 81 markers over 27 seeds within its bound, least margin 359 ps; release 1.2 RTL (commit 331b36d, not released): 144 markers over 24 seeds at both tap delays within T - G + 235 ps, least margin 181 ps; the routed top of T20 gives R = 245.1 ps at SS | [runs/marker_alignment.txt](runs/marker_alignment.txt) (331b36d), R3 for release 1.1 |
 | Mutants | 26 of 30 and 14 of 20 | top 29 of 30, control 19 of 20, lane 29 of 30, control 18 of 20 (R2: lane control 19 of 20, release 1.0: top 29 and 15, lane 26 and 15) | R3 |
 | Line and branch coverage | 90% each | top 98.5% of lines, 97.3% of branches; lane 99.2%, 98.8% | R3 |
 
@@ -202,21 +225,22 @@ Open:
   second route; nets that sign-off alone faults can be named in
   `flow/reroute_lane.txt` or `flow/reroute_top.txt` and are routed again
   alone.
-- Marker alignment, release 1.2: the top is to be routed, measured by
-  `scripts/phase_line_report.tcl` (tap delays, span at FF, the match of the
-  four compared routes, the calibration offset, and R from them) and put
-  through `signoff`, and then the release run. The line's bound of 3.1 ns
-  exceeds the specification's longest `set_max_delay` of 941 ps, which the
+- Marker alignment, release 1.2: on the routed top of run T20 the phase
+  line report gives R = 245.1 ps at SS, above the 235 ps allowed, and
+  166.7 ps at FF. It stands in `signoff/pending` under the report's key.
+  A decoder that averages a rising and a falling launch of every lane would
+  remove the rising against falling term (about 21 ps of R at SS), and
+  routes of the four compared paths that still match after detailed
+  routing would take about 10 ps more. The line's bound of 3.1 ns exceeds
+  the specification's longest `set_max_delay` of 941 ps, which the
   requirements state for the Gray pointer buses only; it stands in
   `signoff/pending`, so the top can reach SIGNOFF OPEN but not PASS until
-  that limit is settled. The lanes' `slice_code[5]` outputs miss by 1.8 ps at
-  T18's global route, because L14's lane clock insertion grew by 8.6 ps.
-  The bench's twelve runs take about 42 to 52 s against the 40 s that
-  `signoff` asks for, because the simulation times every line stage. At a
-  tie of the two largest gaps ALIGNED can stay 0 for several rounds with no
-  stated bound, and no run parks lanes at such a tie for long. Release 1.1's
-  marker alignment, within T - G + 838 ps and relying on a 45 to 55% lane
-  clock duty cycle, is what release 1.1 guarantees.
+  that limit is settled. The bench's twelve runs take about 56 s against
+  the 40 s that `signoff` asks for, because the simulation times every line
+  stage. At a tie of the two largest gaps ALIGNED can stay 0 for several
+  rounds with no stated bound, and no run parks lanes at such a tie for
+  long. Release 1.1's marker alignment, within T - G + 838 ps and relying
+  on a 45 to 55% lane clock duty cycle, is what release 1.1 guarantees.
 - The lane holds 35,279 placed instances against the first plan's 22,000;
   doc/plan.rst derives the corrected size (about 33,000 synthesized cells
   at 32 bins). The top holds 8,910 against about 13,000.
