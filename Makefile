@@ -89,7 +89,7 @@ SCAN_HOLD_MARGIN_PS = 12
 # run does, so the DFE inputs need none of their own. A 45 ps margin on them
 # (run T20) answered a 43 ps hold miss at the one DFE input whose port net
 # the router had left open (run T19), and took the top's VSS drop from 2.50%
-# to 2.88%, so it was taken out again.
+# to 2.88% (both without the lanes' power), so it was taken out again.
 INPUT_HOLD_MARGINS_lane =
 INPUT_HOLD_MARGINS_top =
 ECO_SETUP_MARGIN_PS = 5

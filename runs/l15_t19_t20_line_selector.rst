@@ -161,12 +161,19 @@ Sign-off
     SIGNOFF FAIL pmod (not signed off): 26 passed; failed: ir, levels; open: sdc; not applicable: frozen, antenna, rebuilt, faults, record
 
 Slack, routing, LVS, DRC, exceptions, bench, gatesim, mutants and coverage
-passed. ``levels`` and the top's power ran before the lane's run had
-ended, so both were run again with ``--only power,levels --record`` once
-it had. The VSS drop was 2.50% on T19 (2.5014%, at a DFE port buffer near
-the same place), so the 382 DFE hold buffers of T20 added 0.38 points.
-Since the margin answered a miss at an open net, it was taken out again
-after T20. The drop over the DFE row stands in ``signoff/pending``.
+passed. ``levels``, the top's power and its IR drop ran before the lane's run had
+ended, so the lanes' power was left out of both. Run again once it had,
+``--only power,levels --record`` gave 145.19 mW and passed ``levels``, and
+``--only ir`` gave::
+
+    fail drop/VSS: 3.2234 % (at most 2.5), 22.6 mV at hold2744 (90.585, 5.94)
+
+Without the lanes' power the VSS drop was 2.50% on T19 (2.5014%, at a DFE
+port buffer near the same place) and 2.88% on T20, so the 382 DFE hold
+buffers of T20 added about 0.4 points. Since the margin answered a miss at
+an open net, it was taken out again after T20. R3 had 2.20% with the
+lanes' power. What raised the drop over the DFE row since R3 is not found
+yet, and the drop stands in ``signoff/pending``.
 
 Own checks on L15 and T20:
 

@@ -9,7 +9,7 @@ pmod,exceptions,15
 pmod,hold_slack_ns,0.003917
 pmod,max_delays_ns,4.941
 pmod,period_ns,0.941
-pmod,power_mw,62.0191
+pmod,power_mw,145.19
 pmod,setup_slack_ns,0.007504
 pmod,synth_cells,10404
 pmod,timed_endpoints,9368

@@ -50,14 +50,15 @@ since taken out, and its sign-off read the constraints of the commit
 that records it, in which the calibration paths' exceptions are written
 from their flops. On it `signoff` gave SIGNOFF PASS pmod_lane
 (28 passed) and, at the top, slack, routing, LVS, DRC, exceptions, bench,
-gatesim, mutants and coverage passing, with three items left:
+gatesim, mutants and coverage passing, and `levels` passing when run again
+after the lane's run had ended, with two items left:
 
-- the VSS drop of 2.88% against 2.5% (T20 carried 382 DFE hold buffers
-  that were taken out again after it; T19 without them gave 2.50%),
+- the VSS drop of 3.22% against 2.5%, with the lanes' power (2.88% without
+  it; T20 carried 382 DFE hold buffers that were taken out again after it,
+  and T19 without them gave 2.50% without the lanes' power; R3 had 2.20%),
+  whose cause is not found yet,
 - the line's `set_max_delay` of 3.1 ns against the specification's longest
-  of 941 ps, open in `signoff/pending`,
-- the `levels` check, which ran before the lane's run had ended and was run
-  again (see the run record).
+  of 941 ps, open in `signoff/pending`.
 
 Own checks on T20: the clock reports, the Gray bus report, both scan shift
 simulations, the four-state reset simulation, the lane floorplan check,
@@ -241,6 +242,14 @@ Open:
   rounds with no stated bound, and no run parks lanes at such a tie for
   long. Release 1.1's marker alignment, within T - G + 838 ps and relying
   on a 45 to 55% lane clock duty cycle, is what release 1.1 guarantees.
+- Release 1.2 layout (run T20): the top's VSS drop of 3.22% against 2.5%
+  over the DFE row, flat timing's FF hold of -0.4 ps at one scan input of
+  lane 3's observation buffer (the lane's own sign-off has +2.6 ps), and
+  the top's utilization of 54.1% against the plan's 52% in a die capped at
+  the outline goal. Each stands in `signoff/pending`. In run T19 the router
+  left the net from port `dfe_data[6]` to its port buffer open with no
+  violation reported, which only `signoff` (routing, LVS, parasitics)
+  found; the flow itself does not look for opens.
 - The lane holds 35,279 placed instances against the first plan's 22,000;
   doc/plan.rst derives the corrected size (about 33,000 synthesized cells
   at 32 bins). The top holds 8,910 against about 13,000.
