@@ -249,7 +249,10 @@ Open:
   the outline goal. Each stands in `signoff/pending`. In run T19 the router
   left the net from port `dfe_data[6]` to its port buffer open with no
   violation reported, which only `signoff` (routing, LVS, parasitics)
-  found; the flow itself does not look for opens.
+  found; the flow itself does not look for opens. `runs/signoff.csv`
+  holds T20's top figures, 382 DFE hold buffers included, so a rebuild
+  without them moves the top's cell count and area by about 3% and must
+  be recorded again before its `record` check can pass.
 - The lane holds 35,279 placed instances against the first plan's 22,000;
   doc/plan.rst derives the corrected size (about 33,000 synthesized cells
   at 32 bins). The top holds 8,910 against about 13,000.
