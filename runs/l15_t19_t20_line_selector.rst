@@ -175,6 +175,13 @@ an open net, it was taken out again after T20. R3 had 2.20% with the
 lanes' power. What raised the drop over the DFE row since R3 is not found
 yet, and the drop stands in ``signoff/pending``.
 
+Read for the next step, and not yet compared with R3: the VSS rail has 120
+source points against 175 for VDD (VDD drop 2.18% on the same run), the
+worst VSS points lie in the DFE row at the core's south edge under lane 1
+(90.6, 5.9 um), and the power check's instance list gives every SRAM
+about 2.99 mW, the four 256x32 tables included, for which the requirements
+take 2.0 mW.
+
 Own checks on L15 and T20:
 
 .. list-table::
