@@ -1,9 +1,6 @@
 source flow/common.tcl
 read_db $out/5_2_route.odb
 set block [ord::get_db_block]
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
 
 source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
@@ -64,6 +61,19 @@ proc read_extracted {name} {
   }
 }
 read_extracted 5_3_eco_named
+
+# CONSTRAINTS ON EXTRACTED WIRES
+# The port budgets count from the register nearest the mean clock arrival,
+# so the constraints are read after the extracted wires. Read before them,
+# they took a register about 20 ps off the mean, and a DFE input's hold
+# read -8.2 ps here against -19.8 ps with the wires (run T29). The loads
+# that they set are timed once the wires are read again.
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+foreach scene [sta::scenes] {
+  read_spef -corner $scene [file join $out 5_3_eco_named.spef]
+}
 
 # THRESHOLD SWAPS
 # A swap of threshold voltage keeps every wire. So each setup miss on the

@@ -24,13 +24,18 @@ write_def $out/6_final.def
 write_verilog -remove_cells [lsort -unique $fill_cells] $out/6_final.v
 
 # TIMING WITH EXTRACTED WIRES
-# One set of extraction rules serves both corners.
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
+# One set of extraction rules serves both corners. The constraints follow
+# the wires, as in the ECO stage, and the wires are read again for the
+# loads that they set.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $out/6_final.spef
+foreach scene [sta::scenes] {
+  read_spef -corner $scene $out/6_final.spef
+}
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
 foreach scene [sta::scenes] {
   read_spef -corner $scene $out/6_final.spef
 }

@@ -121,14 +121,18 @@ foreach lane {0 1 2 3} {
   }
   set column [dict get $turn $lane]
   # Buffer b shares its column with that column's own buffer a, one or two
-  # rows lower. A middle buffer halves the 64 um wire between them, whose
+  # rows lower. A middle buffer splits the 64 um wire between them, whose
   # delay otherwise depended on the layers that the router chose (run T25 at
-  # FF: 27.0 to 32.7 ps for the buffer and its wire).
+  # FF: 27.0 to 32.7 ps for the buffer and its wire). It stands two fifths
+  # of the way from buffer a, which keeps the inner lanes' middle buffers
+  # 6.4 um clear of the selector. Half way, they stood beside both pair
+  # gates and lane 2's wire took a detour around them (run T27: compared
+  # paths 14.8 ps apart at SS).
   set level [expr {$lane < 2 ? 1 : 2}]
   set from_x [expr {[lane_x $lane] + $column_offset}]
   set to_x [expr {[lane_x $column] + $column_offset}]
   place_fixed $buffer_a [to_dbu $from_x] $route_top
-  place_fixed $buffer_middle [to_dbu [expr {($from_x + $to_x) / 2.0}]] [expr {$route_top - $level * $row_dbu}]
+  place_fixed $buffer_middle [to_dbu [expr {$from_x + 0.4 * ($to_x - $from_x)}]] [expr {$route_top - $level * $row_dbu}]
   place_fixed $buffer_b [to_dbu $to_x] [expr {$route_top - $level * $row_dbu}]
 }
 

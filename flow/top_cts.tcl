@@ -282,8 +282,11 @@ set chain_end [clock_buffer core_clock_delay_1 BUFx4_ASAP7_75t_L $root_net $chai
 # Each tap is driven by a branch buffer of its own beside the root buffer,
 # over a wire straight to its gap. The regions' trees differ in depth and
 # the branches in length, so a region whose registers arrive more than 8 ps
-# ahead of the latest region gets delay buffers ahead of its branch buffer,
-# beside the root, as long as each brings it nearer.
+# ahead of the latest region gets delay buffers ahead of its tap, beside it,
+# as long as each brings it nearer. Placed beside the root, the delay
+# buffers of all regions drew their current from one spot at the south
+# edge, whose static VSS drop read 2.5054% against 2.5% in run T27 (2.41%
+# with the buffers beside the taps, run T29).
 set region_pins [dict create]
 foreach tap $taps {
   set index [lindex [split [$tap getName] _] end]
@@ -341,13 +344,14 @@ proc region_mean {index} {
 estimate_parasitics -placement
 set latest_region [tcl::mathfunc::max {*}[lmap index [dict keys $region_pins] {region_mean $index}]]
 foreach index [dict keys $region_pins] {
-  set branch [$block findInst core_clock_tap_${index}_branch]
+  set tap [$block findInst core_clock_tap_$index]
+  lassign [$tap getLocation] tap_x tap_y
   set stages 0
   while {$latest_region - [region_mean $index] > 8.0 && $stages < 8} {
     set before [expr {abs($latest_region - [region_mean $index])}]
-    set input [$branch findITerm A]
+    set input [$tap findITerm A]
     set driver_net [$input getNet]
-    set delay_net [clock_buffer [$branch getName]_delay_[expr {$stages + 1}] BUFx2_ASAP7_75t_L $driver_net $root_x 0]
+    set delay_net [clock_buffer [$tap getName]_delay_[expr {$stages + 1}] BUFx2_ASAP7_75t_L $driver_net $tap_x $tap_y]
     $input disconnect
     $input connect $delay_net
     estimate_parasitics -placement
