@@ -893,6 +893,10 @@ tables keep their contents through the reset.
   ``apb_pslverr`` and ``apb_prdata`` at 0. A setup phase taken at the edge
   after the first that samples the pin low is dropped by the reset before
   its request is sent, so a pulse that one edge samples is seen at once.
+- The slave sends a transfer's request, and raises ``apb_pready`` for its
+  response, only at an edge where ``apb_psel`` and ``apb_penable`` are both
+  high. A transfer that the master has dropped in the meantime is dropped by
+  the slave too, so its request is never sent or its response is discarded.
 - The core registers, the tables and every lane keep running.
 - An access in flight when the pin falls may still complete in the core
   domain, with its effect, and its response is lost. The core side of the

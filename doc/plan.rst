@@ -161,9 +161,13 @@ interface note.
   edges later, while the APB master, reset by the same pin, can already
   present a new transfer. The slave therefore sends a transfer to the
   bridge one edge after taking it, so that such a reset drops the transfer
-  first. It reads ``psel`` alone, so at its first running edge it takes a
-  transfer that the master holds in its access phase as if it were a
-  setup phase. The first stage of the reset synchronizer feeds only its
+  first. It sends the request, and answers the response, only while
+  ``psel`` and ``penable`` are both high, and otherwise drops the transfer
+  and returns to idle. The master's new transfer is then still in its
+  setup phase, so neither the dropped transfer's request nor its response
+  can serve it. The slave takes a transfer on ``psel`` alone, so at its
+  first running edge it takes a transfer that the master holds in its
+  access phase as if it were a setup phase. The first stage of the reset synchronizer feeds only its
   second, because a stage that may be metastable must not reach logic.
 
 Buffer restart

@@ -32,13 +32,16 @@ module apb_slave (
   } state_t;
 
   state_t state;
+  logic   transfer_held;
 
-  // A transfer is taken in its setup phase and sent to the bridge from the
-  // next edge on, once the previous handshake is idle. A reset pulse that one
-  // edge has sampled acts two edges later, and the master, reset by the same
-  // pin, may already present a new transfer. The edge between taking and
-  // sending lets that reset drop the transfer before it reaches the bridge.
-  assign request_start  = (state == TAKEN) && bridge_ready;
+  // A reset pulse that one edge has sampled acts on this slave two edges
+  // later, while the master, reset by the same pin, has already dropped its
+  // transfer and may present a new one. A transfer is therefore sent and
+  // answered only while the master holds it in its access phase, and is
+  // dropped otherwise, so neither the old request nor the old answer can
+  // serve the new transfer.
+  assign transfer_held  = psel && penable;
+  assign request_start  = (state == TAKEN) && bridge_ready && transfer_held;
   assign request_write  = pwrite;
   assign request_addr   = paddr;
   assign request_wdata  = pwdata;
@@ -59,17 +62,21 @@ module apb_slave (
         end
 
         TAKEN: begin
-          if (request_start) begin
+          if (!transfer_held) begin
+            state <= IDLE;
+          end else if (request_start) begin
             state <= WAIT;
           end
         end
 
         WAIT: begin
-          if (response_valid) begin
+          if (response_valid && transfer_held) begin
             prdata  <= response_data;
             pslverr <= response_error;
             pready  <= 1'b1;
             state   <= RESPOND;
+          end else if (response_valid) begin
+            state   <= IDLE;
           end
         end
 

@@ -56,7 +56,7 @@ reason = "Gray pointers of both elastic buffers, each into a two-flop sync_bit. 
 [[crossing]]
 scheme = "synchronizer"
 from = ["u_core_restart.up*", "u_lane_restart.up*"]
-reason = "restart up flags, each a single level into a two-flop sync_bit that is read as a level; the core side raises its flag only after the lane's has read low for 14 cycles in a row, longer than an answer to a withdrawn flag takes to arrive, so neither side acts on a level that the other has withdrawn"
+reason = "restart up flags, each a single level into a two-flop sync_bit that is read as a level; the core side raises its flag only after the lane's has read low for 14 cycles in a row, longer than an answer to a withdrawn flag takes to arrive, so the core side never acts on a level that the lane side has withdrawn, and a lane side that enters RUN on a withdrawn flag reads and writes nothing before it sees the flag low"
 
 [[crossing]]
 scheme = "synchronizer"

@@ -1844,6 +1844,45 @@ module pmod_tb;
     finish_run();
   endtask
 
+  // A TRACK_HOLD read with a presetn pulse sampled first at the edge
+  // "first" edges after its setup edge, and by "edges" edges. The master
+  // drops the read at the first edge that samples the pin low, and the task
+  // returns when the next setup phase would be sampled at the first edge
+  // that samples it high. A read that completes before the pulse must
+  // return 5A.
+  task automatic presetn_during_read(input int first, input int edges);
+    logic [31:0] lost_data;
+    bit lost_error;
+    bit lost_done;
+    bit completed;
+    @(posedge pclk);
+    #1.0;
+    apb_end = $realtime;
+    lost_done = 0;
+    fork
+      begin
+        apb_access(0, TRACK_HOLD, 32'h0, 4'h0, lost_data, lost_error);
+        lost_done = 1;
+      end
+    join_none
+    if (first > 0) begin
+      @(posedge pclk);
+      repeat (first - 1) @(posedge pclk);
+    end
+    #0.5;
+    completed = lost_done;
+    presetn = 0;
+    apb_abort = 1;
+    repeat (edges) @(posedge pclk);
+    #1.0;
+    presetn = 1;
+    wait (lost_done);
+    apb_abort = 0;
+    apb_end = $realtime;
+    if (completed && (lost_error || lost_data != 32'h5A))
+      fail($sformatf("TRACK_HOLD read before presetn at setup+%0d: pslverr %b, prdata %h", first, lost_error, lost_data));
+  endtask
+
   // APB RESET
   task automatic run_reset_apb();
     logic [31:0] rdata;
@@ -1926,6 +1965,48 @@ module pmod_tb;
       apb_access(1, TABLE_COMMIT, 32'h0, 4'hF, rdata, error);
       if (error || rdata != 32'h0)
         fail($sformatf("TABLE_COMMIT set up after a one-edge presetn pulse: pslverr %b, prdata %h", error, rdata));
+      expect_reg(COLLISIONS, 32'hFFFF_FFFF, data + 32'd1);
+    end
+
+    // A TRACK_HOLD read in flight when a presetn pulse arrives, sampled first
+    // at one of the eight edges after the read's setup phase and by one to
+    // three edges. The master sets up a read or a write of FRAME_LENGTH at
+    // the first edge that samples the pin high. That access must get its own
+    // response, and a write must land, whether the TRACK_HOLD answer was lost
+    // or not.
+    write_reg(TRACK_HOLD, 32'h5A);
+    for (int next_write = 0; next_write < 2; next_write++) begin
+      for (int first = 1; first <= 8; first++) begin
+        for (int edges = 1; edges <= 3; edges++) begin
+          logic [31:0] frame;
+          frame = next_write ? 32'h120000 + 32'(first * 16 + edges) : 32'h123456;
+          write_reg(FRAME_LENGTH, 32'h123456);
+          presetn_during_read(first, edges);
+          apb_limit = 32;
+          apb_access(next_write, FRAME_LENGTH, frame, 4'hF, data, error);
+          apb_limit = 16;
+          if (error || data != (next_write ? 32'h0 : 32'h123456))
+            fail($sformatf("FRAME_LENGTH %0s set up after presetn at setup+%0d for %0d edges: pslverr %b, prdata %h",
+                           next_write ? "write" : "read", first, edges, error, data));
+          expect_reg(FRAME_LENGTH, 32'hFFFF_FFFF, frame);
+        end
+      end
+    end
+    $display("reset_apb: %0d accesses after a presetn pulse during a read", 2 * 8 * 3);
+
+    // The same pulse sampled first at the read's own setup edge, with a
+    // TABLE_COMMIT set up next. The slave took the read, but the master has
+    // dropped it, so the request that the slave sends must be neither the
+    // read nor the commit, and the commit must be counted once.
+    for (int edges = 1; edges <= 3; edges++) begin
+      read_reg(COLLISIONS, data);
+      presetn_during_read(0, edges);
+      apb_limit = 32;
+      apb_access(1, TABLE_COMMIT, 32'h0, 4'hF, rdata, error);
+      apb_limit = 16;
+      if (error || rdata != 32'h0)
+        fail($sformatf("TABLE_COMMIT after presetn at a read's setup edge for %0d edges: pslverr %b, prdata %h",
+                       edges, error, rdata));
       expect_reg(COLLISIONS, 32'hFFFF_FFFF, data + 32'd1);
     end
 
