@@ -596,7 +596,7 @@ do not fix the cycle on which the core side returns to idle.
 
 An access with any of the faults below completes with ``apb_pslverr`` = 1 and
 has no effect. ``apb_prdata`` is 0 on every error response and on every
-write.
+write. ``apb_pslverr`` is 1 only in the cycle in which ``apb_pready`` is 1.
 
 .. list-table::
    :header-rows: 1

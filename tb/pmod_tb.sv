@@ -465,6 +465,12 @@ module pmod_tb;
     apb_ready_due = $realtime;
   endtask
 
+  // An error is signalled only with the response that carries it
+  always @(negedge pclk) begin
+    if (apb_pslverr && !apb_pready)
+      fail("apb_pslverr high without apb_pready");
+  end
+
   task automatic apb_access(input bit write, input logic [15:0] address, input logic [31:0] wdata,
                             input logic [3:0] strobe, output logic [31:0] rdata, output bit error);
     int cycles;
