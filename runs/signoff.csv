@@ -4,7 +4,7 @@ pmod,bench_cycles,6000
 pmod,cell_area_um2,1632.1
 pmod,core_area_um2,50958.1
 pmod,die_area_um2,52478.4
-pmod,excepted_endpoints,1280
+pmod,excepted_endpoints,1278
 pmod,exceptions,15
 pmod,hold_slack_ns,0.006184
 pmod,max_delays_ns,4.941

@@ -46,8 +46,8 @@ reason = "scan flops and chains are added by the back end, and the scan ports st
 # STRUCTURE
 [[allow]]
 what = "unread_input"
-names = ["apb_pprot", "apb_paddr[0]", "apb_paddr[1]", "apb_penable"]
-reason = "protection attributes are ignored, registers are word aligned, and the slave starts every transfer in its setup phase and holds pready low until the core answers, so the access-phase strobe carries nothing it needs"
+names = ["apb_pprot", "apb_paddr[0]", "apb_paddr[1]"]
+reason = "protection attributes are ignored and registers are word aligned"
 
 # CROSSINGS
 [[crossing]]
