@@ -124,7 +124,8 @@ this endpoint and repaired it to +3.4 ps. T27, with the same clock tree
 stage, kept a DFE register as its reference in sign-off and passed hold by
 3.2 ps. The middle-buffer position of T28 is therefore not taken into the
 flow until the input reference no longer depends on which register happens
-to lie nearest the mean.
+to lie nearest the mean. The run record of L18 and T30 found the cause
+elsewhere: the stages read the constraints before their wires.
 
 Sign-off of T27
 ---------------

@@ -13,7 +13,7 @@ SRAMs, the calibration sequencer, the deskew controller and an APB4 slave.
 It is built on ASAP7 as a hierarchy: four hardened `pmod_lane` partitions
 under the `pmod` top.
 
-![Routed top (run T27): four lanes along the north edge, the SRAM band and top logic to the south, the phase detector in yellow under lane 2](runs/pmod_route.png)
+![Routed top (run T30): four lanes along the north edge, the SRAM band and top logic to the south, the phase detector in yellow under lane 2](runs/pmod_route.png)
 
 The specification is in [doc/plan.rst](doc/plan.rst), the ports and registers
 in [doc/interface.rst](doc/interface.rst), the number formats in
@@ -38,77 +38,87 @@ delays of 15.1 ps and 8.45 ps: 144 markers over 24 seeds, least margin
 140 ps ([runs/marker_alignment.txt](runs/marker_alignment.txt), commit
 0a5efd6). On release 1.1's RTL the same checks fail.
 
-Four defects at the lane and top ports were mended in release 1.2's RTL,
-each with a bench test that fails on the RTL before the mend
-([runs/l17_t22_port_mends.rst](runs/l17_t22_port_mends.rst)):
+Release 1.2's ports behave as follows under resets, each tested in the
+top's bench on the present RTL:
 
-- The restart handshake of a lane's buffers could lock for good after a
-  core or lane reset of 18 to 21 or 38 to 41 cycles with lane edges on the
-  core edges. The core side now leads, alone times out, and raises its flag
-  only after 14 quiet cycles (doc/plan.rst, Buffer restart).
-- A transfer set up right after a `presetn` pulse that one edge sampled
-  took effect twice. The slave now sends a transfer to the bridge one edge
-  after taking it, so the reset drops it first, and the bridge raises no
-  request for three edges after a `pclk` reset.
-- A core reset rewrote the APB response under a high acknowledge. The
-  bridge keeps the acknowledge and response while the request is high, and
-  asserts in simulation that the response holds.
-- A bin read in the cycles after `bin_run` fell returned the bin being hit.
-  The readout has a multiplexer of its own, tested at the lane's ports by
-  `tb/pmod_lane_tb.sv` (`make lane-bench`).
+- After a core or lane reset, a lane's buffers restart under a handshake
+  led by the core side, which alone times out and raises its flag only
+  after 14 quiet cycles (doc/plan.rst, Buffer restart). The slices show
+  data again within the 64 lane edges of the interface note.
+- The APB slave takes a transfer in its setup phase, sends it to the bridge
+  from the next edge, and sends its request and raises `apb_pready` only
+  while `apb_psel` and `apb_penable` are both high. A transfer that the
+  master drops at a `presetn` pulse is dropped by the slave too, so the
+  next transfer takes effect once and gets its own response. The bridge
+  raises no request for three edges after a `pclk` reset.
+- A core reset keeps the bridge's acknowledge and response while the
+  request is high.
+- `bin_data` is the addressed bin two cycles after `bin_addr`, whatever
+  `bin_run` does (`make lane-bench` tests it at the lane's ports).
 
-The change was reviewed from the plan before layout (doc/design_review.rst,
-review of the restart handshake and the APB resets). Both levels were laid
-out again from synthesis: run L17 for the lane at commit bb55eaf, whose
-lane RTL and scripts are those of the present commit, and the top as T22,
-T23 and then T27, on L17, at commit cefede5. T27 is the newest layout of
-the present scripts; T28 and T29 tried two further stage changes.
-Records: [runs/l17_t22_port_mends.rst](runs/l17_t22_port_mends.rst) and
-[runs/t25_t28_phase_line_route.rst](runs/t25_t28_phase_line_route.rst).
+The layout of the present RTL and scripts is lane run L18 and top run T30,
+laid out at commit 75144b5. Sign-off ran on them at commit 5d2cb88, whose
+bench and configuration the present commit keeps
+([runs/l18_t30_apb_response.rst](runs/l18_t30_apb_response.rst)):
 
 - `signoff` gives `SIGNOFF PASS pmod_lane: 28 passed; not applicable:
-  frozen, macros, antenna, rebuilt, levels, faults` on L17 with the present
-  testbench (mutants 28 of 30, and 17 of 20 in control logic).
-- At the top, `signoff` on T27 gives `SIGNOFF FAIL pmod (not signed off):
-  27 passed; failed: ir, record; open: sdc`. The static VSS drop is
-  2.5054% against the top's 2.5%, at the root's delay chain on the south
-  edge, where the clock tree stage places every branch and delay buffer
-  (T23: 2.45%); it stands in `signoff/pending`. Run T29, with the regions'
-  delay buffers beside their taps, gave 2.41% but missed hold at the same
-  DFE input as T28. The record check failed on
-  the count of excepted endpoints (1,280 against 1,278 recorded), which the
-  phase detector's own tap moved, and `runs/signoff.csv` was renewed with
-  `--only exceptions,constrained,sdc --record` on T27. Mutants: 27 of 30,
-  and 18 of 20 in control logic. `sdc` stays open on the locked 941 ps
-  limit below.
-- T27's clock tree stage offers a stray register the leaves that it names
-  by level too, which removed T23's 67.7 ps of clock slew at TT (T25, the
-  top relaid from that stage, passes `clocks`), and gives the phase
-  detector's 144 tap flops and its calibration toggle a tap of their own,
-  so that their clock arrivals lie within 1.4 ps at SS (7.2 ps in T23). A
-  middle buffer half way splits each lane's 64 um route wire to the line.
-- `scripts/phase_line_report.tcl` on T27 forms R = 241.0 ps at SS and
-  175.5 ps at FF and fails on lane 2 alone, whose compared path is 12.6 ps
-  longer at FF: half way, the middle buffers of lanes 1 and 2 stand at the
-  selector, and lane 2's wire to its buffer took a detour there. Run T28,
-  with the middle buffers two fifths of the way, gave 226.0 and 164.0 ps
-  and passed, but missed hold at one DFE input in sign-off by 42.7 ps at SS,
-  because the input constraints then took a tap flop as their reference
-  register. That placement is therefore not in the flow, and the report
-  stands in `signoff/pending`.
-- Flat timing passes in both modes at SS and FF on T27 (setup +8.8 ps, FF
-  hold +3.2 ps), the clock reports pass
-  (`core_clk` skew 59.1 ps against the 75 ps design target and the 100 ps
-  limit), and so do the lane's Gray bus report, the four-state reset
-  simulation, the lane floorplan check and the reports' bad inputs. The top's scan shift simulation passes on T27 (23
-  chains, 3,096 cycles).
+  frozen, macros, antenna, rebuilt, levels, faults` on L18 (mutants 28 of
+  30, and 17 of 20 in control logic).
+- At the top, `signoff` on T30 gives `SIGNOFF OPEN pmod (not signed off):
+  29 passed; open: sdc; not applicable: frozen, antenna, rebuilt, faults`.
+  The static drop is 2.19% on VDD and 2.25% on VSS against the top's 2.5%,
+  setup +11.3 ps at SS and hold +3.6 ps at FF, mutants 27 of 30 and 17 of
+  20 in control logic. `sdc` stays open on the locked 941 ps limit below.
+- The phase line report on T30 forms R = 230.2 ps at SS and 166.2 ps at
+  FF, within the 235 ps of the interface note, but the compared paths
+  spread by 9.8 ps at SS and 7.5 ps at FF against the 8 and 5 ps that the
+  derivation takes. The spread depends on the layers that the router picks
+  for the inner lanes' route wires (T28 gave 4.8 ps at FF with the same
+  route buffer placement, T32 8.9 ps).
+- Flat timing over both levels passes setup in both modes and hold at SS,
+  and fails hold at FF by 0.6 ps at one endpoint in both modes, lane 3's
+  `lane_clk` scan input (`u_lane3/u_tag_delay.history[91]_reg/SI`). The
+  lane's fast view gives that path 7.7 ps in the top's own run.
+- The clock reports pass (`core_clk` skew 74.6 ps against the 75 ps design
+  target and the 100 ps limit), and so do the lane's Gray bus report, the
+  scan shift simulations of both levels, the four-state reset simulation,
+  the lane floorplan check and the reports' bad inputs.
 - The top floorplan check fails on utilization, 0.548 against 0.52 in a die
-  capped at the outline goal.
+  capped at the outline goal, because the lane is 153.63 um tall. A lane
+  of 153.09 um (L19) gave the top 0.542, but its top, T31, missed the skew
+  target and the phase line, so it is not in the flow.
 
 Each miss stands in `signoff/pending` with its figure, and the line's
 `set_max_delay` of 3.1 ns stays open there against the specification's
-longest of 941 ps. No release run of 1.2 was made. The table below is
-release 1.1's, from run R3.
+longest of 941 ps. No release run of 1.2 was made. The table gives L18
+and T30.
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Codes per core cycle, four slices | at least 3.998 | 4.0002 | bench `test=workload` |
+| Lane setup, func and shift, SS | clean | func +12.4 ps, shift +39.7 ps | L18 |
+| Lane hold, func and shift, FF | clean | +6.0 ps | L18 |
+| Top setup, func and shift, SS | clean | func +11.3 ps, shift +54.0 ps | T30 |
+| Top hold, func and shift, FF | clean | +3.6 ps | T30 |
+| Flat timing over both levels, func | clean | setup +8.7 ps at SS, hold +2.5 ps at SS and **-0.6 ps at FF** (one lane scan input) | T30 |
+| Flat timing over both levels, shift | clean | setup +54.0 ps at SS, hold +2.5 ps at SS and **-0.6 ps at FF** (the same endpoint) | T30 |
+| `core_clk` skew, top and lanes | within 100 ps (flow target 75 ps) | 74.6 ps | T30 |
+| `core_clk` insertion | within 595 ps | 270.7 ps in the lane, 444.1 ps over both levels | T30 |
+| Lane clock skew | within 80 ps | 27.7 ps | T30 |
+| Code word launch skew | within 25 ps | 7.0 ps (one leaf) | T30 |
+| Gray pointer buses, delay and spread | 941 ps and 150 ps at SS and FF | 155.7 ps and 49.7 ps at SS, 66.3 ps and 20.1 ps at FF (observation write pointer) | L18 |
+| SLVT share of instances | at most 25% | 1.1% (lane), 2.8% (top) | T30 |
+| Static IR drop | 0.5% lane, 2.5% top | lane 0.34% (VDD), 0.36% (VSS); top 2.19% (VDD), 2.25% (VSS) | T30 |
+| Lane utilization | 58% | 58.8% at the floorplan, 63.6% routed | L18 |
+| Top utilization | 52% | **54.8%** at the floorplan, 56.4% routed, over the core less the lane footprints | T30 |
+| Lane die area | at most 10,482 um2 | 9,525.1 um2 (62.00 x 153.63 um) | L18 |
+| Top die area | at most 52,500 um2 | 52,478.4 um2 (258.12 x 203.31 um) | T30 |
+| Channels between lanes | at most 12 um | 2.0 um | T30 |
+| Lane placed instances | about 22,000 | 34,654 (the plan's derivation: about 37,000) | L18 |
+| Top placed instances | about 13,000 | 12,159 | T30 |
+| Marker spread at the slices | the smallest spread the lane phases allow plus 235 ps at SS and FF (doc/plan.rst) | R = 230.2 ps at SS and 166.2 ps at FF from the routed top; the compared paths spread by **9.8 and 7.5 ps** against the 8 and 5 ps that R assumes; on the RTL 144 markers over 24 seeds within T - G + 235 ps, least margin 140 ps | T30, [runs/marker_alignment.txt](runs/marker_alignment.txt) (0a5efd6) |
+| Mutants | 26 of 30 and 14 of 20 | top 27 of 30, control 17 of 20, lane 28 of 30, control 17 of 20 | T30, L18 |
+| Line and branch coverage | 90% each | top 98.2% of lines, 97.6% of branches; lane 98.7%, 98.8% | T30, L18 |
 
 The design is **signed off** as release 1.1, commit 7486640. Run R3 ran
 `make signoff` once from a clean checkout of that commit. It rebuilt both
@@ -166,32 +176,6 @@ moved by 2.6 ps between two top placements (T16, T17). A lane whose own
 `core_clk` spread differs from L12's 46.1 ps is not covered by a margin of
 its own (doc/design_review.rst, last review).
 
-| Target | Limit | Measured | Run |
-|---|---|---|---|
-| Codes per core cycle, four slices | at least 3.998 | 4.0002 | bench `test=workload` |
-| Lane setup, func and shift, SS | clean | +9.7 ps (`align_ref` input) | R3 |
-| Lane hold, func and shift, FF | clean | +2.2 ps | R3 |
-| Top setup, func and shift, SS | clean | func +8.6 ps (register file), slice code outputs +9.7 ps, shift +10.1 ps (alignment tag between lanes) | R3 |
-| Top hold, func and shift, FF | clean | +2.9 ps | R3 |
-| Flat timing over both levels, func | clean | setup +6.0 ps at SS, hold +8.6 ps at SS and +2.8 ps at FF | R3 |
-| Flat timing over both levels, shift | clean | setup +22.1 ps at SS, hold +8.6 ps at SS and +2.9 ps at FF | R3 |
-| `core_clk` skew, top and lanes | within 100 ps (flow target 75 ps) | 70.3 ps (70.6 ps in R2, 68.0 ps on a second placement in T17) | R3 |
-| `core_clk` insertion | within 595 ps | 253.0 ps in the lane, 430.8 ps over both levels | R3 |
-| Lane clock skew | within 80 ps | 15.4 ps (six falling-edge flops counted from their edge) | R3 |
-| Code word launch skew | within 25 ps | 4.1 ps (one leaf) | R3 |
-| Gray pointer buses, delay and spread | 941 ps and 150 ps at SS and FF | 145.1 ps and 33.6 ps at SS, 62.0 ps and 14.8 ps at FF (worst bus) | R3 |
-| SLVT share of instances | at most 25% | 1.2% (lane), 1.3% (top) | R3 |
-| Static IR drop | 0.5% lane, 2.5% top | lane 0.39% (VDD), 0.42% (VSS); top 2.17% and 2.20% | R3 |
-| Lane utilization | 58% | 58.0% at the floorplan, 62.7% routed | R3 |
-| Top utilization | 52% | 52.9% over the core less the lane footprints, routed | R3 |
-| Lane die area | at most 10,482 um2 | 9,525.1 um2 (62.00 x 153.63 um) | R3 |
-| Top die area | at most 52,500 um2 | 52,478.4 um2 (258.12 x 203.31 um) | R3 |
-| Channels between lanes | at most 12 um | 2.0 um | R3 |
-| Lane placed instances | about 22,000 | 35,279 (the plan's derivation: about 37,000) | R3 |
-| Top placed instances | about 13,000 | 8,910 | R3 |
-| Marker spread at the slices | release 1.1: the smallest spread the lane phases allow plus 838 ps at SS; release 1.2: plus 235 ps at SS and FF (doc/plan.rst) | release 1.1: 81 markers over 27 seeds within its bound, least margin 359 ps; release 1.2 RTL (commit 0a5efd6, not released): 144 markers over 24 seeds at taps of 15.1 and 8.45 ps within T - G + 235 ps, least margin 140 ps; the routed top of T22 gives R = 216.7 ps at SS and 160.8 ps at FF | [runs/marker_alignment.txt](runs/marker_alignment.txt) (0a5efd6), T22, R3 for release 1.1 |
-| Mutants | 26 of 30 and 14 of 20 | top 29 of 30, control 19 of 20, lane 29 of 30, control 18 of 20 (R2: lane control 19 of 20, release 1.0: top 29 and 15, lane 26 and 15) | R3 |
-| Line and branch coverage | 90% each | top 98.5% of lines, 97.3% of branches; lane 99.2%, 98.8% | R3 |
 
 Closed:
 
@@ -268,10 +252,12 @@ Open:
   second route; nets that sign-off alone faults can be named in
   `flow/reroute_lane.txt` or `flow/reroute_top.txt` and are routed again
   alone.
-- Marker alignment, release 1.2: on the routed top of run T27 the phase
-  line report forms R = 241.0 ps at SS, above the 235 ps allowed, because
-  lane 2's route took a detour at the selector (T28, with the middle route
-  buffers moved, passed at 226.0 ps). The line's bound of 3.1 ns
+- Marker alignment, release 1.2: on the routed top of run T30 the phase
+  line report forms R = 230.2 ps at SS, within the 235 ps allowed, but the
+  compared paths spread by 9.8 and 7.5 ps at SS and FF against the 8 and
+  5 ps that R assumes. The router takes the inner lanes' route wires on
+  other layers from run to run (at FF T28 gave 4.8 ps, T32 8.9 ps), and the
+  flow does not fix their layers. The line's bound of 3.1 ns
   exceeds the specification's longest `set_max_delay` of 941 ps, which the
   requirements state for the Gray pointer buses only; it stands in
   `signoff/pending`, so the top can reach SIGNOFF OPEN but not PASS until
@@ -286,37 +272,36 @@ Open:
   bound, and no run parks lanes at such a tie for long. Release 1.1's
   marker alignment, within T - G + 838 ps and relying on a 45 to 55% lane
   clock duty cycle, is what release 1.1 guarantees.
-- Release 1.2 top inputs: the DFE inputs are timed against the register
-  whose clock arrival lies nearest the top's mean, and which register that
-  is swings their hold by about 40 ps. In T28 and T29 it was a tap flop of
-  the phase line, whose clock path leaves the DFE registers' at the root,
-  and `dfe_data[6]` missed hold by 42.7 and 41.6 ps at SS, while the ECO
-  stage, which picked another register, saw the path as met. The stage
-  changes of T28 (route buffers) and T29 (static drop) wait for a reference
-  that does not depend on that choice.
+- Flat timing on T30 fails hold at FF by 0.6 ps at lane 3's `lane_clk`
+  scan input in both modes. The lane's fast view reads that hold 5 to 8 ps
+  better than flat timing, and the top keeps no margin of its own on the
+  lanes' scan inputs. T32 kept 8 ps more there, but its phase line missed R.
 - `reset_sync` keeps an `rst_n_early` output that nothing reads since T23.
   Removing it changes the lane's netlist, so it waits for the lane's next
   layout.
 - The restart handshake's 14 quiet cycles and 20-cycle timeout rest on the
   crossing bound, late synchronizers and lost lane pulses, which the RTL
   bench does not model. The lane-level bin bench hits one bin only.
-- Release 1.2 layout (run T23): the top's utilization of 54.8% against the
+- Release 1.2 layout (run T30): the top's utilization of 54.8% against the
   plan's 52% in a die capped at the outline goal stands in
   `signoff/pending`. The lane is held to the 153.75 um that the capped top
   leaves, so it is placed at 58.8% against the planned 58%, within the
-  floorplan check's tolerance of one point. In run T19 the router left the net from port
+  floorplan check's tolerance of one point. A lane of 153.09 um with a
+  0.81 um margin (L19) gives the top 54.2% and the lane 58.3%, but its
+  `align_toggle` path came out 46 ps longer and the top on it (T31) missed
+  the skew target and R. In run T19 the router left the net from port
   `dfe_data[6]` to its port buffer open with no violation reported, which
   only `signoff` (routing, LVS, parasitics) found; the flow itself does not
   look for opens.
-- The lane holds 35,279 placed instances against the first plan's 22,000;
+- The lane holds 34,654 placed instances against the first plan's 22,000;
   doc/plan.rst derives the corrected size (about 33,000 synthesized cells
-  at 32 bins). The top holds 8,910 against about 13,000.
+  at 32 bins). The top holds 12,159 against about 13,000.
 - The SRAM clock pins arrive with the top registers rather than 60 ps ahead
-  (362.8 to 428.8 ps at SS in R3), and hold buffers cover their 50 ps input
+  (359.3 to 408.9 ps at SS in T30), and hold buffers cover their 50 ps input
   hold.
 - Mutants survive within the bars. On the present RTL and bench the top's
-  draw caught 27 of 30 and 18 of 20 in control logic (run T27), and the
-  lane's 28 of 30 and 17 of 20 (L17). A phase detector pair at taps 22 and 23 stuck at 0 once
+  draw caught 27 of 30 and 17 of 20 in control logic (run T30), and the lane's 28 of 30 and 17 of 20
+  (L18). A phase detector pair at taps 22 and 23 stuck at 0 once
   moved POSITION by one tap only when a lane edge lay at that tap, so a
   line sweep at the end of the `boundary_park` run reads every POSITION
   exactly. For the survivors below we found no operation within the
@@ -350,7 +335,7 @@ Open:
     the first reset edge, so it differs for one edge in which nothing is
     written to the observation buffer.
   - The lane side's low sighting of the core's flag always set
-    (`rtl/restart_control.sv:41`, lane draw of L17): after a short lane
+    (`rtl/restart_control.sv:41`, lane draw): after a short lane
     reset the lane side may answer the core's flag before its fall arrives,
     which restarts the core side's quiet count. A probe of `reset_lane` and
     `reset_core` with this mutant on gave the same outputs, except that
@@ -367,12 +352,15 @@ Open:
   and no bench run does that. This was reasoned from the RTL and not
   simulated.
 
-  Two survivors of T23's draw now have tests that catch them on that draw:
-  lane 2's Gray alignment tag with bit 4 of its first term stuck at 0
+  Three survivors of earlier draws have tests that catch them: lane 2's
+  Gray alignment tag with bit 4 of its first term stuck at 0
   (`rtl/lane_alignment.sv:19`) fails the marker that `reset_lane` issues
-  after each restart, and the deskew controller's hold counter with bit 4
-  of its increment inverted (`rtl/deskew_control.sv:125`) fails the lasting
-  edge loss at the end of `drift_ramp`.
+  after each restart, the deskew controller's hold counter with bit 4 of
+  its increment inverted (`rtl/deskew_control.sv:125`) fails the lasting
+  edge loss at the end of `drift_ramp`, and a slave that leaves
+  `apb_pslverr` high after an error response (`rtl/apb_slave.sv:83`) fails
+  the bench's check that `apb_pslverr` is never high without
+  `apb_pready`.
 
 Release notes
 -------------
@@ -395,9 +383,12 @@ Release 1.2 is not released yet. Its changes against release 1.1 so far:
   (`reset_core`), within the 64 edges of the interface note.
 - The APB slave takes every transfer in its setup phase and sends it to
   the bridge from the next edge, so an access after an idle cycle completes
-  one `pclk` cycle later than in release 1.1 (5 cycles). The bridge raises
-  no request for three `pclk` edges after its reset, so the first access
-  after `presetn` has at least two more wait states.
+  one `pclk` cycle later than in release 1.1 (5 cycles). It sends a
+  request and raises `apb_pready` only while `apb_psel` and `apb_penable`
+  are both high, so a transfer that the master drops at a `presetn` pulse
+  is never carried out or answered. The bridge raises no request for three
+  `pclk` edges after its reset, so the first access after `presetn` has at
+  least two more wait states.
 - A core reset keeps the bridge's acknowledge and response while the
   request is high.
 - `bin_data` is the addressed bin two cycles after `bin_addr` whatever
@@ -407,9 +398,13 @@ Release 1.2 is not released yet. Its changes against release 1.1 so far:
 - Every reset pin must stay low for at least one period of its clock plus
   setup and hold (interface note, Clocks and resets).
 - The top's clock tree stage gives the phase detector's tap flops and
-  calibration toggle a tap of their own, and offers a register far from
-  its leaf every leaf below the region taps. Each lane's route to the line
-  has a middle buffer on its 64 um wire.
+  calibration toggle a tap of their own, offers a register far from its
+  leaf every leaf below the region taps, and places each region's delay
+  buffers beside its tap. Each lane's route to the line has a middle
+  buffer two fifths of the way along its 64 um wire.
+- The global route, ECO and final stages read the constraints after their
+  wires, so that their port budgets count from a register nearest the
+  mean clock arrival on those wires, as sign-off's do.
 
 Release 1.1 is commit 7486640, signed off on run R3, a `make signoff` from
 a clean checkout of that commit. Against release 1.0:
