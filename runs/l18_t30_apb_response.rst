@@ -90,7 +90,8 @@ made 33 threshold swaps for hold and kept the route. Sign-off::
     SIGNOFF PASS pmod_lane: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
 
 Setup +12.4 ps, hold +6.0 ps at FF, 34,654 cells, mutants 28 of 30 and 17
-of 20 in control logic.
+of 20 in control logic. The same verdict and mutant figures came again at
+commit 5d2cb88, with the bench's ``apb_pslverr`` check.
 
 T30 is the top on L18 from synthesis. The ECO stage made one swap for slew
 and kept the route. Its own checks:
