@@ -495,21 +495,26 @@ top-scan-sim: $(TOP)/6_final.odb $(LANE)/6_final.odb
 	python3 scripts/scan_shift_sim.py --level pmod --build $(BUILD) --lane-chains $(LANE)/scan_chains_tree.tsv --out $(SIMS)/scan_pmod
 
 # LANE BENCH
-# The lane on its own, with the bin readout test of tb/pmod_lane_tb.sv. The
-# clock gates use the ICG cell, which the kit models only as RVT, so the LVT
-# name is made by renaming. The bench exits 0 either way, so its last line
-# decides.
-LANE_BENCH := $(BUILD)/lane_bench
+# The lane on its own, with the tests of tb/pmod_lane_tb.sv: bin readout and
+# deskew loads at the lane's ports. BINS, when given, sets the lane's bins
+# here too. The clock gates use the ICG cell, which the kit models only as
+# RVT, so the LVT name is made by renaming. The bench exits 0 either way, so
+# each run's last line decides.
+LANE_BENCH := $(BUILD)/lane_bench$(BINS)
 LANE_BENCH_CELLS := $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+LANE_BENCH_TESTS := bin_readout deskew_load
 
 .PHONY: lane-bench
 lane-bench:
 	@mkdir -p $(LANE_BENCH)
 	sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' $(LANE_BENCH_CELLS) > $(LANE_BENCH)/cells.v
 	$(call run_tool,lane-bench-build,$(LANE_BENCH),verilator --binary --timing -Wno-fatal -j $(NUM_THREADS) \
-	  --top-module pmod_lane_tb --Mdir $(LANE_BENCH)/obj $(LANE_BENCH)/cells.v $(LANE_FILES) tb/slice_model.sv tb/pmod_lane_tb.sv)
-	$(LANE_BENCH)/obj/Vpmod_lane_tb +test=bin_readout | grep -v '^- ' | tee $(LANE_BENCH)/bin_readout.log
-	test "$$(tail -1 $(LANE_BENCH)/bin_readout.log)" = "BENCH PASS"
+	  $(if $(BINS),-GBINS=$(BINS)) --top-module pmod_lane_tb --Mdir $(LANE_BENCH)/obj $(LANE_BENCH)/cells.v $(LANE_FILES) \
+	  tb/slice_model.sv tb/pmod_lane_tb.sv)
+	for test in $(LANE_BENCH_TESTS); do \
+	  $(LANE_BENCH)/obj/Vpmod_lane_tb +test=$$test | grep -v '^- ' | tee $(LANE_BENCH)/$$test.log; \
+	  test "$$(tail -1 $(LANE_BENCH)/$$test.log)" = "BENCH PASS" || exit 1; \
+	done
 
 # HAND-OFF
 # What chip integration takes, gathered in build/handoff from the final

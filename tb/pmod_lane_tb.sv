@@ -1,8 +1,9 @@
 `timescale 1ns/1ps
 
-module pmod_lane_tb;
+module pmod_lane_tb #(
+  parameter int BINS = pmod_sizes::BINS
+);
 
-  localparam int BINS = pmod_sizes::BINS;
   localparam int SLICE_LATENCY = 5;
   localparam logic [23:0] SAMPLE = 24'h258_320;   // Q 600, I 800
   localparam int WARM_CYCLES = 200;
@@ -34,6 +35,8 @@ module pmod_lane_tb;
   logic [23:0] smp_data = SAMPLE;
   logic        smp_valid = 1;
   logic        smp_marker = 0;
+  logic [2:0]  cfg_deskew = '0;
+  logic        cfg_deskew_load = 0;
   logic [5:0]  smp_tag = '0;
   logic [9:0]  lut_lin_addr;
   logic [7:0]  lut_am_addr;
@@ -46,7 +49,9 @@ module pmod_lane_tb;
   logic        sts_deskew_busy;
   logic [4:0]  scan_out;
 
-  pmod_lane dut (
+  pmod_lane #(
+    .BINS (BINS)
+  ) dut (
     .lane_clk        (lane_clk),
     .lane_rst_n      (lane_rst_n),
     .slice_code      (slice_code),
@@ -68,8 +73,8 @@ module pmod_lane_tb;
     .bin_addr        (bin_addr),
     .bin_data        (bin_data),
     .cfg_slice_delay (6'(SLICE_LATENCY)),
-    .cfg_deskew      (3'd0),
-    .cfg_deskew_load (1'b0),
+    .cfg_deskew      (cfg_deskew),
+    .cfg_deskew_load (cfg_deskew_load),
     .sts_running     (sts_running),
     .sts_overflow    (sts_overflow),
     .sts_underflow   (sts_underflow),
@@ -344,9 +349,155 @@ module pmod_lane_tb;
     finish_run();
   endtask
 
+  // SAMPLE STREAM
+  // 64 phases on one circle, one a core cycle, so that every word in a
+  // stretch of 64 lane edges has its own code.
+  localparam int STREAM = 64;
+  localparam real STREAM_RADIUS = 1500.0;
+
+  logic [23:0] stream [STREAM];
+  bit          stream_on = 0;
+  int          stream_index = 0;
+
+  initial begin
+    for (int n = 0; n < STREAM; n++) begin
+      real angle;
+      logic signed [11:0] i;
+      logic signed [11:0] q;
+      angle = 2.0 * 3.14159265358979 * (real'(n) + 0.3) / real'(STREAM);
+      i = 12'($rtoi(STREAM_RADIUS * $cos(angle)));
+      q = 12'($rtoi(STREAM_RADIUS * $sin(angle)));
+      stream[n] = {q, i};
+    end
+  end
+
+  always @(negedge core_clk) begin
+    if (stream_on) begin
+      smp_data <= stream[stream_index];
+      stream_index <= (stream_index + 1) % STREAM;
+    end
+  end
+
+  // SLICE MONITOR
+  // Each lane edge pairs the word at the slice with the tag of the word read
+  // from the code buffer at that edge. With deskew d the slice shows the word
+  // read d edges earlier, whose tag is d less.
+  logic [23:0] code_of_tag [64];
+  bit          tag_known [64];
+  bit          learning = 0;
+  bit          watching = 0;
+  int          expected_delay = 0;
+  int          watched_edges = 0;
+
+  function automatic logic [5:0] tag_of(input logic [5:0] gray);
+    logic [5:0] binary;
+    binary[5] = gray[5];
+    for (int bit_index = 4; bit_index >= 0; bit_index--)
+      binary[bit_index] = binary[bit_index+1] ^ gray[bit_index];
+    return binary;
+  endfunction
+
+  always @(negedge lane_clk) begin
+    logic [5:0] tag;
+    tag = tag_of(align_tag);
+    if (learning) begin
+      if (tag_known[tag] && code_of_tag[tag] != slice_code)
+        fail($sformatf("deskew 0: tag %0d shows %h and %h", tag, code_of_tag[tag], slice_code));
+      code_of_tag[tag] = slice_code;
+      tag_known[tag] = 1;
+    end
+    if (watching) begin
+      if (slice_code != code_of_tag[6'(tag - 6'(expected_delay))])
+        fail($sformatf("deskew %0d: tag %0d shows %h, the word of tag %0d is %h", expected_delay, tag, slice_code,
+                       6'(tag - 6'(expected_delay)), code_of_tag[6'(tag - 6'(expected_delay))]));
+      watched_edges++;
+    end
+  end
+
+  // DESKEW LOAD
+  // Each load is followed by other settings on cfg_deskew in every cycle and
+  // by a second pulse while the first crosses. The lane must keep the setting
+  // of the accepted pulse and ignore the second.
+  localparam int LOAD_SETTINGS [8] = '{3, 7, 2, 5, 0, 6, 1, 4};
+  localparam int LOAD_GUARD = 40;
+  localparam int WATCH_EDGES = 128;
+
+  task automatic load_deskew(input int setting);
+    int guard;
+    @(negedge core_clk);
+    cfg_deskew = 3'(setting);
+    cfg_deskew_load = 1;
+    @(negedge core_clk);
+    cfg_deskew_load = 0;
+    cfg_deskew = 3'(setting) ^ 3'd5;
+    if (!sts_deskew_busy)
+      fail($sformatf("deskew %0d: sts_deskew_busy 0 after the pulse", setting));
+    @(negedge core_clk);
+    cfg_deskew = 3'(setting) ^ 3'd2;
+    cfg_deskew_load = 1;
+    @(negedge core_clk);
+    cfg_deskew_load = 0;
+    guard = 0;
+    while (sts_deskew_busy && guard < LOAD_GUARD) begin
+      cfg_deskew = 3'($urandom_range(7));
+      if (cfg_deskew == 3'(setting))
+        cfg_deskew = ~cfg_deskew;
+      @(negedge core_clk);
+      guard++;
+    end
+    if (sts_deskew_busy)
+      fail($sformatf("deskew %0d: sts_deskew_busy still 1 %0d cycles after the pulse", setting, LOAD_GUARD));
+    cfg_deskew = ~3'(setting);
+    wait_core(10);
+  endtask
+
+  task automatic watch(input int setting);
+    expected_delay = setting;
+    watched_edges = 0;
+    watching = 1;
+    wait_core(WATCH_EDGES);
+    watching = 0;
+  endtask
+
+  task automatic run_deskew_load();
+    int known;
+    bit distinct;
+    stream_on = 1;
+    bring_up();
+
+    learning = 1;
+    wait_core(2 * STREAM);
+    learning = 0;
+    known = 0;
+    distinct = 1;
+    for (int tag = 0; tag < 64; tag++) begin
+      known += int'(tag_known[tag]);
+      for (int other = 0; other < tag; other++)
+        if (tag_known[tag] && tag_known[other] && code_of_tag[tag] == code_of_tag[other])
+          distinct = 0;
+    end
+    if (known != 64 || !distinct) begin
+      fail($sformatf("deskew 0: %0d of 64 tags seen, codes distinct %b", known, distinct));
+      finish_run();
+    end
+
+    foreach (LOAD_SETTINGS[n]) begin
+      load_deskew(LOAD_SETTINGS[n]);
+      watch(LOAD_SETTINGS[n]);
+    end
+
+    if (sts_overflow || sts_underflow)
+      fail($sformatf("sts_overflow %b, sts_underflow %b", sts_overflow, sts_underflow));
+    if (!stopped)
+      $display("deskew_load: %0d loads, each held against other settings on cfg_deskew, %0d edges watched a load",
+               $size(LOAD_SETTINGS), WATCH_EDGES);
+    finish_run();
+  endtask
+
   task automatic run_test();
     case (test_name)
       "bin_readout": run_bin_readout();
+      "deskew_load": run_deskew_load();
       default: begin
         fail($sformatf("unknown test %s", test_name));
         finish_run();

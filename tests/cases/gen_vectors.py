@@ -255,9 +255,11 @@ def collision_set():
 # Lane 0 takes -12 degrees, beyond the first two trim angles together, so that
 # its first trim stage turns clockwise three times. Two of its points are moved
 # to where the trimmed cosine ends just below -256, a weight of 8 whose sign
-# still sets the quadrant.
+# still sets the quadrant. Lanes 1 and 2 carry the AM-AM deltas at the two
+# ends of the 16-bit range, which the adder saturates to 63 and to 0.
 SWEEP_STEPS = 64
 SWEEP_DEGREES = (-12.0, 1.0, 1.0, 1.0)
+SWEEP_AM_AM = (0, 0x7FFF, 0x8000, 0)
 SWEEP_MOVED = {18: 100.125, 50: 280.125}
 
 
@@ -273,7 +275,7 @@ def sweep_set():
     streams, codes, loads = [], [], []
     worst = 0.0
     for lane in range(LANES):
-        am = [(dp.degrees_to_angle(SWEEP_DEGREES[lane]) & 0xFFFF) << 16] * 256
+        am = [((dp.degrees_to_angle(SWEEP_DEGREES[lane]) & 0xFFFF) << 16) | SWEEP_AM_AM[lane]] * 256
         radius = (1900, 1300, 700, 2000)[lane]
         phases = [360.0 * (step + lane / 4.0) / SWEEP_STEPS for step in range(SWEEP_STEPS)]
         if lane == 0:
