@@ -289,12 +289,13 @@ ci:
 	! $(LANE_CASE) --def $(FLOORPLAN_CASES)/lane_chained.def --chains $(FLOORPLAN_CASES)/lane_chains_unknown.tsv > $(CI)/floorplan-unknown.log && grep -q 'not in the DEF' $(CI)/floorplan-unknown.log
 	! $(LANE_CASE) --def $(FLOORPLAN_CASES)/lane_chained.def --chains $(CI)/missing_chains.tsv > $(CI)/floorplan-missing-chains.log && grep -q 'cannot read' $(CI)/floorplan-missing-chains.log
 	$(MAKE) reset-xsim scan-sim-cases
-	@echo "ci: 24 passed, 0 failed"
+	@echo "ci: 25 passed, 0 failed"
 
 ci-function:
 	signoff run signoff/pmod.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out $(CI)/pmod-function
 	signoff run signoff/pmod_lane.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(CI)/pmod_lane-function
 	$(MAKE) lane-bench
+	$(MAKE) lane-bench BINS=96
 
 ci-flow:
 	$(MAKE) lane-check-floorplan
@@ -496,20 +497,24 @@ top-scan-sim: $(TOP)/6_final.odb $(LANE)/6_final.odb
 
 # LANE BENCH
 # The lane on its own, with the tests of tb/pmod_lane_tb.sv: bin readout and
-# deskew loads at the lane's ports. BINS, when given, sets the lane's bins
-# here too. The clock gates use the ICG cell, which the kit models only as
+# deskew loads at the lane's ports. BINS, when given, sets the bins of lane
+# and bench through a copy of the sizes package, since the bench overrides no
+# parameter. The clock gates use the ICG cell, which the kit models only as
 # RVT, so the LVT name is made by renaming. The bench exits 0 either way, so
 # each run's last line decides.
 LANE_BENCH := $(BUILD)/lane_bench$(BINS)
 LANE_BENCH_CELLS := $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+LANE_BENCH_FILES := $(if $(BINS),$(patsubst rtl/pmod_sizes.sv,$(LANE_BENCH)/pmod_sizes.sv,$(LANE_FILES)),$(LANE_FILES))
 LANE_BENCH_TESTS := bin_readout deskew_load
 
 .PHONY: lane-bench
 lane-bench:
 	@mkdir -p $(LANE_BENCH)
 	sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' $(LANE_BENCH_CELLS) > $(LANE_BENCH)/cells.v
+	$(if $(BINS),sed 's/BINS = [0-9]*;/BINS = $(BINS);/' rtl/pmod_sizes.sv > $(LANE_BENCH)/pmod_sizes.sv \
+	  && grep -q 'BINS = $(BINS);' $(LANE_BENCH)/pmod_sizes.sv)
 	$(call run_tool,lane-bench-build,$(LANE_BENCH),verilator --binary --timing -Wno-fatal -j $(NUM_THREADS) \
-	  $(if $(BINS),-GBINS=$(BINS)) --top-module pmod_lane_tb --Mdir $(LANE_BENCH)/obj $(LANE_BENCH)/cells.v $(LANE_FILES) \
+	  --top-module pmod_lane_tb --Mdir $(LANE_BENCH)/obj $(LANE_BENCH)/cells.v $(LANE_BENCH_FILES) \
 	  tb/slice_model.sv tb/pmod_lane_tb.sv)
 	for test in $(LANE_BENCH_TESTS); do \
 	  $(LANE_BENCH)/obj/Vpmod_lane_tb +test=$$test | grep -v '^- ' | tee $(LANE_BENCH)/$$test.log; \

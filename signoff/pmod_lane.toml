@@ -92,4 +92,4 @@ models = ["tb/tap_inverter.v", "tb/select_cells.v"]
 [[extra_bench]]
 top = "pmod_lane_tb"
 files = ["tb/slice_model.sv", "tb/pmod_lane_tb.sv"]
-plusargs = ["+test=bin_readout"]
+plusargs = ["+test=bin_readout", "+test=deskew_load"]

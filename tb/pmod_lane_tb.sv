@@ -1,9 +1,8 @@
 `timescale 1ns/1ps
 
-module pmod_lane_tb #(
-  parameter int BINS = pmod_sizes::BINS
-);
+module pmod_lane_tb;
 
+  localparam int BINS = pmod_sizes::BINS;
   localparam int SLICE_LATENCY = 5;
   localparam logic [23:0] SAMPLE = 24'h258_320;   // Q 600, I 800
   localparam int WARM_CYCLES = 200;
@@ -49,9 +48,7 @@ module pmod_lane_tb #(
   logic        sts_deskew_busy;
   logic [4:0]  scan_out;
 
-  pmod_lane #(
-    .BINS (BINS)
-  ) dut (
+  pmod_lane dut (
     .lane_clk        (lane_clk),
     .lane_rst_n      (lane_rst_n),
     .slice_code      (slice_code),
