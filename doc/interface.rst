@@ -1038,7 +1038,9 @@ two levels.
      - 3
      - ``core_clk``
      - S
-     - deskew setting, held while a load crosses
+     - deskew setting, taken in the cycle of an accepted load and free to
+       change from the next cycle. The lane holds the taken value while the
+       load crosses
    * - ``cfg_deskew_load``
      - in
      - 1

@@ -1370,7 +1370,27 @@ stream of code words at its slice with the model. The runs are selected with
    * - amppm_sweep
      - AM-PM entries at -12 degrees on lane 0 and +1 degree on the others,
        constant-amplitude phase sweep over all quadrants, against floating
-       point. Two points of lane 0 end with a trimmed cosine just below -256
+       point. Two points of lane 0 end with a trimmed cosine just below -256.
+       The AM-AM deltas of lanes 1 and 2 are +32767 and -32768, so the adder
+       saturates the amplitude to 63 and to 0
+
+The lane bench ``tb/pmod_lane_tb.sv`` drives one lane at its own ports
+(``make lane-bench``, in CI, at the bins that ``BINS`` gives):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Run
+     - Case
+   * - bin_readout
+     - ``bin_data`` of every bin read at each offset from the fall of
+       ``bin_run`` and while it runs, against the settled bins
+   * - deskew_load
+     - eight loads of all eight settings. After each pulse ``cfg_deskew``
+       takes other values in every cycle, and a second pulse while the load
+       crosses must be ignored. Over 128 edges a load, the slice shows the
+       word read from the code buffer exactly the loaded setting earlier
 
 Our own scripts cover what ``signoff`` does not measure. Each has a bad
 input under ``tests/cases`` on which it must fail:

@@ -614,7 +614,7 @@ and taps, and area is sign-off's cell area.
 
 Records: `L1 and L2 <l1_l2_lane_first_placement.rst>`_, `L3 <l3_trim_pipeline.rst>`_,
 `L4 and T2 <l4_t2_trial_netlist.rst>`_, `L5 <l5_lane_routed.rst>`_,
-`T3 <t3_top_first_route.rst>`_, `T4 <t4_top_clock_root.rst>`_, `L6 and T5 <l6_t5_clean_signoff.rst>`_, `L7, T6 and T7 <l7_t6_t7_grid_eco.rst>`_ (L8 too), `L9, T8 and T9 <l9_t8_t9_outline_chains.rst>`_, `L10, L11, T10 and T11 <l10_l11_t10_t11_marker_layout.rst>`_, `L12, T12 and T13 <l12_t12_t13_clock_balance.rst>`_, `R1 <r1_release.rst>`_, `M1 <m1_mutant_tests.rst>`_ (the bench checks after release 1.0), `E1 <e1_eco_repair.rst>`_ (the ECO stage's timing repair on a routed lane), `E2 and E3 <e2_e3_eco_signoff.rst>`_ (that repair through sign-off at both levels), `L13 and T14 to T17 <t14_t17_top_clock_tree.rst>`_, `R2 <r2_release.rst>`_, `R3 <r3_release.rst>`_, `L14 and T18 <l14_t18_phase_detector.rst>`_, `L15, T19 and T20 <l15_t19_t20_line_selector.rst>`_, `L16 and T21 <l16_t21_two_snapshots.rst>`_, `L17, T22 and T23 <l17_t22_port_mends.rst>`_, `T25 and T27 to T29 <t25_t28_phase_line_route.rst>`_, `L18, L19 and T30 to T32 <l18_t30_apb_response.rst>`_ and `T33 to T35 <t33_t35_outline_route_rows.rst>`_. T12 was not put through sign-off, so its row gives the final stage's own report. T1 was the top's first placement, on the
+`T3 <t3_top_first_route.rst>`_, `T4 <t4_top_clock_root.rst>`_, `L6 and T5 <l6_t5_clean_signoff.rst>`_, `L7, T6 and T7 <l7_t6_t7_grid_eco.rst>`_ (L8 too), `L9, T8 and T9 <l9_t8_t9_outline_chains.rst>`_, `L10, L11, T10 and T11 <l10_l11_t10_t11_marker_layout.rst>`_, `L12, T12 and T13 <l12_t12_t13_clock_balance.rst>`_, `R1 <r1_release.rst>`_, `M1 <m1_mutant_tests.rst>`_ (the bench checks after release 1.0), `E1 <e1_eco_repair.rst>`_ (the ECO stage's timing repair on a routed lane), `E2 and E3 <e2_e3_eco_signoff.rst>`_ (that repair through sign-off at both levels), `L13 and T14 to T17 <t14_t17_top_clock_tree.rst>`_, `R2 <r2_release.rst>`_, `R3 <r3_release.rst>`_, `L14 and T18 <l14_t18_phase_detector.rst>`_, `L15, T19 and T20 <l15_t19_t20_line_selector.rst>`_, `L16 and T21 <l16_t21_two_snapshots.rst>`_, `L17, T22 and T23 <l17_t22_port_mends.rst>`_, `T25 and T27 to T29 <t25_t28_phase_line_route.rst>`_, `L18, L19 and T30 to T32 <l18_t30_apb_response.rst>`_, `T33 to T35 <t33_t35_outline_route_rows.rst>`_ and `M2 <m2_adder_range_deskew_load.rst>`_ (bench checks for the AM-AM adder's range and deskew loads). T12 was not put through sign-off, so its row gives the final stage's own report. T1 was the top's first placement, on the
 views of a lane build before L3.
 
 The pictures ``pmod_place.png`` and ``pmod_lane_place.png`` are drawn from the

@@ -58,9 +58,16 @@ top's bench on the present RTL:
 
 The layout of the present RTL and scripts is lane run L18, laid out at
 commit 75144b5, and top run T35, laid out at commit 4c2266f. Sign-off ran
-on both with the bench and configuration of the present commit
+on both with the bench and configuration of commit b0000ca
 ([runs/t33_t35_outline_route_rows.rst](runs/t33_t35_outline_route_rows.rst),
-[runs/l18_t30_apb_response.rst](runs/l18_t30_apb_response.rst)):
+[runs/l18_t30_apb_response.rst](runs/l18_t30_apb_response.rst)). Commits
+c707b01 and 9022277 change the bench's `amppm_sweep` tables and add the
+lane bench run `deskew_load` to the lane's draw. With them, `signoff run
+--only lock,design,bench,mutants,coverage` passed at both levels on the
+RTL with the same mutant and coverage figures as below (run M2,
+[runs/m2_adder_range_deskew_load.rst](runs/m2_adder_range_deskew_load.rst)).
+The bench on the netlists and the checks of the layout were not run again
+with that bench, since L18 and T35 were not rebuilt for it:
 
 - `signoff` gives `SIGNOFF PASS pmod_lane: 28 passed; not applicable:
   frozen, macros, antenna, rebuilt, levels, faults` on L18 (mutants 28 of
@@ -343,6 +350,20 @@ Open:
   and no bench run does that. This was reasoned from the RTL and not
   simulated.
 
+  Two one-line faults outside the draws passed every test of CI at commit
+  b0000ca and now have tests (run M2). An AM-AM adder that takes the
+  delta's sign from bit 14 (`rtl/amplitude_correct.sv:53`) differs only for
+  deltas of 16,384 or more in size, which no table of the bench held.
+  `amppm_sweep` now gives lanes 1 and 2 the deltas +32767 and -32768 and
+  fails on it from the first word. A deskew whose setting register follows
+  `cfg_deskew` in every cycle without a load (`rtl/deskew.sv:40` inverted)
+  takes a value of `cfg_deskew` from after the pulse. The top's deskew
+  controller changes a lane's setting only in the cycle of its load pulse,
+  and pulses only while the lane is not busy, so no port of the top shows
+  this (reasoned from `rtl/deskew_control.sv`, not simulated). The lane
+  bench's `deskew_load` run changes `cfg_deskew` in every cycle after each
+  pulse and fails on it at 32 and at 96 bins.
+
   Three survivors of earlier draws have tests that catch them: lane 2's
   Gray alignment tag with bit 4 of its first term stuck at 0
   (`rtl/lane_alignment.sv:19`) fails the marker that `reset_lane` issues
@@ -464,7 +485,8 @@ make bump-sources   # the top's bump sites for signoff's IR drop, from its grid
 ```
 
 `make ci` runs `signoff run --only lock,design,bench,mutants,coverage` on the
-top and `--only lock,design,bench` on the lane, places the lane and checks
+top and `--only lock,design,bench` on the lane, runs the lane bench
+(`make lane-bench`) at 32 and at 96 bins, places the lane and checks
 its floorplan and scan chains, runs the early constraint checks on the placed
 lane and the synthesised top, runs the reset and scan simulations on their
 cases, and shows each of these checks failing on its bad inputs. It took
