@@ -1323,7 +1323,7 @@ stream of code words at its slice with the model. The runs are selected with
        with every lane's duty cycle at 40% to 60%. Every marker within
        T - G + 235 ps, each POSITION, PERIOD and window lane against the
        driven phases, and a step request forced inside the marker window.
-       Run with taps of 12.7 ps (SS) and 7.25 ps (FF)
+       Run with taps of 15.1 ps (SS) and 8.45 ps (FF)
    * - reset_core
      - ``core_rst_n`` alone in mid-traffic, with a different deskew on every
        lane at the first reset, then an access in the first accepted cycle.
