@@ -490,8 +490,9 @@ top and `--only lock,design,bench` on the lane, runs the lane bench
 its floorplan and scan chains, runs the early constraint checks on the placed
 lane and the synthesised top, runs the reset and scan simulations on their
 cases, and shows each of these checks failing on its bad inputs. It took
-35 minutes on 15 cores from a clean clone of commit 592a31c, against an aim
-of 20 minutes. The top's bench, coverage and mutants take 25 of them.
+42 minutes on 15 cores from a clean clone of commit 6e1f776 with an empty
+HOME, against an aim of 20 minutes. The top's mutant check alone takes 28
+of them.
 
 The stages are synthesis, floorplan, power grid, placement with scan
 stitching, clock trees (`4_cts`), global route with repair (`5_1_grt`),
