@@ -1,8 +1,8 @@
 M2: bench checks for the AM-AM adder's range and deskew loads
 =============================================================
 
-Two one-line faults passed every test of CI at commit b0000ca, and neither
-was in a sign-off draw:
+Two one-line faults had no test that caught them at commit b0000ca, and
+neither was in a sign-off draw:
 
 - ``rtl/amplitude_correct.sv:53`` with the delta's sign taken from bit 14
   instead of bit 15. It changes the sum only for AM-AM deltas of 16,384 or

@@ -350,8 +350,8 @@ Open:
   and no bench run does that. This was reasoned from the RTL and not
   simulated.
 
-  Two one-line faults outside the draws passed every test of CI at commit
-  b0000ca and now have tests (run M2). An AM-AM adder that takes the
+  Two one-line faults outside the draws had no test that caught them at
+  commit b0000ca and now have tests (run M2). An AM-AM adder that takes the
   delta's sign from bit 14 (`rtl/amplitude_correct.sv:53`) differs only for
   deltas of 16,384 or more in size, which no table of the bench held.
   `amppm_sweep` now gives lanes 1 and 2 the deltas +32767 and -32768 and
