@@ -1026,7 +1026,10 @@ two levels.
      - 64
      - ``core_clk``
      - S
-     - {accumulator[39:0], count[23:0]} of ``bin_addr``, 2 cycles after it
+     - {accumulator[39:0], count[23:0]} of ``bin_addr``, 2 cycles after it.
+       Every hit of a run is in it for a ``bin_addr`` taken from the third
+       edge that samples ``bin_run`` at 0. For one taken at the first or
+       second such edge, the hits of the last two run cycles can be missing
    * - ``cfg_slice_delay``
      - in
      - 6

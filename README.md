@@ -54,7 +54,12 @@ top's bench on the present RTL:
 - A core reset keeps the bridge's acknowledge and response while the
   request is high.
 - `bin_data` is the addressed bin two cycles after `bin_addr`, whatever
-  `bin_run` does (`make lane-bench` tests it at the lane's ports).
+  `bin_run` does, and holds every hit of a run for a `bin_addr` taken from
+  the third edge that samples `bin_run` at 0 (interface note, Lane
+  partition ports). `make lane-bench` reads every bin at each of the first
+  three such edges and checks that a read is a state the bin passed
+  through, at most eight hits short of the settled bin. It does not check
+  from which edge the read is whole.
 
 The layout of the present RTL and scripts is lane run L18, laid out at
 commit 75144b5, and top run T35, laid out at commit 4c2266f. Sign-off ran
@@ -280,7 +285,8 @@ Open:
   layout.
 - The restart handshake's 14 quiet cycles and 20-cycle timeout rest on the
   crossing bound, late synchronizers and lost lane pulses, which the RTL
-  bench does not model. The lane-level bin bench hits one bin only.
+  bench does not model. The lane-level bin bench hits one bin only, and
+  does not check from which edge after `bin_run` falls a read is whole.
 - The top's FF hold in sign-off is +0.9 ps on T35, at its own scan input
   `scan_in[21]` to `u_register_file.table_data[45]_reg/SI` (the final
   stage's own report gave +2.3 ps as its worst FF hold). A rebuild that
@@ -403,7 +409,7 @@ Release 1.2 is not released yet. Its changes against release 1.1 so far:
   least two more wait states.
 - A core reset keeps the bridge's acknowledge and response while the
   request is high.
-- `bin_data` is the addressed bin two cycles after `bin_addr` whatever
+- `bin_data` is the addressed bin two cycles after `bin_addr`, whatever
   `bin_run` does. The bins gain a second multiplexer (96 um2 of
   synthesized area), and the lane is placed at 58.8% in the outline that
   the top's outline goal leaves.
